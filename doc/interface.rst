@@ -48,7 +48,7 @@ A step has a density pass and a force pass. The router sends, for each pass:
 #. a PASS_END word.
 
 Coefficient and embedding tables are written with COEF and EMBED words, which may stand wherever a
-RECORD word may. After the density pass the engine sends one EMBED_OUT word per home atom, then a
+RECORD word may, and also before the first PASS header. After the density pass the engine sends one EMBED_OUT word per home atom, then a
 DENSITY_DONE word. The router then sends the force pass, with the same atoms at the same record
 indexes and the embedding derivative F' filled in (home atoms from the EMBED_OUT words, halo atoms
 from the neighbouring nodes). After the force pass the engine sends one FORCE word per home atom,
@@ -131,7 +131,8 @@ STEP_DONE    4    [121:106] step number, [105] far, [3:0] slow-cache error, one 
 ============ ==== ==================================================================================
 
 Within one tile, EMBED_OUT and FORCE words leave in command order, and within a command in slot order
-(slot 0 first), for the valid slots. Words of different tiles interleave in any order. DENSITY_DONE
+(slot 0 first), for the valid slots. A command whose ranges are empty still gives each valid slot
+its word, with zero sums. Words of different tiles interleave in any order. DENSITY_DONE
 follows every EMBED_OUT word of its pass, and STEP_DONE every FORCE word of its pass.
 
 A force word reaches force_data within six cycles of leaving its tile's output register, with
@@ -145,8 +146,10 @@ step, of the far range. On a near step the far range is skipped. For a pair of i
 
 #. The pair is dropped if j and i are the same record index.
 #. ``d = x_j - x_i`` is taken per axis. If any axis lies outside -32768 to 32767 the pair is dropped.
-#. ``r2 = dx*dx + dy*dy + dz*dz`` as 32-bit unsigned, and ``c = r2[31:22]``.
-#. The pair is inner if ``c < INNER``, shell if ``INNER <= c < CUTOFF``, and dropped otherwise.
+#. ``r2 = dx*dx + dy*dy + dz*dz`` as 32-bit unsigned. If ``r2[31:30]`` is not 0 the pair is
+   dropped: the cutoff radius is at most 32768, because differences are cut to 16 bits there.
+#. With ``c = r2[31:22]``, the pair is inner if ``c < INNER``, shell if ``INNER <= c < CUTOFF``,
+   and dropped otherwise. A CUTOFF above 256 therefore acts as 256.
 #. On a near step shell pairs are dropped. Inner pairs go to the atom's fast sum and, on a far step,
    shell pairs to its slow sum.
 
@@ -156,14 +159,14 @@ The coefficient table is 256 words of 64 bits, the same in every pipeline. In ea
 value ``v`` and slope ``k`` are signed 16-bit numbers, and an interpolated value is
 ``(v << 16) + k * f``, wrapped to 32 bits, where ``f`` is an unsigned 16-bit fraction.
 
-Density pass. The table address is ``{2'b00, r2[31:27], unlike}``, where ``unlike`` is 1 for an AB
-pair, and ``f = r2[26:11]``. The entry is word bits [63:32] for AA and for AB, and bits [31:0] for
+Density pass. The table address is ``{2'b00, r2[29:25], unlike}``, where ``unlike`` is 1 for an AB
+pair, and ``f = r2[24:9]``. The entry is word bits [63:32] for AA and for AB, and bits [31:0] for
 BB, with ``v`` in its upper and ``k`` in its lower half. The pair's term is the interpolated density
 rho_t(r2), which depends on the pair type, so that the force pass's rho'/r of the same type is its
 derivative.
 
-Force pass. The table address is ``{region, r2[31:26]}``, with region 1 for AA, 2 for AB and 3 for BB,
-and ``f = r2[25:10]``. Word bits [63:48] and [47:32] are ``v`` and ``k`` of phi'/r, giving ``gp``;
+Force pass. The table address is ``{region, r2[29:24]}``, with region 1 for AA, 2 for AB and 3 for BB,
+and ``f = r2[23:8]``. Both passes thus spread their segments over the whole cutoff sphere. Word bits [63:48] and [47:32] are ``v`` and ``k`` of phi'/r, giving ``gp``;
 bits [31:16] and [15:0] are ``v`` and ``k`` of rho'/r, giving ``gr``. Then
 
 * ``sf = F'_i + F'_j`` (32 bits, wrapping);
@@ -196,9 +199,9 @@ near density rho is the fast density plus the cached slow density.
 near force   The force is the fast force plus the cached slow force.
 ============ ===================================================================================
 
-On a near step whose tile valid bit is clear, the slow terms are taken as zero, the tile's bit is set
-in the STEP_DONE word's slow-cache error field and in the STATUS register, and no SRAM content
-reaches a result.
+On a near step, for every tile whose valid bit is clear, the slow terms are taken as zero, the tile's
+bit is set in the STEP_DONE word's slow-cache error field and in the STATUS register, and no SRAM
+content reaches a result. The end of a far step's force pass sets all four valid bits.
 
 Register ring
 -------------
@@ -224,15 +227,15 @@ unlisted register reads 0 and ignores writes, with status 0.
 
 Top registers:
 
-======= ======= ===== =============== =====================================================
-address name    acc   reset           fields
-======= ======= ===== =============== =====================================================
-0x0000  INFO    ro    0x4d460100 + P  [31:16] 0x4d46, [15:8] revision 1, [7:0] PAIR_PIPES
-0x0001  STATUS  ro/w1 0               [3:0] sticky slow-cache errors, [7:4] slow-cache valid
-                                      bits, [8] a pass is active, [31:16] last step number;
-                                      a write clears [3:0]
-0x0002  SCRATCH rw    0               [31:0]
-======= ======= ===== =============== =====================================================
+======= ======= ====== =============== =====================================================
+address name    acc    reset           fields
+======= ======= ====== =============== =====================================================
+0x0000  INFO    ro     0x4d460100 + P  [31:16] 0x4d46, [15:8] revision 1, [7:0] PAIR_PIPES
+0x0001  STATUS  ro/w1c 0               [3:0] sticky slow-cache errors, [7:4] slow-cache valid
+                                       bits, [8] a pass is active, [31:16] step number of the
+                                       last PASS header; writing 1 to a bit of [3:0] clears it
+0x0002  SCRATCH rw     0               [31:0]
+======= ======= ====== =============== =====================================================
 
 Tile registers (target 1 + tile):
 
@@ -324,7 +327,8 @@ FORCE   2    [123] slow, [122:115] home slot, [114] species, [95:64] Fx, [63:32]
 END     3    [123] pass, [122] far
 ======= ==== =============================================================================
 
-On a far step the tile sends the slow word of an atom and then its fast word; on a near step only the
-fast word. The END word follows every word of the pass.
+The tile sends its drain words in command order and within a command in slot order. On a far step
+it sends the slow word of an atom and then its fast word; on a near step only the fast word. The END
+word follows every word of the pass.
 
 A reset of the tile alone is not defined: the tile is reset only with the top.

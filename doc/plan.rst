@@ -1,0 +1,168 @@
+Mocoa-FE plan
+=============
+
+Mocoa-FE computes embedded-atom forces for one mesh node of the molecular-dynamics chip. It takes
+home and halo atom records from the node router over the position link, runs a density pass and a
+force pass each step, and streams per-atom results to the integrator over the force stream. The
+engine is four identical pair tiles (``mocoa_tile``, hardened, instances ``u_tile0`` to ``u_tile3``
+from north to south) under a top (``mocoa_fe``) that stages records, schedules the passes, caches
+the slow shell terms, evaluates the embedding function and merges the results. It is built in ASAP7
+with a 1.35 GHz main clock. The words, registers and arithmetic are specified in the interface note
+(Mocoa-FE interface); this note gives the structure, the clocking, the floorplan and the budgets
+they rest on.
+
+Function
+--------
+
+Each step runs a density pass and then a force pass. Pairs inside the inner shell are evaluated
+every step. Pairs between the inner shell and the cutoff are evaluated on far steps only (every
+fourth step, and the first after a reset), and their forces and densities are kept in the slow
+cache, which the top adds on near steps. Positions are 24-bit fixed point per axis, differences are
+cut to 16 bits at the cutoff, and forces and densities accumulate as 32-bit two's-complement sums
+that wrap, so results are deterministic and independent of the order of pairs and tiles.
+
+The router, not the engine, builds the cell structure. A pair command names up to four home atoms of
+one tile (the i group) and a near and a far range of records in that tile's bank order. Each of the
+tile's ``PAIR_PIPES`` pair pipelines takes one i atom; the tile reads one j record per cycle and
+broadcasts it to all pipelines, so one read feeds ``PAIR_PIPES`` pairs.
+
+Units
+-----
+
+===== ============ ===================================================== ===========================
+level unit         job                                                   memories
+===== ============ ===================================================== ===========================
+tile  tile_cfg     INNER, CUTOFF, PAIRS, ACTIVE, INFO, SCRATCH, spare
+tile  pair_issue   commands, i loads, bank reads, 4:1 bank mux, j        4 x ram_256x128 (u_bank0-3)
+                   broadcast register
+tile  pair_pipe    difference, squares, r2, classify and table address,  1 x ram_256x64 (u_coef)
+                   table read, interpolation, force scaling              each
+tile  pair_accum   fast and slow sums, two sets per pipeline
+tile  tile_drain   drain words and credits towards the top
+top   link_rx      credit receiver
+top   halo_stage   512-entry staging FIFO over two banks                 2 x ram_256x128
+top   distributor  records, tables and commands to the tiles
+top   pass_sched   step and pass state, far flag, slow-cache valid bits,
+                   group dispatch
+top   slow_cache   slow force and density per home slot                  4 x ram_256x128
+top   embed_unit   F'(rho) spline                                        1 x ram_256x64
+top   force_merge  drain FIFOs, cache add, arbitration, force stream
+top   ring_if      ring packets on ring_clk, cfg bus on clk
+===== ============ ===================================================== ===========================
+
+With ``PAIR_PIPES`` = 4 the engine holds 39 macros (16 + 16 in the tiles, 7 at the top) and retires
+16 pairs per cycle.
+
+Clocks and modes
+----------------
+
+======== ========= ==================== =====================================================
+clock    period    source               reaches
+======== ========= ==================== =====================================================
+clk      740.7 ps  port clk, west       the tiles and the top, except ring_if's ring side
+ring_clk 10 ns     port ring_clk, north ring_if's ring side, asynchronous to clk
+======== ========= ==================== =====================================================
+
+The functional mode (func) runs both clocks at their periods. In scan shift (shift) both clocks run
+at 5 ns, scan_en and test_mode are 1 and the resets are held inactive. Setup uncertainty is 22 ps
+and hold uncertainty 8 ps on every clock. On-chip variation is 5% early and late on cells and nets,
+and 10% on the SRAMs, whose kit view is typical only. Setup is signed off at SS (0.63 V, 100 C) and
+hold at FF as well.
+
+The only crossings are in ring_if: a four-phase request and acknowledge through two-flop
+synchronizers, with the request's address and data and the response's data held stable by the
+handshake, and the clk side's in-reset flag. Each crossing is bounded in the constraints by a
+maximum delay of one clk period, without clock latency, and has no hold check.
+
+Stage budget
+------------
+
+A clk stage has 740.7 ps. Less 22 ps of uncertainty, about 45 ps of clock-to-output, 15 ps of setup
+and 5% derate on the rest, about 620 ps remain for logic and wire at SS, about 20 simple gates.
+A fakeram read gives data 218 ps after the clock, 240 ps with the 10% derate, so a bank read is
+followed only by the 4:1 bank mux and the broadcast register, and a table read by a register.
+A signed 16 by 32 or 32 by 16 product takes two stages.
+
+Stage C ends at the coefficient SRAM's address pins, with classification and table addressing in
+one cycle. Its comparators read local copies of INNER and CUTOFF, registered in each pipeline one
+stage earlier. The base revision keeps 60 ps of slow-corner slack on every path into the table's
+address and enable pins and into the local threshold registers, because the late change puts a
+10-bit mux in front of the local inner threshold.
+
+Latency and throughput
+----------------------
+
+A force word reaches force_data within six cycles of leaving its tile's output register, with
+force_ready high and no other tile contending. The path takes five: the top's input register, the
+cache address, the cache read and add, the merge, and the output register.
+
+Each pipeline retires one pair per cycle and nothing stalls inside it. The tile stops issuing a new
+group when both accumulator sets of its pipelines are still draining or the drain side lacks credits,
+and every issued pair completes. The next group's i records are read from banks that the j stream
+does not use in that cycle (records are interleaved over the four banks by the two low index bits),
+so a group change costs no issue cycle in steady state. The stated goal is pairs per cycle of at
+least 0.95 of the engine's pipelines, measured from each tile's PAIRS and ACTIVE registers over a
+workload of at least 4,000 pairs per tile per pass.
+
+Buffers and credits
+-------------------
+
+========================= ======= ===========================================================
+buffer                    entries why
+========================= ======= ===========================================================
+staging (position link)   512     two 256-word banks; covers a pass's records for four tiles
+                                  while the tiles work through the previous commands
+tile command FIFO (cmd)   4       one command lasts at least the length of its ranges; a
+                                  round trip of about 6 cycles (two registers each way and
+                                  the FIFO) needs one entry, four hide short groups
+top drain FIFO (drain)    16      a round trip of about 8 cycles at one word per cycle, plus
+                                  the slow and fast words of a whole group (8 words)
+========================= ======= ===========================================================
+
+Resets
+------
+
+rst_n (clk) and ring_rst_n (ring_clk) are asynchronous at their ports and each passes through a
+reset synchronizer; the logic behind it resets synchronously, so every functional flop can be a
+scan flop. The tiles take the top's synchronized reset as a registered input.
+
+Each reset must be held at least 80 ns, which is 108 clk cycles and 8 ring_clk cycles. The ring side
+needs up to 3 ring_clk cycles (30 ns) to see the clk side's in-reset flag through its synchronizer,
+and the clk side needs the ring side's request low before it accepts again, so 80 ns leaves the
+handshake more than twice the time it needs to settle on both sides.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells and macros over the core area, from the synthesized
+netlist with scan flops before any buffering.
+
+The floorplan outlines, channel widths and sizing are derived in the floorplan section of the
+implementation notes once trial synthesis has counted the cells.
+
+Power
+-----
+
+Tiles use M1 to M6 for signals and supply, with supply pins on M6 straps. The top routes signals on
+M1 to M7 and supply on M7 to M9, with M7 straps over the tiles reaching their M6 pins, and is fed at
+assumed bump sites on M9. The 2% static drop per rail is split 0.5% for the tile and 1.5% for the
+top, because the drops of the two levels add. For IR analysis each 256x128 macro draws 4 mW and each
+256x64 2.5 mW; the kit's fakeram views carry clock and leakage power of their own, so the flow
+builds run-time copies of both Liberty files with the power groups removed and timing unchanged.
+
+Vt
+--
+
+LVT first, for flops and clock buffers, and SLVT only where timing needs it, at most 35% of the cells
+of each level, for the leakage of 32 engines.
+
+Late change
+-----------
+
+A pending change makes pairs of unlike species compare against a second 10-bit inner-shell
+threshold. It needs one 10-bit register in tile_cfg at the spare address 0x4 and, in each pipeline,
+an XOR of the two species bits and a 10-bit mux in front of the local inner-threshold register, plus
+a read-back input: about 70 to 90 cells per tile at ``PAIR_PIPES`` = 4, within the 150 allowed. Stage
+C's comparator and its r2 path stay as they are. The species bits of i and j are registers in the
+stage that loads the local threshold and in stage C, tile_cfg's read mux has a spare input, and the
+placement leaves free rows beside each lane's classifier.

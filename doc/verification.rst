@@ -1,0 +1,299 @@
+Reference model and test cases
+==============================
+
+The reference model (``model/mocoa_model.py``) computes every word that the engine and the pair
+tile send, bit for bit, from the words they receive. It is written from the interface note
+(Mocoa-FE interface) alone and has no notion of cycles. The case generator
+(``model/gen_cases.py``) drives the model with seeded stimulus and writes the vectors in
+``tests/cases/`` that the self-checking testbenches of ``mocoa_fe`` and ``mocoa_tile`` read.
+
+Model
+-----
+
+``Engine`` takes position link words and returns the force stream words that each one causes. It
+holds the four tiles, the embedding table, the slow cache with its valid bits, and the top
+registers, and it answers ring reads and writes with the status and data of the response.
+``Engine.reset()`` is a reset of the clk domain: it clears what rst_n clears and keeps the SRAM
+contents. ``Tile`` takes ld\_ and cmd\_ words and returns drain words, and it answers cfg\_
+accesses.
+
+The model does not cover timing. Credits, backpressure, staging, the ring's reset behaviour and
+status 1 are left to the testbenches, and ACTIVE is known only while it is 0 after a reset or a
+clear. Inputs that would read X in simulation raise ``ModelError`` instead of giving a result:
+
+* a record, coefficient, embedding or slow-cache entry read before it was written;
+* a home slot named twice in one pass, or a valid slot at or above ``PAIR_PIPES``;
+* a position outside 24 bits.
+
+Where the interface leaves a choice, the model takes the one below. The cases are built so that no
+result depends on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - point
+     - model
+   * - write to STATUS
+     - Clears the bits of [3:0] that are 1 in the data. The cases write 0xF, so "a write clears
+       [3:0]" gives the same result.
+   * - slow-cache error on a near step
+     - Set for every tile whose valid bit is clear, whether or not the tile has home atoms in
+       the step. Every tile has home atoms in every case.
+   * - STATUS [31:16]
+     - The step number of the last PASS header. The cases read it only after a STEP_DONE word,
+       where the last header and the last completed step agree.
+   * - valid bits
+     - All four are set at the end of a far step's force pass.
+   * - INNER above CUTOFF
+     - A pair with c below INNER is inner whatever CUTOFF is. No case sets INNER above CUTOFF.
+   * - unlisted register bits
+     - Read 0 (INNER and CUTOFF above bit 9, STATUS [15:9]). The cases write only listed bits.
+   * - tile drain order
+     - Command order, then slot order, with an atom's slow word before its fast word. The
+       interface states this order for the engine's output words.
+   * - empty ranges
+     - A command whose ranges hold no records still gives every valid slot its drain word, with
+       zero sums, because every home atom gets one word per pass.
+   * - tables on the link
+     - COEF and EMBED words may stand wherever a RECORD word may, so the cases place them after
+       the first PASS header and before that pass's commands. The interface does not say whether
+       they may come before the first header.
+
+Smooth potentials
+-----------------
+
+The workload loads tables built from smooth EAM-like functions, so that its densities and forces
+are of plausible size and its sums never wrap. The functions and the tables are in the model, and
+the R1 checks below use the same functions. Distances are in position units, densities in the
+engine's density units, and energies in force units times position units, so the engine's force
+is -dE/dx. F' enters the link as S F' with S = 2^17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - function
+     - form
+   * - density rho_t(r)
+     - A_t exp(-b_t (r / 17,000 - 1)) w(r), A_t = 2^25 x (1, 0.85, 0.70), b_t = (3.0, 3.2, 3.4)
+       for AA, AB, BB
+   * - pair energy phi_t(r)
+     - Morse, D_t (exp(-2 a_t (r - r_t)) - 2 exp(-a_t (r - r_t))) w(r), minimum r_t at 18,000 to
+       19,000
+   * - embedding F_s(rho)
+     - -E_s sqrt(rho / 2^29 + 0.05), E_s = 1.1e12 and 0.9e12
+   * - taper w(r)
+     - (1 - (r / 40,000)^2)^2 below 40,000, else 0
+
+The taper reaches zero beyond the cutoff threshold, so a pair that the classifier wrongly keeps
+still changes the result. Each spline knot is the function's value at the start of its segment
+and each slope is the difference to the next knot, which makes the interpolation continuous.
+Density knots are rho_t / 2^16 at r2 = k 2^27, force knots are phi'/r and (2^32 / S) rho'/r at
+r2 = k 2^26, and embedding knots are S F'_s at rho = k 2^25. Knots that do not fit 16 bits are
+clamped, which happens only below r = 14,189, closer than any pair of the smooth cases.
+
+The workload atoms sit on a perturbed FCC lattice with a nearest-neighbour distance of 17,000, and
+the thresholds are INNER = 132 (r below 23,530) and CUTOFF = 240 (r below 31,727), so the first
+shell is inner, the second and third are mostly shell and the fourth is beyond the cutoff.
+
+Force sign (R1)
+---------------
+
+The unit tests compute the force of a two-atom and a three-atom case in floating point with
+F_i = sum_j (phi'/r + (F'_i + F'_j) rho'/r) d_ij and d_ij = x_j - x_i, and compare it with a
+central finite difference (step 0.5) of E = sum_i F(rho_i) + 1/2 sum_{i != j} phi(r_ij). The same
+atoms are then run through the fixed-point engine model as one far step, and every force
+component that is larger than a tenth of the case's largest must have the sign of the
+floating-point one. With d_ij reversed, the finite-difference check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - case
+     - formula against difference, largest error
+     - reversed sign, largest error
+     - Fx of atom 0, float and fixed (10^6)
+   * - two atoms (AA, 15,000 apart)
+     - 7.0e-8
+     - 2.0
+     - -19.33, -41.57
+   * - three atoms (A, B, A, one inner and two shell pairs)
+     - 6.6e-8
+     - 2.0
+     - -4.09, -19.82
+
+Errors are relative to the largest force component. Replacing the model's force term by one
+with the reversed sign fails both fixed-point sign tests and the plain R1 case (i at the origin,
+j at (1000, 0, 0), phi'/r = -5, F_i,x = -5000).
+
+The fixed-point forces keep the signs of these cases but not their size. The force table is
+addressed by r2[31:26], so only 16 of the 64 segments per pair type lie inside a cutoff that fits
+16 bits, and the nearest-neighbour distance falls in segment 4. phi'/r bends strongly there, and
+the linear spline in r2 gives -5,936 at r = 15,000 where the function is -4,407. The pair and
+embedding terms nearly cancel, so the two-atom force comes out 2.2 times the smooth one. At the
+segment boundaries the fixed-point pair force matches the smooth functions to 0.3% of the larger
+term (``test_table_scaling_at_knots``).
+
+Case formats
+------------
+
+Every file starts with a ``//`` line naming the generator, which ``$readmemh`` skips. The engine
+stimulus (``stim.hex``) has one operation per line in 33 hex digits, read into [131:0], with the
+operation in [131:128].
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - op
+     - engine stimulus
+   * - 0
+     - Send link word [127:0], after waiting for a credit.
+   * - 1
+     - Wait until the engine has sent [31:0] DONE words since the last reset (DENSITY_DONE and
+       STEP_DONE counted together).
+   * - 2
+     - Ring write of data [31:0] to address [47:32]. The response must have status 0.
+   * - 3
+     - Ring read of address [47:32]. The response must have status 0 and data [31:0].
+   * - 4
+     - Idle for [31:0] cycles.
+   * - 15
+     - End of stimulus.
+
+The engine's ``expect.hex`` holds the force stream words in 32 hex digits each. The EMBED_OUT and
+FORCE words of each tile stand in that tile's order, and each DONE word follows every data word of
+its pass. The testbench matches a received data word against the head of its tile's queue
+(tile in [123:122]) and a DONE word against the head of the DONE queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - op
+     - tile stimulus
+   * - 0
+     - ld\_ word [127:0] (RECORD or COEF).
+   * - 1
+     - cmd\_ word [127:0], after waiting for a command credit.
+   * - 2
+     - cfg\_ write of data [31:0] to register [35:32].
+   * - 3
+     - cfg\_ read of register [35:32], which must return [31:0].
+   * - 4
+     - Idle for [31:0] cycles.
+   * - 5
+     - Wait until [31:0] drain END words have been received since reset.
+   * - 15
+     - End of stimulus.
+
+The tile's ``expect.hex`` holds the drain words in their exact order. The tile cases wait for each
+pass's END word before the ld\_ words of the next pass, because ld\_ words come only between
+passes.
+
+Cases
+-----
+
+Every case starts after the testbench's reset and is built with ``PAIR_PIPES`` = 4. A tile case
+is the view of its engine case at one tile's ports (ld\_ gets the RECORD words whose mask holds
+the tile and every COEF word), checked against the tile model alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 10 18
+
+   * - case
+     - link or port words
+     - stim lines
+     - expect lines
+     - pairs per tile and pass
+   * - engine_workload
+     - 13,148
+     - 13,177
+     - 4,572
+     - 6,128 to 9,184
+   * - engine_near_after_reset
+     - 2,978
+     - 3,011
+     - 750
+     - 792 to 1,304
+   * - engine_short
+     - 1,403
+     - 1,455
+     - 180
+     - 152 to 317
+   * - tile_workload (tile 2)
+     - 3,832
+     - 3,850
+     - 1,532
+     - 6,128 to 9,168
+   * - tile_short (tile 0)
+     - 532
+     - 554
+     - 70
+     - 185 to 317
+
+engine_workload
+  Thresholds are written and read back over the ring, and the smooth tables are loaded in the
+  first density pass. Six steps follow: far, near, near, near, far, near, numbered 0xFFFE to
+  0x0003 so that the step field wraps. Each tile has 95 home atoms (one lattice site is empty) in
+  24 groups, with 64 near and 32 far records per group, and 80 near records for the group that
+  also covers the tile's 16 special records. Every pass has inner, shell, beyond-cutoff,
+  out-of-range and self pairs in every tile, all three pair types, and masks of one, two and
+  three tiles. Atoms move between steps, so the near steps use slow terms of older positions, as
+  the far steps cached them. Each density pass ends with op 1 on its DENSITY_DONE word, and the
+  force pass records carry F' from the model's EMBED_OUT words for home atoms (and for their
+  copies in other tiles) and made-up values for the node's own halo. The case ends with PAIRS of
+  every tile and STATUS.
+
+engine_near_after_reset
+  A smaller lattice (31 home atoms per tile, 24 near and 16 far records) runs a near step first,
+  on an invalid slow cache, then a far and a near step. STATUS is read before the first step,
+  after each step, and after a write of 0xF that clears the sticky errors. The first STEP_DONE
+  word carries error bits 0xF and its slow terms are zero.
+
+engine_short
+  Random coefficient and embedding tables, random F' and scattered positions with INNER = 200 and
+  CUTOFF = 700, so that every field of the arithmetic is exercised and sums wrap often. Eleven
+  home atoms per tile in three groups, one far and one near step. One group has an empty near
+  range and another an empty far range. It also reads INFO, writes and reads SCRATCH and the tile
+  registers, checks that writes to INFO, the spare register and an unlisted register are ignored,
+  sends link words of types 0, 7 and 15 (discarded), and clears PAIRS and ACTIVE by a write to
+  ACTIVE.
+
+tile_workload and tile_short
+  The same stimulus at tile 2 (home slots up to 255, a near range that runs from home records into
+  halo records) and at tile 0 (a near range that wraps from record 1023 to 0).
+
+The 16 special records of each tile are placed relative to the first atom of one group:
+
+* differences of 2^16 (x), -2^16 (y), 2^23 (z) and -2^22 (x) plus a few thousand, which are out
+  of range but look inner if cut to 16 bits;
+* 32,768 (out of range), -32,768 and 32,767 on one axis, and -32,768 and 32,767 on all three;
+* r2 just below and at INNER x 2^22 and CUTOFF x 2^22 (the nearest values that are sums of three
+  squares);
+* a record at the same position as the atom but with another index, which is inner with d = 0;
+* two ordinary neighbours.
+
+Each far range is the run of consecutive halo records, written to the tile, that holds the most
+atoms near the group. The
+groups are in Morton order of the lattice, and every fifth group names its atoms in reverse
+order. The last group of each tile holds three atoms with slot 1 empty.
+
+Running
+-------
+
+The unit tests regenerate the cases into a scratch folder and compare them with ``tests/cases/``,
+so a change of the model or the generator fails until the cases are remade.
+
+.. code-block:: sh
+
+   python3 -m unittest discover -s model
+   python3 model/gen_cases.py
+   python3 model/gen_cases.py --pair-pipes 2 --out build/model/cases
+
+``--pair-pipes`` builds groups of 2 or 3 atoms for a tile with fewer pipelines, and
+``--statistics`` prints the pair classes of every pass. The generator takes about 4 s and the
+tests about 8 s.
