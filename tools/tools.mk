@@ -1,0 +1,19 @@
+# SYNTHESIS
+SYNTH_CMD = gatesyn tools/synth.tcl
+
+# LAYOUT
+PNR_CMD = laypnr -exit -no_splash -threads $(FLOW_THREADS)
+export FLOW_HOOKS = $(CURDIR)/tools/laypnr
+
+# The open OpenROAD build draws the pictures, since the router's own build has no GUI.
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
+
+# VERSIONS
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
+
+# PRESENCE
+TOOL_CHECK = for tool in gatesyn laypnr poppy eqcheck openroad signoff; do \
+  command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; done
+
+# HOOKS
+TOOL_HOOKS := $(wildcard tools/laypnr/*.tcl)
