@@ -86,7 +86,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/mocoa_fe/setup.tcl",
     "sdc": [
       "constraints/mocoa_fe.sdc"
     ]

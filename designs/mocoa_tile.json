@@ -56,7 +56,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/mocoa_tile/setup.tcl",
     "sdc": [
       "constraints/mocoa_tile.sdc"
     ]

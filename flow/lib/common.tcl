@@ -1,0 +1,155 @@
+proc flow_var {name {default ""}} {
+    if {[info exists ::env($name)]} { return $::env($name) }
+    return $default
+}
+
+set ::flow_design [flow_var FLOW_DESIGN]
+set ::flow_out [flow_var FLOW_OUT]
+set ::flow_block [flow_var FLOW_BLOCK]
+set ::flow_platform [flow_var FLOW_PLATFORM]
+file mkdir $::flow_out/reports
+
+# Sources a script of the tool that runs the flow, where it has one for this step.
+proc run_hook {name} {
+    set hooks [flow_var FLOW_HOOKS]
+    if {$hooks ne "" && [file exists $hooks/$name.tcl]} {
+        uplevel #0 [list source $hooks/$name.tcl]
+    }
+}
+
+# TECHNOLOGY AND CORNERS
+# Setup is repaired at the slow corner and hold at the fast one; the SRAM views serve both.
+proc load_technology {} {
+    read_lef [flow_var FLOW_TECH_LEF]
+    foreach lef [concat [flow_var FLOW_CELL_LEFS] [flow_var FLOW_MACRO_LEFS]] {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach lib [concat [flow_var FLOW_SLOW_LIBS] [flow_var FLOW_MACRO_LIBS]] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat [flow_var FLOW_FAST_LIBS] [flow_var FLOW_MACRO_LIBS]] {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc read_constraints {} {
+    read_sdc [flow_var FLOW_SDC]
+    source $::flow_platform/setRC.tcl
+    set_dont_use [flow_var FLOW_DONT_USE]
+}
+
+# SAVED STAGES
+# Each stage keeps its database for the router and a DEF for OpenROAD and sign-off, which
+# cannot read the router's database.
+proc save_stage {name} {
+    write_db $::flow_out/$name.odb
+    write_def $::flow_out/$name.def
+    write_verilog $::flow_out/$name.v
+}
+
+# QUERIES
+proc block {} {
+    return [[[ord::get_db] getChip] getBlock]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[[ord::get_db] getTech] getDbUnitsPerMicron])}]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[[ord::get_db] getTech] getDbUnitsPerMicron]}]
+}
+
+# Instances whose master is named master and whose name matches pattern, sorted by name.
+proc macros_of {master {pattern *}} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }]
+}
+
+proc find_site {name} {
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $name]
+        if {$site ne "NULL"} { return $site }
+    }
+    error "no site $name"
+}
+
+proc signal_pin_count {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set count 0
+    foreach term [$master getMTerms] {
+        if {[$term getSigType] in {SIGNAL CLOCK}} { incr count }
+    }
+    return $count
+}
+
+# Top-level ports whose names start with one of the prefixes.
+proc ports_with_prefix {prefixes} {
+    set names {}
+    foreach term [[block] getBTerms] {
+        if {[$term getSigType] ni {SIGNAL CLOCK}} continue
+        foreach prefix $prefixes {
+            if {[string match $prefix* [$term getName]]} {
+                lappend names [$term getName]
+                break
+            }
+        }
+    }
+    return $names
+}
+
+# Snaps a coordinate in microns down to a grid that counts from the die origin.
+proc snap {value grid} {
+    return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+    return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# Places a macro with its lower left corner at x y (microns) and keeps it there.
+proc put_macro {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# Routing tracks of the layers that run vertically, per micron, from the technology.
+proc vertical_tracks_per_um {layers} {
+    set tech [[ord::get_db] getTech]
+    set total 0.0
+    foreach name $layers {
+        set layer [$tech findLayer $name]
+        set total [expr {$total + 1.0 / [microns [$layer getPitch]]}]
+    }
+    return $total
+}
+
+# Figures that synthesis wrote as name-value lines.
+proc read_figures {path} {
+    set handle [open $path]
+    set figures [dict create]
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] == 2} { dict set figures {*}$line }
+    }
+    close $handle
+    return $figures
+}
+
+# REPORTS
+proc report_timing_to {name} {
+    set path $::flow_out/reports/$name.txt
+    set summary [format "setup WNS %.1f ps, TNS %.1f ps" [worst_slack -max] [total_negative_slack -max]]
+    set handle [open $path w]
+    puts $handle $summary
+    close $handle
+    report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} \
+        -digits 1 >> $path
+    report_design_area >> $path
+    puts "$name: $summary"
+}
