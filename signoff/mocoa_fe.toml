@@ -1,4 +1,4 @@
-include = "signoff/mocoa_fe.limits.toml"
+include = ["signoff/mocoa_fe.limits.toml", "signoff/mocoa_fe.verification.toml"]
 design = "designs/mocoa_fe.json"
 
 [files]
