@@ -137,8 +137,31 @@ Floorplan
 Utilization is the area of standard cells and macros over the core area, from the synthesized
 netlist with scan flops before any buffering.
 
-The floorplan outlines, channel widths and sizing are derived in the floorplan section of the
-implementation notes once trial synthesis has counted the cells.
+Sizing. Trial synthesis gave 33,459 tile instances at ``PAIR_PIPES`` = 2, 46,892 at 3 and 61,500 at
+4. We use 4, the planned figure, which is nearest to the 70,000-instance estimate and well under the
+105,000 cells that one level of sign-off fits. The top's own logic is 30,299 instances.
+
+Tile. The synthesized cells with scan flops take 10,393 um2 and the eight macros 8,427 um2. At 62%
+the core is 30,336 um2, which at 2:1 is 458 rows: a core of 245.5 x 123.7 um and a die of
+247.6 x 125.8 um.
+
+- The four position banks stand along the west edge as two facing pairs, bank 0 mirrored beside
+  bank 1 and bank 2 beside bank 3 mirrored, so that each pair's pins face a shared channel.
+- A channel between facing macros carries one macro's signal pins at its busiest point. M3 and
+  M5 give 48.6 vertical tracks per um, of which we count half as usable. The bank channel then
+  needs 267 / 24.3 = 11.0 um plus two 2 um halos, 15.1 um; the table channel needs
+  139 / 24.3 = 5.7 um plus halos, 9.9 um.
+- The coefficient tables stand in facing pairs on the north and south edges, with their pin edges
+  towards the lanes' stage C, about 30% of the way east from the banks.
+- Accumulators and the drain sit at the east edge. ``ld_``, ``cmd_``, ``cfg_``, clk, rst_n and the
+  scan ports are on the west edge, ``drn_`` on the east edge within a 42 um span at the middle.
+
+Top. The four tiles form one column of 125.8 um tiles with channels of 10.8 um, below the 12 um
+that the node floorplan allows. The west strip is 32.0 um (a bank's 16.7 um and its 15.1 um
+channel) and holds the staging banks, link_rx, the distributor, pass_sched and, at its north end
+under the ring ports, ring_if. The east strip is 51.8 um and holds one slow-cache bank centred on
+each tile's drain pins, force_merge at the middle of the east edge, and the embedding table between
+the middle two cache banks. The die is 333.6 x 537.8 um.
 
 Power
 -----
@@ -149,6 +172,12 @@ assumed bump sites on M9. The 2% static drop per rail is split 0.5% for the tile
 top, because the drops of the two levels add. For IR analysis each 256x128 macro draws 4 mW and each
 256x64 2.5 mW; the kit's fakeram views carry clock and leakage power of their own, so the flow
 builds run-time copies of both Liberty files with the power groups removed and timing unchanged.
+
+The tile's grid has M5 and M6 straps, with its supply pins on the M6 straps. The top has M5 and M6
+straps in its strips only, so nothing below M7 crosses a tile, and M7 (10.8 um pitch), M8 and M9
+(20 um pitch) over the whole die. We assume flip-chip bumps on a 40 um grid for each rail, with the
+VSS grid offset by 10 um in x and 20 um in y from the VDD grid. The bump pitch is an assumption of
+this plan, not a figure of the node floorplan.
 
 Vt
 --
