@@ -48,10 +48,14 @@ module merge_lane (
   reg  [95:0]  cached;              // cached slow terms aligned to the drain word
   reg  [95:0]  slow_hold;
 
-  reg  [105:0] result_mem [0:1];    // {force, slot, species, sum}
-  reg          result_write_ptr;
-  reg          result_read_ptr;
-  reg  [1:0]   result_count;
+  reg          write_valid;         // stage R3: slow terms written back
+  reg  [7:0]   write_slot;
+  reg  [127:0] write_word;
+
+  reg  [105:0] result_mem [0:3];    // {force, slot, species, sum}
+  reg  [1:0]   result_write_ptr;
+  reg  [1:0]   result_read_ptr;
+  reg  [2:0]   result_count;
 
   // STAGE A: FIFO HEAD AND CACHE ADDRESS
   // An empty FIFO passes the input register straight to the cache address,
@@ -70,11 +74,12 @@ module merge_lane (
   // cache is invalid, in which case zero is added.
   wire         head_read    = head_slow ? head_force : (!far & cache_valid);
 
-  // The result queue has two entries, and nothing stalls between issue and
-  // the queue, so at most two words are issued and not yet taken.
-  wire [2:0]   occupancy    = {2'd0, r1_valid} + {2'd0, r2_valid} + {1'b0, result_count};
+  // The result queue has four entries, and nothing stalls between issue and
+  // the queue, so at most four words are issued and not yet taken. Four
+  // cover the round trip through the output arbiter at one word per cycle.
+  wire [2:0]   occupancy    = {2'd0, r1_valid} + {2'd0, r2_valid} + result_count;
   wire         r2_write     = r2_valid & r2_word[105];
-  wire         issue        = head_present & !head_end & (occupancy < 3'd2) & !(head_read & r2_write);
+  wire         issue        = head_present & !head_end & (occupancy < 3'd4) & !(head_read & write_valid);
   wire         end_pop      = head_present & head_end;
   wire         pop          = issue | end_pop;
   wire         push         = in_valid & !(pop & fifo_empty);
@@ -103,12 +108,14 @@ module merge_lane (
   assign sum[63:32] = r2_data[63:32] + addend[63:32];
   assign sum[31:0]  = r2_data[31:0] + addend[31:0];
 
-  // Slow words are written back in stage R2; the slow density is kept from
-  // the word read in stage A because the bank has no write mask.
-  assign cache_ce    = (issue & head_read) | r2_write;
-  assign cache_we    = r2_write;
-  assign cache_addr  = r2_write ? r2_slot : head_slot;
-  assign cache_wdata = r2_force ? {r2_data, cached[31:0]} : {96'd0, r2_data[31:0]};
+  // Slow words are written back in stage R3, where a far step's write falls
+  // in the cycle of the next fast word, which never reads, so slow and fast
+  // words of a far step stream without a stall. The slow density is kept
+  // from the word read in stage A because the bank has no write mask.
+  assign cache_ce    = (issue & head_read) | write_valid;
+  assign cache_we    = write_valid;
+  assign cache_addr  = write_valid ? write_slot : head_slot;
+  assign cache_wdata = write_word;
 
   // CONTROL
   always @(posedge clk) begin
@@ -118,9 +125,10 @@ module merge_lane (
       fifo_read_ptr    <= 5'd0;
       r1_valid         <= 1'b0;
       r2_valid         <= 1'b0;
-      result_write_ptr <= 1'b0;
-      result_read_ptr  <= 1'b0;
-      result_count     <= 2'd0;
+      write_valid      <= 1'b0;
+      result_write_ptr <= 2'd0;
+      result_read_ptr  <= 2'd0;
+      result_count     <= 3'd0;
       drn_credit       <= 1'b0;
       word_done        <= 1'b0;
       end_seen         <= 1'b0;
@@ -130,9 +138,10 @@ module merge_lane (
       fifo_read_ptr    <= fifo_read_ptr + {4'd0, fifo_pop};
       r1_valid         <= issue;
       r2_valid         <= r1_valid;
-      result_write_ptr <= result_write_ptr ^ result_push;
-      result_read_ptr  <= result_read_ptr ^ result_take;
-      result_count     <= result_count + {1'b0, result_push} - {1'b0, result_take};
+      write_valid      <= r2_write;
+      result_write_ptr <= result_write_ptr + {1'b0, result_push};
+      result_read_ptr  <= result_read_ptr + {1'b0, result_take};
+      result_count     <= result_count + {2'd0, result_push} - {2'd0, result_take};
       drn_credit       <= pop;
       word_done        <= issue;
       end_seen         <= end_pop;
@@ -165,7 +174,9 @@ module merge_lane (
       cached  <= cache_slow;
     end
     if (r2_write) begin
-      slow_hold <= r2_data;
+      slow_hold  <= r2_data;
+      write_slot <= r2_slot;
+      write_word <= r2_force ? {r2_data, cached[31:0]} : {96'd0, r2_data[31:0]};
     end
     if (result_push) begin
       result_mem[result_write_ptr] <= {r2_force, r2_slot, r2_species, sum};
@@ -175,12 +186,12 @@ module merge_lane (
   // RESULT HEAD
   wire [105:0] result_head = result_mem[result_read_ptr];
 
-  assign result_valid   = result_count != 2'd0;
+  assign result_valid   = result_count != 3'd0;
   assign result_force   = result_head[105];
   assign result_slot    = result_head[104:97];
   assign result_species = result_head[96];
   assign result_sum     = result_head[95:0];
 
-  assign busy           = r1_valid | r2_valid | (result_count != 2'd0);
+  assign busy           = r1_valid | r2_valid | write_valid | (result_count != 3'd0);
 
 endmodule
