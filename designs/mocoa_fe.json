@@ -74,7 +74,8 @@
       "+test=reset_clk +seed=5",
       "+test=reset_ring +seed=6",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=near_after_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8"
+      "+test=near_after_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=backpressure +case=engine_random +seed=9"
     ]
   },
   "spec": "doc/interface.rst",

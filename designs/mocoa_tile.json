@@ -45,7 +45,9 @@
       "+test=backpressure +seed=2",
       "+test=cfg +seed=3",
       "+test=short +seed=4",
-      "+test=short +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=short +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=short +case=tile_random +seed=6",
+      "+test=backpressure +case=tile_random +seed=7"
     ]
   },
   "spec": "doc/interface.rst",

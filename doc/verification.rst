@@ -234,6 +234,21 @@ the tile and every COEF word), checked against the tile model alone.
      - 554
      - 70
      - 185 to 317
+   * - tile_random (tile 1)
+     - 17,250
+     - 17,273
+     - 1,670
+     - 8 to 33,212
+   * - engine_random
+     - 2,412
+     - 2,440
+     - 290
+     - 0 to 128
+   * - engine_latency
+     - 1,676
+     - 1,745
+     - 198
+     - 128 to 320
 
 engine_workload
   Thresholds are written and read back over the ring, and the smooth tables are loaded in the
@@ -281,6 +296,148 @@ Each far range is the run of consecutive halo records, written to the tile, that
 atoms near the group. The
 groups are in Morton order of the lattice, and every fifth group names its atoms in reverse
 order. The last group of each tile holds three atoms with slot 1 empty.
+
+Three more cases reach the pipelines' arithmetic, the corners of the command protocol and the
+latency target.
+
+tile_random
+  A tile case of its own, not the view of an engine case. Random coefficient tables (one loaded
+  at the start and another before the short groups), random F' in every force pass and 1,024
+  scattered records, about 4% of them far enough away to be out of range, with INNER = 100 and
+  CUTOFF = 200. Six steps (far, near, far, near, near, far) of 64 home atoms in 17 groups with
+  280 to 420 near and 100 to 200 far records give about 27,000 inner and shell force pairs per
+  pipeline, so that the products' low bits and their carries reach every pipeline. A far step
+  of short groups follows, with near ranges of 1 to 7 records, empty near, far and both ranges,
+  a near range that wraps from 1023 to 0 and a command with no valid slot. Then 14 passes reuse
+  the banks without any ld\_ word, with one or two short commands each, and the stimulus does
+  not wait for END words between them. Each command therefore goes out as soon as a command
+  credit allows, and the far flag changes while the last group of the previous pass drains. A
+  near step with the records loaded again ends the case.
+
+engine_random
+  Random tables and F' with INNER = 100 and CUTOFF = 200, five steps (far, near, near, far,
+  near). Every tile has a command with an empty near range, and tile 1 has commands with an
+  empty far range and with both ranges empty. Tile 3 has one command per pass, so each of its
+  passes starts on the set that the previous pass left.
+
+engine_latency
+  Three steps (far, near, far) of random tables, with eight home atoms per tile in two groups of
+  8 or 24 near and 24 far records. The
+  stimulus idles 150 cycles after each COMMAND word, so each command's force words leave the
+  engine before the next tile has a word to send. It is played by the latency script, not by the
+  testbench.
+
+Testbench runs
+--------------
+
+Each run is one line of the bench's plusargs in the design description, and sign-off runs every
+one of them on the RTL and on the netlists. Runs that name no case play the case of their test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - mocoa_tile run
+     - what it adds
+   * - workload
+     - tile_workload with prompt drain credits, and the throughput figures
+   * - backpressure, seed 2
+     - tile_workload with drain credits withheld for 100 to 2,000 cycles at a time
+   * - cfg, seed 3
+     - register reset values, writes and read-only registers, then tile_short and the counter clear
+   * - short, seeds 4 and 5
+     - tile_short, the second from a random start state
+   * - short, tile_random, seed 6
+     - tile_random with prompt credits
+   * - backpressure, tile_random, seed 7
+     - tile_random with drain credits withheld
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - mocoa_fe run
+     - what it adds
+   * - workload
+     - engine_workload, the throughput figures and STATUS at rest
+   * - backpressure, seed 2
+     - engine_workload with force_ready low for long stretches
+   * - credits, seed 3
+     - engine_workload with link pauses and discarded words, until the router runs out of credits
+   * - ring, seed 4
+     - every register, bad addresses, a request inside an access, STATUS clears
+   * - reset_clk, seed 5
+     - rst_n alone in mid-traffic and across a ring read, then engine_near_after_reset
+   * - reset_ring, seed 6
+     - ring_rst_n alone across a write, junk on the ring while it is low, the third-edge rule
+   * - reset_min, seed 7
+     - resets of minimum length in every cycle of a ring access, alone and together
+   * - near_after_reset, seed 8
+     - engine_near_after_reset from a random start, with random force_ready
+   * - backpressure, engine_random, seed 9
+     - engine_random with force_ready low for long stretches
+
+All runs together take about 2 s (tile) and under 10 s (engine) of simulation in Verilator.
+
+Scripts
+-------
+
+Three checks that sign-off does not make have make targets of their own.
+
+``make fourstate`` runs the testbenches of both levels in the simulator's four-state mode, from
+X, with a wrapper that watches the design (``tb/fourstate_tile.sv``, ``tb/fourstate_fe.sv``). The
+tile plays the short and cfg runs and the engine, with its tiles as RTL, the near_after_reset
+and reset_clk runs. From a few cycles into each reset on (five at the tile, nine at the engine,
+where the tiles' reset is registered twice), the wrapper fails on any unknown bit of the tile's
+cmd_credit, cfg_ack, drn_valid and scan_out, and at the engine of pos_credit, force_valid,
+ring_out_valid and scan_out and of both sides of every tile port (rst_n, ld_valid, cmd_valid,
+cfg_valid, drn_credit, cmd_credit, cfg_ack, drn_valid). It also fails on
+an unknown bit of force_data, ring_out_data, drn_data or cfg_rdata in a transfer, and when a kind
+of transfer never happens. FOURSTATE_RTL may name a folder with a copy of ``rtl/``. A copy in
+which tile_drain's ``active`` register has no reset fails in all four runs (drn_valid unknown
+from the reset on), and a copy in which force_merge's ``ended`` has none fails at the engine
+(force_valid unknown).
+
+``make scan-sim`` shifts a random pattern through every chain of the final netlists
+(``6_final_logic.v``) at once, with scan_en and test_mode at 1, both clocks at 5 ns and the
+resets inactive. Chains, lengths and polarities are read from ``build/NAME/scan/chains.txt``.
+For every chain, each bit sampled at scan_out must equal the bit shifted in exactly L cycles
+earlier, inverted where the file says so, over at least 256 bits. Cells are modelled from the
+slow Liberty files (``scripts/sim/scan_shift.py`` writes them into the build folder), with a
+latch model of the clock gate. At the engine the tiles are replaced by shift registers of the
+lengths and polarities of the tile's chains file, so the top's 37 chains are checked through
+its own wiring, and the tile's chains on the tile netlist. SCAN_TILE_CHAINS and SCAN_TOP_CHAINS
+may name other chains files. A copy of the tile's file with chain 3 one flop short fails (128
+of 257 bits wrong).
+
+``make latency`` plays engine_latency in Verilator with a wrapper that probes each tile's drain
+port (``scripts/sim/latency_fe.sv``). For each FORCE word it counts the cycles from drn_valid at
+the tile to force_valid, and it leaves out words during whose flight force_ready was low,
+another tile had a word in the merge, or another word left first. It fails if a word takes more
+than six cycles, or if no word was measured.
+
+Results
+-------
+
+On the RTL and the netlists as they stand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - result
+   * - fourstate
+     - passes at both levels; the first credit comes 129 cycles after the start of a minimum
+       reset, and the first force word follows at cycle 3,859
+   * - scan-sim
+     - passes: 8 tile chains of 1,620 or 1,621 flops, and 37 engine chains (123 to 3,626)
+   * - latency
+     - fails: 96 words measured, worst 11 cycles. The first word of each group takes 5 cycles.
+       The merge lane keeps at most two words between its FIFO and the result queue, so the
+       later words of a group wait in the FIFO behind the first: the third and fourth take 7
+       cycles on near steps, and the second to fourth take 7, 9 and 11 on far steps, where
+       each atom also sends its slow word
 
 Running
 -------

@@ -139,6 +139,17 @@ class TileCase:
             data = self.tile.cfg_read(register)
             self.stim.append(stim_line(OP_CFG_CHECK, (register << 32) | data))
 
+    def cfg_write(self, register, data):
+        self.tile.cfg_write(register, data)
+        self.stim.append(stim_line(OP_CFG_WRITE, (register << 32) | data))
+
+    def cfg_check(self, register):
+        data = self.tile.cfg_read(register)
+        self.stim.append(stim_line(OP_CFG_CHECK, (register << 32) | data))
+
+    def wait_end(self):
+        self.stim.append(stim_line(OP_WAIT_END, self.ends))
+
     def finish(self):
         self.stim.append(stim_line(OP_END, 0))
 
@@ -477,6 +488,7 @@ class StepRunner:
         self.node = node
         self.random = random.Random(seed)
         self.pass_statistics = []
+        self.gap = 0
 
     def run(self, step_index, step_number, far, tables=None, junk=()):
         node = self.node
@@ -510,6 +522,8 @@ class StepRunner:
         out = []
         for word in self.node.commands():
             out += self.case.send(word)
+            if self.gap:
+                self.case.idle(self.gap)
         out += self.case.send(model.pass_end_word())
         after = [tile.statistics for tile in self.case.engine.tiles]
         self.pass_statistics.append([{key: after[t].get(key, 0) - before[t].get(key, 0)
@@ -635,7 +649,232 @@ def engine_short(pair_pipes):
     return case, [tile_case], runner
 
 
-CASES = (engine_workload, engine_near_after_reset, engine_short)
+class TilePasses:
+    """Pair classes of each pass of a tile case, kept as StepRunner keeps them."""
+
+    def __init__(self, case):
+        self.case = case
+        self.pass_statistics = []
+        self.before = {}
+
+    def run(self, force, far, commands, wait=True):
+        for slots, near, far_range in commands:
+            word = model.command_word(self.case.index, slots, near, far_range)
+            self.case.command(model.tile_command_word(word, force, far))
+        self.case.command(model.tile_end_word(force, far))
+        after = dict(self.case.tile.statistics)
+        self.pass_statistics.append([{key: after[key] - self.before.get(key, 0) for key in after}])
+        self.before = after
+        if wait:
+            self.case.wait_end()
+
+
+RANDOM_INNER = 100
+RANDOM_CUTOFF = 200
+RANDOM_HOMES = 64
+RANDOM_STEPS = (1, 0, 1, 0, 0, 1)
+RANDOM_SPREAD = 15000
+CENTRE = (0x800000, 0x800000, 0x800000)
+
+
+def scattered_records(rng):
+    records = []
+    for _ in range(model.RECORDS):
+        position = [CENTRE[axis] + rng.randint(-RANDOM_SPREAD, RANDOM_SPREAD) for axis in range(3)]
+        if rng.random() < 0.04:
+            position[rng.randrange(3)] += rng.choice((-1, 1)) * rng.randint(36000, 80000)
+        records.append([rng.randrange(2), position])
+    return records
+
+
+def load_records(case, rng, records, force):
+    for index, (species, position) in enumerate(records):
+        for axis in range(3):
+            position[axis] += rng.randint(-600, 600)
+        fprime = rng.getrandbits(32) if force else 0
+        case.load(model.record_word(1 << case.index, index, species, tuple(position), fprime))
+
+
+def slot_positions(rng, members, pair_pipes):
+    positions = rng.sample(range(pair_pipes), len(members))
+    slots = [None] * model.SLOTS
+    for position, member in zip(positions, members):
+        slots[position] = member
+    return slots
+
+
+def full_groups(rng, homes, pair_pipes):
+    order = list(homes)
+    rng.shuffle(order)
+    sizes = [pair_pipes] * (len(order) // pair_pipes)
+    # Two groups give a slot to a third, so that holes stand in several positions.
+    sizes[-1] -= 1
+    sizes[-2] -= 1
+    sizes.append(2)
+    groups = []
+    for size in sizes:
+        groups.append(slot_positions(rng, order[:size], pair_pipes))
+        order = order[size:]
+    return groups
+
+
+def corner_groups(rng, homes, pair_pipes):
+    order = list(homes)
+    rng.shuffle(order)
+    shapes = ("short", "near_empty", "far_empty", "both_empty", "short", "wrap")
+    commands = []
+    number = 0
+    while order:
+        size = min(len(order), rng.randint(1, pair_pipes))
+        members, order = order[:size], order[size:]
+        shape = shapes[number % len(shapes)]
+        number += 1
+        near = (rng.randrange(model.RECORDS), rng.randint(1, 7))
+        far = (rng.randrange(model.RECORDS), rng.randint(0, 4))
+        if shape == "near_empty":
+            near = (near[0], 0)
+            far = (far[0], rng.randint(1, 20))
+        elif shape == "far_empty":
+            near = (near[0], rng.randint(8, 20))
+            far = (far[0], 0)
+        elif shape == "both_empty":
+            near = (near[0], 0)
+            far = (far[0], 0)
+        elif shape == "wrap":
+            near = (model.RECORDS - 3, 9)
+        commands.append((slot_positions(rng, members, pair_pipes), near, far))
+    return commands
+
+
+def tile_random(pair_pipes):
+    rng = random.Random(20267)
+    case = TileCase("tile_random", 1, pair_pipes)
+    passes = TilePasses(case)
+    homes = rng.sample(range(model.HOME_SLOTS), RANDOM_HOMES)
+    records = scattered_records(rng)
+
+    case.cfg_write(model.REG_INNER, RANDOM_INNER)
+    case.cfg_write(model.REG_CUTOFF, RANDOM_CUTOFF)
+    case.cfg_check(model.REG_INNER)
+    case.cfg_check(model.REG_CUTOFF)
+    for address in range(model.TABLE_WORDS):
+        case.load(model.coef_word(address, rng.getrandbits(64)))
+
+    # long groups, so that every pipeline sees thousands of pairs of random operands
+    for far in RANDOM_STEPS:
+        for force in (0, 1):
+            load_records(case, rng, records, force)
+            commands = [(slots, (rng.randrange(model.RECORDS), rng.randint(280, 420)),
+                         (rng.randrange(model.RECORDS), rng.randint(100, 200)))
+                        for slots in full_groups(rng, homes, pair_pipes)]
+            passes.run(force, far, commands)
+
+    # a new table, then short, empty and wrapping ranges and a command with no valid slot
+    for address in range(model.TABLE_WORDS):
+        case.load(model.coef_word(address, rng.getrandbits(64)))
+    for force in (0, 1):
+        load_records(case, rng, records, force)
+        commands = corner_groups(rng, homes, pair_pipes)
+        commands.insert(3, ([None] * model.SLOTS, (rng.randrange(model.RECORDS), 5),
+                            (rng.randrange(model.RECORDS), 3)))
+        passes.run(force, 1, commands)
+
+    # Passes that reuse the banks follow one another with no wait, so each command goes out as
+    # soon as a credit allows, and the far flag changes while the last group is still draining.
+    for far in (0, 1, 0, 0, 1, 1, 0):
+        for force in (0, 1):
+            members = rng.sample(homes, rng.randint(2, 2 * pair_pipes))
+            commands = []
+            while members:
+                size = min(len(members), rng.randint(2, pair_pipes))
+                near = (rng.randrange(model.RECORDS), rng.randint(1, 6))
+                far_range = (rng.randrange(model.RECORDS), rng.randint(0, 4))
+                commands.append((slot_positions(rng, members[:size], pair_pipes), near, far_range))
+                members = members[size:]
+            passes.run(force, far, commands, wait=False)
+    case.wait_end()
+
+    # a last step with records loaded again
+    for force in (0, 1):
+        load_records(case, rng, records, force)
+        commands = [(slots, (rng.randrange(model.RECORDS), rng.randint(20, 60)),
+                     (rng.randrange(model.RECORDS), rng.randint(10, 30)))
+                    for slots in full_groups(rng, homes, pair_pipes)]
+        passes.run(force, 0, commands)
+    case.cfg_check(model.REG_PAIRS)
+    case.finish()
+    return case, [], passes
+
+
+ENGINE_RANDOM_STEPS = ((0x7FFE, 1), (0x7FFF, 0), (0x8000, 0), (0x8001, 1), (0x8002, 0))
+
+# Per tile, the home atoms of each command and the ranges it keeps from the node's plan: an
+# empty near range in every tile, and tile 3 with a single command in each pass.
+ENGINE_RANDOM_GROUPS = (
+    (((0, 1, 2, 3), "near_empty"), ((4, 5, 6, 7), "short")),
+    (((0, 1), "both_empty"), ((2, 3, 4, 5), "near_empty"), ((6, 7), "far_empty")),
+    (((3, 2, 1, 0), "planned"), ((4, 5, 6, 7), "near_empty")),
+    (((0, 1, 2, 3), "near_empty"),),
+)
+
+
+def engine_random(pair_pipes):
+    rng = random.Random(20268)
+    case = EngineCase("engine_random", pair_pipes)
+    node = random_node(rng, 8, 60, pair_pipes, 8, 12, RANDOM_INNER, RANDOM_CUTOFF)
+
+    for plan, groups in zip(node.tiles, ENGINE_RANDOM_GROUPS):
+        _, near, far = plan.commands[0]
+        commands = []
+        for members, shape in groups:
+            for first in range(0, len(members), pair_pipes):
+                chunk = [plan.base + member for member in members[first:first + pair_pipes]]
+                slots = chunk + [None] * (model.SLOTS - len(chunk))
+                if shape == "near_empty":
+                    commands.append((slots, (near[0], 0), far))
+                elif shape == "both_empty":
+                    commands.append((slots, (near[0], 0), (far[0], 0)))
+                elif shape == "far_empty":
+                    commands.append((slots, near, (far[0], 0)))
+                elif shape == "short":
+                    commands.append((slots, (near[0], 3), (far[0], 2)))
+                else:
+                    commands.append((slots, near, far))
+        plan.commands = commands
+
+    set_thresholds(case, RANDOM_INNER, RANDOM_CUTOFF)
+    runner = StepRunner(case, node, 20269)
+    for step_index, (number, far) in enumerate(ENGINE_RANDOM_STEPS):
+        runner.run(step_index, number, far, random_tables(rng) if step_index == 0 else None)
+    case.wait_done()
+    check_pairs(case)
+    case.ring_check(model.REG_STATUS)
+    case.finish()
+    return case, [], runner
+
+
+LATENCY_GAP = 150
+
+
+def engine_latency(pair_pipes):
+    rng = random.Random(20270)
+    case = EngineCase("engine_latency", pair_pipes)
+    node = random_node(rng, 8, 60, pair_pipes, 40, 24, RANDOM_INNER, RANDOM_CUTOFF)
+
+    # Each command waits for the one before to leave the engine, so no force word meets another
+    # tile's word at the merge.
+    set_thresholds(case, RANDOM_INNER, RANDOM_CUTOFF)
+    runner = StepRunner(case, node, 20271)
+    runner.gap = LATENCY_GAP
+    for step_index, far in enumerate((1, 0, 1)):
+        runner.run(step_index, 0x0100 + step_index, far, random_tables(rng) if step_index == 0 else None)
+    case.wait_done()
+    case.finish()
+    return case, [], runner
+
+
+CASES = (engine_workload, engine_near_after_reset, engine_short, tile_random, engine_random,
+         engine_latency)
 
 
 def pairs_per_pass(runner):
@@ -649,7 +888,11 @@ def generate(root, pair_pipes, quiet=False):
         case, tile_cases, runner = build(pair_pipes)
         write_case(root, case.name, case.stim, case.expect)
         passes = pairs_per_pass(runner)
-        summary.append((case.name, case.link_words, len(case.stim), len(case.expect),
+        if isinstance(case, TileCase):
+            words = case.load_words + case.command_words
+        else:
+            words = case.link_words
+        summary.append((case.name, words, len(case.stim), len(case.expect),
                         min(min(p) for p in passes), max(max(p) for p in passes), runner))
         for tile_case in tile_cases:
             write_case(root, tile_case.name, tile_case.stim, tile_case.expect)
