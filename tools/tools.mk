@@ -17,3 +17,13 @@ TOOL_CHECK = for tool in gatesyn laypnr poppy eqcheck openroad signoff; do \
 
 # HOOKS
 TOOL_HOOKS := $(wildcard tools/laypnr/*.tcl)
+
+# SIMULATION
+# An optional RTL root (a folder holding a copy of rtl/) runs the same checks on that copy.
+FOURSTATE_CMD = tools/sim/fourstate.sh
+
+# EQUIVALENCE
+# The reference is the RTL as the synthesis tool reads it; the job holds the check's settings.
+EQUIV_REF_CMD = gatesyn ref
+EQUIV_JOB_CMD = tools/eqcheck/job.sh
+EQUIV_CMD = eqcheck --config

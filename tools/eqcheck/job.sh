@@ -1,0 +1,33 @@
+#!/bin/bash
+# Writes the equivalence job for a netlist against its reference, both in the folder in/ below
+# the folder that the check runs in: job.sh TOP 'CLOCKS' 'HELD_INPUTS' LIBERTY...
+set -euo pipefail
+top=$1
+clocks=$2
+held=$3
+shift 3
+
+join() { local IFS=,; echo "$*"; }
+quoted=()
+for lib in "$@"; do quoted+=("'$lib'"); done
+clock_list=()
+for clock in $clocks; do clock_list+=("'$clock'"); done
+constants=()
+for input in $held; do constants+=("$input: 0"); done
+
+cat <<JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [$(join "${quoted[@]}")]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$(join "${clock_list[@]}")]
+constants: {$(join "${constants[@]}")}
+hints: ['in/stages']
+threads: 8
+budget_wall_s: 2400
+JOB
