@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+.PHONY: cts-tile route-tile finish-tile views-tile eqcheck-tile signoff-tile reserve-tile ci-route-tile ci-eqcheck-tile
 .PHONY: all ci-bench-tile ci-bench-top tool-versions pictures synth-tile floorplan-tile place-tile abstract-tile check-tile \
         synth-top floorplan-top place-top check-top libs early-tile early-top ci clean FORCE
 
@@ -110,7 +111,7 @@ flow_run = FLOW_DESIGN=$(1) FLOW_OUT=$(2) FLOW_BLOCK=$(CURDIR)/flow/$(1) \
   FLOW_MACRO_LEFS="$(RAM_LEFS) $(5)" FLOW_MACRO_LIBS="$(RAM_LIB_PATHS)" \
   FLOW_SDC=$(CURDIR)/constraints/$(1).sdc \
   taskset -c $(3) $(PNR_CMD) -log $(2)/logs/$(notdir $(basename $(4))).log $(CURDIR)/$(4) \
-  | { grep -E '^(tile|strips|channels?|lane|[0-9]_[a-z_]+:)'; true; } \
+  | { grep -E '^(tile|strips|channels?|lane|[0-9]_[0-9a-z_]+:)'; true; } \
   || (tail -40 $(2)/logs/$(notdir $(basename $(4))).log; exit 1)
 
 TILE_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/mocoa_tile/*.tcl) $(TOOL_HOOKS)
@@ -118,6 +119,9 @@ TOP_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/mocoa_fe/*.tcl) $(TOOL_HO
 
 floorplan-tile: $(TILE)/2_floorplan.odb
 place-tile: $(TILE)/3_place.odb $(TILE)/pictures/3_place.png
+cts-tile: $(TILE)/4_cts.odb
+route-tile: $(TILE)/5_3_eco.odb
+finish-tile: $(TILE)/6_final.odb $(TILE)/pictures/6_final.png
 abstract-tile: $(TILE)/mocoa_tile.lef
 
 $(TILE)/stamps/floorplan: FORCE $(TILE)/synth/netlist.v
@@ -127,11 +131,109 @@ $(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@FLOW_NETLIST=$(CURDIR)/$(TILE)/synth/netlist.v FLOW_FIGURES=$(CURDIR)/$(TILE)/synth/figures.txt $(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/floorplan.tcl)
 
-$(TILE)/stamps/place: FORCE $(TILE)/2_floorplan.odb
-	@scripts/hash_inputs.sh $@ $(TILE)/2_floorplan.odb $(TILE_FLOW) flow/place.tcl constraints/mocoa_tile.sdc
+# Scan flops go in after the floorplan and are stitched after a first placement; the tile's
+# placement starts from that database.
+$(TILE)/stamps/scan: FORCE $(TILE)/2_floorplan.odb
+	@scripts/hash_inputs.sh $@ $(TILE)/2_floorplan.odb $(TILE_FLOW) flow/scan.tcl constraints/mocoa_tile.sdc
+
+$(TILE)/2_1_scan.odb: $(TILE)/stamps/scan
+	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/scan.tcl)
+
+$(TILE)/stamps/place: FORCE $(TILE)/2_1_scan.odb
+	@scripts/hash_inputs.sh $@ $(TILE)/2_1_scan.odb $(TILE_FLOW) flow/place.tcl constraints/mocoa_tile.sdc
 
 $(TILE)/3_place.odb: $(TILE)/stamps/place
-	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/place.tcl)
+	@FLOW_PLACE_FROM=2_1_scan $(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/place.tcl)
+
+# TILE BACK END
+# Each stage starts from the database of the one before and keeps its own.
+$(TILE)/stamps/cts: FORCE $(TILE)/3_place.odb
+	@scripts/hash_inputs.sh $@ $(TILE)/3_place.odb $(TILE_FLOW) flow/cts.tcl constraints/mocoa_tile.sdc
+
+$(TILE)/4_cts.odb: $(TILE)/stamps/cts
+	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/cts.tcl)
+
+$(TILE)/stamps/grt: FORCE $(TILE)/4_cts.odb
+	@scripts/hash_inputs.sh $@ $(TILE)/4_cts.odb $(TILE_FLOW) flow/global_route.tcl constraints/mocoa_tile.sdc
+
+$(TILE)/5_1_grt.odb: $(TILE)/stamps/grt
+	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/global_route.tcl)
+
+$(TILE)/stamps/route: FORCE $(TILE)/5_1_grt.odb
+	@scripts/hash_inputs.sh $@ $(TILE)/5_1_grt.odb $(TILE_FLOW) flow/route.tcl constraints/mocoa_tile.sdc
+
+$(TILE)/5_2_route.odb: $(TILE)/stamps/route
+	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/route.tcl)
+
+$(TILE)/stamps/eco: FORCE $(TILE)/5_2_route.odb
+	@scripts/hash_inputs.sh $@ $(TILE)/5_2_route.odb $(TILE_FLOW) flow/eco.tcl constraints/mocoa_tile.sdc
+
+$(TILE)/5_3_eco.odb: $(TILE)/stamps/eco
+	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/eco.tcl)
+
+$(TILE)/stamps/finish: FORCE $(TILE)/5_3_eco.odb
+	@scripts/hash_inputs.sh $@ $(TILE)/5_3_eco.odb $(TILE_FLOW) flow/finish.tcl constraints/mocoa_tile.sdc
+
+$(TILE)/6_final.odb: $(TILE)/stamps/finish
+	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/finish.tcl)
+
+# HAND-OFF VIEWS OF THE TILE
+# Timing views are written one corner a session, from the constraints without port drivers
+# and derates; the abstract and the constraints as sign-off reads them come from one more.
+TILE_CORNERS := slow typical fast
+corner_libs = $(call libs_of,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)))
+TILE_VIEWS := $(TILE)/views/mocoa_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views/mocoa_tile_$(corner).lib)
+views-tile: $(TILE_VIEWS)
+
+$(TILE)/views/views.sdc: constraints/mocoa_tile.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $< > $@
+
+$(TILE)/views/mocoa_tile_%.lib: $(TILE)/6_final.odb $(TILE)/views/views.sdc flow/views.tcl
+	@FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBS="$(call corner_libs,$*)" FLOW_VIEW_SDC=$(CURDIR)/$(TILE)/views/views.sdc \
+	  $(call flow_run,mocoa_tile,$(CURDIR)/$(TILE),$(TILE_CPUS),flow/views.tcl)
+
+$(TILE)/views/mocoa_tile.lef: $(TILE)/6_final.odb flow/views.tcl
+	@FLOW_VIEW_LAYOUT=1 FLOW_VIEW_CORNER=typical FLOW_VIEW_LIBS="$(TYPICAL_LIBS)" \
+	  $(call flow_run,mocoa_tile,$(CURDIR)/$(TILE),$(TILE_CPUS),flow/views.tcl)
+
+# SIGN-OFF OF THE TILE
+# The whole sign-off run, then the paths that the late change will lengthen: each group of them
+# must keep 60 ps of setup slack at SS on the final layout.
+signoff-tile: $(TILE)/6_final.odb libs
+	signoff run signoff/mocoa_tile.toml
+	@$(MAKE) --no-print-directory reserve-tile
+
+reserve-tile: $(TILE)/6_final.odb
+	@grep 'worst setup slack' $(TILE)/reports/6_final_reserve.txt
+	@awk '/worst setup slack/ { if ($$(NF-3) + 0 < 60.0) short = 1 } END { exit short }' $(TILE)/reports/6_final_reserve.txt
+
+# EQUIVALENCE OF THE TILE
+# The last netlist against the RTL, with scan held off and the scan outputs taken off both sides.
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# path of the build folder with its inputs one folder below.
+EQUIV_TILE_NETLIST ?= $(TILE)/6_final_logic.v
+EQUIV_TILE := $(TILE)/equivalence/$(basename $(notdir $(EQUIV_TILE_NETLIST)))
+eqcheck-tile: $(EQUIV_TILE)/passed
+
+$(EQUIV_TILE)/passed: $(EQUIV_TILE_NETLIST) $(TILE_RTL) $(RAM_LIBS) scripts/drop_ports.py
+	@rm -rf $(EQUIV_TILE) && mkdir -p $(EQUIV_TILE)/in
+	@echo "equivalence of $(EQUIV_TILE_NETLIST) with the RTL: $(EQUIV_TILE)/equivalence.log"
+	@$(PYTHON) scripts/drop_ports.py $(EQUIV_TILE_NETLIST) scan_out > $(EQUIV_TILE)/in/netlist.v
+	@cp -r $(TILE)/synth/stages $(EQUIV_TILE)/in/stages
+	@cp $(RAM_LIBS) $(EQUIV_TILE)/in/
+	@$(EQUIV_REF_CMD) --top mocoa_tile $(addprefix --lib ,$(SLOW_LIBS) $(addprefix $(EQUIV_TILE)/in/,$(notdir $(RAM_LIBS)))) \
+	  --remove-port scan_out -o $(EQUIV_TILE)/in/reference.v $(TILE_RTL) > $(EQUIV_TILE)/reference.log 2>&1 \
+	  || (tail -20 $(EQUIV_TILE)/reference.log; exit 1)
+	@$(EQUIV_JOB_CMD) mocoa_tile clk "scan_en test_mode" $(SLOW_LIBS) $(addprefix in/,$(notdir $(RAM_LIBS))) \
+	  > $(EQUIV_TILE)/in/job.yaml
+	@cd $$(realpath $(EQUIV_TILE)) && taskset -c $(TILE_CPUS) $(EQUIV_CMD) in/job.yaml > equivalence.log 2>&1 \
+	  || (tail -30 equivalence.log; exit 1)
+	@tail -3 $(EQUIV_TILE)/equivalence.log
+	@touch $@
+
+$(TILE)/pictures/6_final.png: $(TILE)/6_final.odb flow/picture.tcl
+	$(MAKE) --no-print-directory pictures DESIGN=mocoa_tile STAGE=6_final
 
 $(TILE)/pictures/3_place.png: $(TILE)/3_place.odb flow/picture.tcl
 	$(MAKE) --no-print-directory pictures DESIGN=mocoa_tile STAGE=3_place
@@ -139,25 +241,79 @@ $(TILE)/pictures/3_place.png: $(TILE)/3_place.odb flow/picture.tcl
 $(TILE)/mocoa_tile.lef: $(TILE)/3_place.odb flow/abstract.tcl
 	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/abstract.tcl)
 
+# TOP
+# The top is built on the tile's hand-off views: its abstract, and a timing view for each
+# corner that the flow loads. TOP_TILE may name a kept copy of the tile's build folder, with
+# its views and GDS.
+TOP_TILE ?= $(TILE)
+TOP_TILE_VIEWS := $(TOP_TILE)/views/mocoa_tile.lef $(foreach corner,$(TILE_CORNERS),$(TOP_TILE)/views/mocoa_tile_$(corner).lib)
+TOP_TILE_LEF := $(CURDIR)/$(TOP_TILE)/views/mocoa_tile.lef
+top_run = FLOW_SLOW_BLOCK_LIBS=$(CURDIR)/$(TOP_TILE)/views/mocoa_tile_slow.lib \
+  FLOW_FAST_BLOCK_LIBS=$(CURDIR)/$(TOP_TILE)/views/mocoa_tile_fast.lib \
+  $(call flow_run,mocoa_fe,$(CURDIR)/$(TOP),$(TOP_CPUS),$(1),$(TOP_TILE_LEF))
+
 floorplan-top: $(TOP)/2_floorplan.odb
 place-top: $(TOP)/3_place.odb $(TOP)/pictures/3_place.png
 
-$(TOP)/stamps/floorplan: FORCE $(TOP)/synth/netlist.v $(TILE)/mocoa_tile.lef
-	@scripts/hash_inputs.sh $@ $(TOP)/synth/netlist.v $(TILE)/mocoa_tile.lef $(TOP_FLOW) flow/floorplan.tcl constraints/mocoa_fe.sdc $(RAM_LIBS)
+$(TOP)/stamps/floorplan: FORCE $(TOP)/synth/netlist.v $(TOP_TILE_VIEWS)
+	@scripts/hash_inputs.sh $@ $(TOP)/synth/netlist.v $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/floorplan.tcl constraints/mocoa_fe.sdc $(RAM_LIBS)
 
 $(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@FLOW_NETLIST=$(CURDIR)/$(TOP)/synth/netlist.v FLOW_FIGURES=$(CURDIR)/$(TOP)/synth/figures.txt \
-	  $(call flow_run,mocoa_fe,$(CURDIR)/$(@D),$(TOP_CPUS),flow/floorplan.tcl,$(CURDIR)/$(TILE)/mocoa_tile.lef)
+	  $(call top_run,flow/floorplan.tcl)
 
-$(TOP)/stamps/place: FORCE $(TOP)/2_floorplan.odb
-	@scripts/hash_inputs.sh $@ $(TOP)/2_floorplan.odb $(TOP_FLOW) flow/place.tcl constraints/mocoa_fe.sdc
+$(TOP)/stamps/scan: FORCE $(TOP)/2_floorplan.odb
+	@scripts/hash_inputs.sh $@ $(TOP)/2_floorplan.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/scan.tcl constraints/mocoa_fe.sdc
+
+$(TOP)/2_1_scan.odb: $(TOP)/stamps/scan
+	@$(call top_run,flow/scan.tcl)
+
+$(TOP)/stamps/place: FORCE $(TOP)/2_1_scan.odb
+	@scripts/hash_inputs.sh $@ $(TOP)/2_1_scan.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/place.tcl constraints/mocoa_fe.sdc
 
 $(TOP)/3_place.odb: $(TOP)/stamps/place
-	@$(call flow_run,mocoa_fe,$(CURDIR)/$(@D),$(TOP_CPUS),flow/place.tcl,$(CURDIR)/$(TILE)/mocoa_tile.lef)
+	@FLOW_PLACE_FROM=2_1_scan $(call top_run,flow/place.tcl)
 
 $(TOP)/pictures/3_place.png: $(TOP)/3_place.odb flow/picture.tcl
 	$(MAKE) --no-print-directory pictures DESIGN=mocoa_fe STAGE=3_place
+
+# TOP BACK END
+# As in the tile, each stage starts from the database of the one before and keeps its own.
+
+cts-top: $(TOP)/4_cts.odb
+route-top: $(TOP)/5_3_eco.odb
+finish-top: $(TOP)/6_final.odb
+
+$(TOP)/stamps/cts: FORCE $(TOP)/3_place.odb
+	@scripts/hash_inputs.sh $@ $(TOP)/3_place.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/cts.tcl constraints/mocoa_fe.sdc
+
+$(TOP)/4_cts.odb: $(TOP)/stamps/cts
+	@$(call top_run,flow/cts.tcl)
+
+$(TOP)/stamps/grt: FORCE $(TOP)/4_cts.odb
+	@scripts/hash_inputs.sh $@ $(TOP)/4_cts.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/global_route.tcl constraints/mocoa_fe.sdc
+
+$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
+	@$(call top_run,flow/global_route.tcl)
+
+$(TOP)/stamps/route: FORCE $(TOP)/5_1_grt.odb
+	@scripts/hash_inputs.sh $@ $(TOP)/5_1_grt.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/route.tcl constraints/mocoa_fe.sdc
+
+$(TOP)/5_2_route.odb: $(TOP)/stamps/route
+	@$(call top_run,flow/route.tcl)
+
+$(TOP)/stamps/eco: FORCE $(TOP)/5_2_route.odb
+	@scripts/hash_inputs.sh $@ $(TOP)/5_2_route.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/eco.tcl constraints/mocoa_fe.sdc
+
+$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
+	@$(call top_run,flow/eco.tcl)
+
+$(TOP)/stamps/finish: FORCE $(TOP)/5_3_eco.odb
+	@scripts/hash_inputs.sh $@ $(TOP)/5_3_eco.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) $(TOP_TILE)/6_final.gds flow/finish.tcl constraints/mocoa_fe.sdc
+
+$(TOP)/6_final.odb: $(TOP)/stamps/finish $(TOP_TILE)/6_final.gds
+	@FLOW_TILE_GDS=$(CURDIR)/$(TOP_TILE)/6_final.gds $(call top_run,flow/finish.tcl)
 
 # PICTURES
 # The layout and the placement congestion (RUDY) map of one stage, from its DEF.
@@ -165,7 +321,7 @@ pictures:
 	@mkdir -p $(BUILD)/$(DESIGN)/pictures
 	@echo "pictures of $(DESIGN): $(BUILD)/$(DESIGN)/pictures/$(STAGE)*.png"
 	@FLOW_DEF=$(CURDIR)/$(BUILD)/$(DESIGN)/$(STAGE).def FLOW_PICTURES=$(CURDIR)/$(BUILD)/$(DESIGN)/pictures/$(STAGE) \
-	  FLOW_MACRO_LEFS="$(RAM_LEFS) $(if $(filter mocoa_fe,$(DESIGN)),$(CURDIR)/$(TILE)/mocoa_tile.lef)" \
+	  FLOW_MACRO_LEFS="$(RAM_LEFS) $(if $(filter mocoa_fe,$(DESIGN)),$(TOP_TILE_LEF))" \
 	  $(PICTURE_CMD) $(CURDIR)/flow/picture.tcl > $(BUILD)/$(DESIGN)/logs/picture_$(STAGE).log 2>&1 \
 	  || (tail -20 $(BUILD)/$(DESIGN)/logs/picture_$(STAGE).log; exit 1)
 
@@ -179,9 +335,22 @@ check-tile: $(TILE)/3_place.odb
 	@grep -q ': 0 failed$$' $(TILE)/reports/check_floorplan.txt
 
 check-top: $(TOP)/3_place.odb
-	@$(call check_env,mocoa_fe,$(CURDIR)/$(TILE)/mocoa_tile.lef) openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
+	@$(call check_env,mocoa_fe,$(TOP_TILE_LEF)) openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
 	  | tee $(TOP)/reports/check_floorplan.txt
 	@grep -q ': 0 failed$$' $(TOP)/reports/check_floorplan.txt
+
+# The routed tile against what CI holds it to, on the last database that CI builds.
+ci-route-tile: $(TILE)/5_3_eco.odb
+	@FLOW_MACRO_LEFS="$(RAM_LEFS)" FLOW_MACRO_LIBS="$(RAM_LIB_PATHS)" CHECK_DESIGN=mocoa_tile \
+	  CHECK_DEF=$(CURDIR)/$(TILE)/5_3_eco.def CHECK_SPEF=$(CURDIR)/$(TILE)/5_3_eco.spef \
+	  CHECK_SDC=$(CURDIR)/constraints/mocoa_tile.sdc CHECK_DRC_REPORT=$(CURDIR)/$(TILE)/reports/5_3_eco_drc.rpt \
+	  CHECK_PENDING=$(CURDIR)/signoff/pending \
+	  taskset -c $(TILE_CPUS) openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_route.tcl \
+	  | grep -E '^(pass|FAIL|      |route check)' | tee $(TILE)/reports/check_route.txt
+	@grep -q ': 0 failed$$' $(TILE)/reports/check_route.txt
+
+ci-eqcheck-tile: $(TILE)/5_3_eco.odb
+	@$(MAKE) --no-print-directory eqcheck-tile EQUIV_TILE_NETLIST=$(TILE)/5_3_eco_logic.v
 
 early-tile: $(TILE)/3_place.odb
 	signoff run signoff/mocoa_tile.toml --early $(TILE)/3_place.def
@@ -189,9 +358,32 @@ early-tile: $(TILE)/3_place.odb
 early-top: $(TOP)/3_place.odb
 	signoff run signoff/mocoa_fe.toml --early $(TOP)/3_place.def
 
+# VERIFICATION SCRIPTS
+# Checks that sign-off does not make: the four-state simulation from X (FOURSTATE_RTL may name a
+# folder that holds a copy of rtl/), the scan shift through every chain of the final netlists,
+# and the six-cycle force-word latency.
+.PHONY: fourstate scan-sim latency
+SCAN_TILE_CHAINS ?= $(TILE)/scan/chains.txt
+SCAN_TOP_CHAINS ?= $(TOP)/scan/chains.txt
+scan_models = --libs "$(SLOW_LIBS)" --models models/fakeram_256x128.v models/fakeram_256x64.v
+
+fourstate:
+	$(FOURSTATE_CMD) $(FOURSTATE_RTL)
+
+scan-sim: $(TILE)/6_final.odb $(TOP)/6_final.odb
+	$(PYTHON) scripts/sim/scan_shift.py --top mocoa_tile --netlist $(TILE)/6_final_logic.v \
+	  --chains $(SCAN_TILE_CHAINS) $(scan_models) --out $(BUILD)/scan_sim/mocoa_tile
+	$(PYTHON) scripts/sim/scan_shift.py --top mocoa_fe --netlist $(TOP)/6_final_logic.v \
+	  --chains $(SCAN_TOP_CHAINS) $(scan_models) --block mocoa_tile --block-netlist $(TOP_TILE)/6_final_logic.v \
+	  --block-chains $(TOP_TILE)/scan/chains.txt --block-chain-base 0 8 16 24 --out $(BUILD)/scan_sim/mocoa_fe
+
+latency:
+	scripts/sim/latency.sh
+
 # CI
 # Each part runs even where an earlier one failed (make -k), and CI fails if any did.
-ci: tool-check model-test ci-bench-tile ci-bench-top place-tile place-top early-tile early-top check-tile check-top
+ci: tool-check model-test ci-bench-tile ci-bench-top place-tile place-top early-tile early-top check-tile check-top \
+    route-tile ci-route-tile ci-eqcheck-tile
 
 model-test:
 	$(PYTHON) -m unittest discover -s model

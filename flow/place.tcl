@@ -2,7 +2,7 @@ source [file dirname [info script]]/lib/common.tcl
 run_hook session
 
 load_technology
-read_db $::flow_out/2_floorplan.odb
+read_db $::flow_out/[flow_var FLOW_PLACE_FROM 2_floorplan].odb
 read_constraints
 source $::flow_block/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

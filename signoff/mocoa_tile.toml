@@ -5,6 +5,12 @@ design = "designs/mocoa_tile.json"
 synth = "build/mocoa_tile/synth/netlist.v"
 def = "build/mocoa_tile/6_final.def"
 gds = "build/mocoa_tile/6_final.gds"
+# The hand-off views that the top uses, written by make views-tile from the same layout:
+#   build/mocoa_tile/views/mocoa_tile.lef                  abstract
+#   build/mocoa_tile/views/mocoa_tile_{slow,typical,fast}.lib   timing, one corner a session
+#   build/mocoa_tile/views/mocoa_tile.sdc                  constraints behind the tree
+#   build/mocoa_tile/6_final.spef                          parasitics
+#   build/mocoa_tile/6_final_logic.v                       netlist without fill and taps
 
 # MODES
 [[mode]]
@@ -51,6 +57,29 @@ input_ns = [0.0, 1.5]
 output_ns = [0.0, 1.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+    "cmd_data[0]", "cmd_data[1]", "cmd_data[2]", "cmd_data[3]", "cmd_data[4]", "cmd_data[5]", "cmd_data[6]", "cmd_data[7]",
+    "cmd_data[8]", "cmd_data[9]", "cmd_data[10]", "cmd_data[11]", "cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]",
+    "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]",
+    "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]",
+    "cmd_data[32]", "cmd_data[33]", "cmd_data[34]", "cmd_data[35]", "cmd_data[36]", "cmd_data[37]", "cmd_data[38]", "cmd_data[39]",
+    "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]",
+]
+reason = "command word bits 43:0 are reserved and the tile never reads them"
+
+[[allow]]
+what = "unread_input"
+names = ["ld_data[104]", "ld_data[105]", "ld_data[106]", "ld_data[107]", "ld_data[108]"]
+reason = "bits 108:104 of a record or coefficient word carry no field"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile has no reset synchronizer or test mux, so test_mode is read only at the top"
 
 # SCAN
 [[inserted]]

@@ -18,17 +18,18 @@ proc run_hook {name} {
 }
 
 # TECHNOLOGY AND CORNERS
-# Setup is repaired at the slow corner and hold at the fast one; the SRAM views serve both.
+# Setup is repaired at the slow corner and hold at the fast one; the SRAM views serve both. A
+# hardened block has a view for each corner (FLOW_SLOW_BLOCK_LIBS, FLOW_FAST_BLOCK_LIBS).
 proc load_technology {} {
     read_lef [flow_var FLOW_TECH_LEF]
     foreach lef [concat [flow_var FLOW_CELL_LEFS] [flow_var FLOW_MACRO_LEFS]] {
         read_lef $lef
     }
     define_corners slow fast
-    foreach lib [concat [flow_var FLOW_SLOW_LIBS] [flow_var FLOW_MACRO_LIBS]] {
+    foreach lib [concat [flow_var FLOW_SLOW_LIBS] [flow_var FLOW_MACRO_LIBS] [flow_var FLOW_SLOW_BLOCK_LIBS]] {
         read_liberty -corner slow $lib
     }
-    foreach lib [concat [flow_var FLOW_FAST_LIBS] [flow_var FLOW_MACRO_LIBS]] {
+    foreach lib [concat [flow_var FLOW_FAST_LIBS] [flow_var FLOW_MACRO_LIBS] [flow_var FLOW_FAST_BLOCK_LIBS]] {
         read_liberty -corner fast $lib
     }
 }
@@ -46,6 +47,16 @@ proc save_stage {name} {
     write_db $::flow_out/$name.odb
     write_def $::flow_out/$name.def
     write_verilog $::flow_out/$name.v
+}
+
+# PARASITICS
+# The timer reads extracted parasitics from a SPEF file, for each corner on its own.
+proc read_extraction {name} {
+    extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+    write_spef $::flow_out/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::flow_out/$name.spef
+    }
 }
 
 # QUERIES
@@ -151,5 +162,15 @@ proc report_timing_to {name} {
     report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded -fields {fanout cap slew} \
         -digits 1 >> $path
     report_design_area >> $path
+    puts "$name: $summary"
+}
+
+proc report_hold_to {name} {
+    set path $::flow_out/reports/$name.txt
+    set summary [format "hold WNS %.1f ps, TNS %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+    set handle [open $path a]
+    puts $handle "\n$summary"
+    close $handle
+    report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded -digits 1 >> $path
     puts "$name: $summary"
 }

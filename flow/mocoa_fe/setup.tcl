@@ -30,3 +30,67 @@ set clock_layers M4-M7
 
 # PLACEMENT
 set place_density 0.60
+
+# SCAN
+# Four chains on clk and one on ring_clk, on scan_in[32..36] and scan_out[32..36] at the south
+# edge. The west strip holds one clk chain and the east strip three, so that no chain crosses the
+# tile column; the ring chain stays in ring_if at the north end of the west strip. The tiles'
+# chains reach scan_in[0..31] and scan_out[0..31] by the RTL's own wiring.
+set scan_port_edge south
+set scan_chains {
+    {clk      32 1 {0 150}}
+    {clk      33 3 {150 400}}
+    {ring_clk 36 1}
+}
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_twins {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L \
+                DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L}
+set scan_end_refused {*stage1*}   ;# first stages of synchronizers, which no chain may end on
+
+# Synthesis bars the scan flops; once they are in, repair may size them.
+unset_dont_use [get_lib_cells {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}]
+
+# The flow runs the functional clocks with scan_en free, so that shift paths get hold repair.
+# scan_en itself changes only between shift cycles and is held by case analysis in both of
+# sign-off's modes, so the flow bounds its paths by the shift period less the port's 1.5 ns
+# shift budget. At the functional period the 500 um tree from the south edge cannot reach the
+# north end of the strips.
+set_max_delay 3500.0 -from [get_ports scan_en]
+
+# Once the chains stand, the enable gets a tree of its own (up to 24 pins a leaf, four branches
+# a node) and every input port that switches gets a buffer.
+set scan_level_steps [list $::flow_block/enable_tree.tcl $::flow_block/port_buffers.tcl]
+set enable_leaf_loads 24
+set enable_leaf_buffer BUFx4f_ASAP7_75t_L
+set enable_branch_buffer BUFx8_ASAP7_75t_L
+set port_buffer BUFx4f_ASAP7_75t_L
+
+# CLOCK TREE
+# As in the tile: LVT buffers on M5-priced trunks, slew aimed below the 60 ps that sign-off
+# allows at the typical corner, skew within the window that sign-off gives port registers.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_max_slew 60.0
+set cts_max_skew 25.0
+set clock_macros {fakeram_256x128 fakeram_256x64}
+
+# REPAIR MARGINS
+set setup_margin 10.0
+set hold_margin 10.0
+
+# ROUTING
+# Signals between the strips cross the column only in the channels between the tiles, on the
+# horizontal layers; over the tiles only M7 is free.
+set route_adjustments {M2-M7 0.25}
+set route_gate_ps -20.0       ;# worst setup or hold slack at global route that detailed routing may start from
+set eco_rounds 2              ;# rounds of the ECO stage on the routed database, when slack is short
+
+# FINISH
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set physical_cells [concat $fill_cells TAPCELL_ASAP7_75t_L]
+set gds_cells [list $::flow_platform/gds/asap7sc7p5t_28_L_220121a.gds $::flow_platform/gds/asap7sc7p5t_28_SL_220121a.gds]
+set gds_empty_cells {fakeram_256x.*}   ;# the kit ships no layout of its SRAMs
+# The tiles' layout is merged in from the tile's own final GDS, which make names.
+if {[flow_var FLOW_TILE_GDS] ne ""} { lappend gds_cells [flow_var FLOW_TILE_GDS] }

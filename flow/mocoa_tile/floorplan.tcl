@@ -84,6 +84,11 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $drain_low [expr {$drain_low + $drain_span}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
+# ROOM FOR THE LATE CHANGE
+# Free sites beside the local threshold registers, the species registers and tile_cfg's inner
+# threshold are kept by placement padding, which lasts a session only and so stands in
+# setup.tcl, which every stage sources.
+
 # TAPS AND KEEP-OUTS
 # Rows end a halo away from each macro; the tap at each row end also serves as its end cap.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

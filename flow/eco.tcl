@@ -1,0 +1,40 @@
+source [file dirname [info script]]/lib/common.tcl
+run_hook session
+
+load_technology
+read_db $::flow_out/5_2_route.odb
+set ::clock_tree_built 1
+read_constraints
+source $::flow_block/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+read_extraction 5_3_eco_start
+report_timing_to 5_3_eco_start
+report_hold_to 5_3_eco_start
+
+# ECO ROUND
+# What the routed repair left is mended in place: new and resized cells are legalized among
+# the routed ones, their nets are routed globally and in detail, and the rest keeps its wires.
+set rounds 0
+while {$rounds < $eco_rounds && ([worst_slack -max] < 0 || [worst_slack -min] < 0)} {
+    incr rounds
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::flow_out/reports/5_3_eco_drc.rpt -verbose 1
+    read_extraction 5_3_eco_round
+    puts [format "5_3_eco: round %d, setup WNS %.1f ps, hold WNS %.1f ps" $rounds [worst_slack -max] [worst_slack -min]]
+}
+puts "5_3_eco: $rounds rounds"
+
+# The router's own check of the routed database, and a netlist without the physical cells for
+# the equivalence check.
+drt::check_drc -output_file $::flow_out/reports/5_3_eco_drc.rpt
+save_stage 5_3_eco
+write_verilog -remove_cells $physical_cells $::flow_out/5_3_eco_logic.v
+read_extraction 5_3_eco
+report_timing_to 5_3_eco
+report_hold_to 5_3_eco
