@@ -389,10 +389,10 @@ model-test:
 	$(PYTHON) -m unittest discover -s model
 
 ci-bench-tile: libs
-	signoff run signoff/mocoa_tile.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/mocoa_tile.bench
+	signoff run signoff/mocoa_tile.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/mocoa_tile.bench
 
 ci-bench-top: libs
-	signoff run signoff/mocoa_fe.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/mocoa_fe.bench
+	signoff run signoff/mocoa_fe.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/mocoa_fe.bench
 
 tool-versions:
 	@$(TOOL_VERSIONS)

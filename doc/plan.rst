@@ -74,6 +74,18 @@ synchronizers, with the request's address and data and the response's data held 
 handshake, and the clk side's in-reset flag. Each crossing is bounded in the constraints by a
 maximum delay of one clk period, without clock latency, and has no hold check.
 
+Clock tree
+----------
+
+The tile's clock enters at the west edge, and its farthest register lies about 250 um east and
+60 um north or south of it. Its 12,963 sinks at up to 64 per leaf, with a fanout of about 8 per
+level, give about five buffer levels plus one clock-gate level. At SS a buffer stage with its wire
+costs 30 to 40 ps and a clock gate about 40 ps, so the insertion-delay target is about 300 ps at
+SS. The SRAMs' clock pins are taken off the net while the tree is built, and each SRAM then gets
+its own buffer beside its clock pin, driven from the nearest leaf of the ungated register tree,
+so that the macros are not clocked early on a tree of their own. The port budgets follow the tree:
+the constraints are read again once it is built.
+
 Stage budget
 ------------
 
@@ -162,6 +174,27 @@ channel) and holds the staging banks, link_rx, the distributor, pass_sched and, 
 under the ring ports, ring_if. The east strip is 51.8 um and holds one slow-cache bank centred on
 each tile's drain pins, force_merge at the middle of the east edge, and the embedding table between
 the middle two cache banks. The die is 333.6 x 537.8 um.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit c906b4d, after the force-word latency fix that the project's latency
+check called for. Later RTL changes need a reason from a report, a review or a failing test. The
+frozen netlists give these outlines at 62% utilization (cells with scan flops plus macros over the
+core):
+
+========== ============================================= ============= =========================
+level      cells with scan flops + macros (um2)          core (um2)    outline
+========== ============================================= ============= =========================
+mocoa_tile 10,393 + 8,427                                30,336        245.5 x 123.7 um core, 2:1
+mocoa_fe   7,590 + 9,129 + 4 tiles of 31,159             227,990       424 x 538 um at the
+                                                                       column's height
+========== ============================================= ============= =========================
+
+The tile is built to that outline. The top is built narrower, 333.6 x 537.8 um, at 79% placed
+utilization counting the tiles as macros: its height is set by the column of tiles and the 12 um
+channel limit, and its strips need only the width of their banks and channels, with the top's own
+cells at about 60% density there.
 
 Power
 -----

@@ -4,3 +4,4 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 003,mocoa_fe,rtl,,,,,,,c906b4d,"force-word latency check: worst 11 cycles before, 5 after the merge lane fix"
 004,mocoa_tile,final,32.8,0.0,9.8,0,0,20274,4615a0e,"first GDS with scan and routing; sign-off failed on VSS drop 0.61% and unlisted unread inputs"
 005,mocoa_tile,final,34.0,0.0,9.2,0,0,20288,4615a0e,"M5 straps at 1.35 um; drop 0.21% and 0.30%; SIGNOFF PASS"
+006,mocoa_tile,signoff,34.0,0.0,9.2,0,0,11862,67b65cc,"whole sign-off: SIGNOFF PASS"
