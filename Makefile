@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: cts-tile route-tile finish-tile views-tile eqcheck-tile signoff-tile reserve-tile ci-route-tile ci-eqcheck-tile
+.PHONY: cts-tile route-tile finish-tile views-tile equiv-tile signoff-tile reserve-tile ci-route-tile ci-equiv-tile
+.PHONY: cts-top route-top finish-top equiv-top signoff-top ci-route-top ci-equiv-top flat-timing-top clock-slew-top signoff
 .PHONY: all ci-bench-tile ci-bench-top tool-versions pictures synth-tile floorplan-tile place-tile abstract-tile check-tile \
         synth-top floorplan-top place-top check-top libs early-tile early-top ci clean FORCE
 
@@ -214,7 +215,7 @@ reserve-tile: $(TILE)/6_final.odb
 # path of the build folder with its inputs one folder below.
 EQUIV_TILE_NETLIST ?= $(TILE)/6_final_logic.v
 EQUIV_TILE := $(TILE)/equivalence/$(basename $(notdir $(EQUIV_TILE_NETLIST)))
-eqcheck-tile: $(EQUIV_TILE)/passed
+equiv-tile: $(EQUIV_TILE)/passed
 
 $(EQUIV_TILE)/passed: $(EQUIV_TILE_NETLIST) $(TILE_RTL) $(RAM_LIBS) scripts/drop_ports.py
 	@rm -rf $(EQUIV_TILE) && mkdir -p $(EQUIV_TILE)/in
@@ -283,7 +284,7 @@ $(TOP)/pictures/3_place.png: $(TOP)/3_place.odb flow/picture.tcl
 
 cts-top: $(TOP)/4_cts.odb
 route-top: $(TOP)/5_3_eco.odb
-finish-top: $(TOP)/6_final.odb
+finish-top: $(TOP)/6_final.odb $(TOP)/scan/chains.txt
 
 $(TOP)/stamps/cts: FORCE $(TOP)/3_place.odb
 	@scripts/hash_inputs.sh $@ $(TOP)/3_place.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/cts.tcl constraints/mocoa_fe.sdc
@@ -314,6 +315,79 @@ $(TOP)/stamps/finish: FORCE $(TOP)/5_3_eco.odb
 
 $(TOP)/6_final.odb: $(TOP)/stamps/finish $(TOP_TILE)/6_final.gds
 	@FLOW_TILE_GDS=$(CURDIR)/$(TOP_TILE)/6_final.gds $(call top_run,flow/finish.tcl)
+
+# The chains as the final layout has them, the tiles' taken from the tile's own chain file.
+$(TOP)/scan/chains.txt: $(TOP)/6_final.odb $(TOP_TILE)/scan/chains.txt scripts/trace_chains.tcl
+	@TRACE_TECH_LEF=$(TECH_LEF) TRACE_CELL_LEFS="$(CELL_LEFS)" TRACE_MACRO_LEFS="$(RAM_LEFS) $(TOP_TILE_LEF)" \
+	  TRACE_DEF=$(TOP)/6_final.def TRACE_BLOCK_CHAINS=$(TOP_TILE)/scan/chains.txt TRACE_OUT=$@ \
+	  taskset -c $(TOP_CPUS) openroad -no_splash -exit -threads 4 scripts/trace_chains.tcl > $(TOP)/logs/trace_chains.log 2>&1 \
+	  || (tail -5 $(TOP)/logs/trace_chains.log; exit 1)
+	@echo "scan chains of mocoa_fe: $@, $$(wc -l < $@) chains"
+
+# SIGN-OFF OF THE TOP
+# The whole run needs the tile's own passing run on the same GDS, so the tile goes first. Flat
+# timing and the clock slew then read both levels' final netlists and parasitics as sign-off
+# extracted them, in every mode at every corner.
+SIGNOFF_TOP_OUT := $(BUILD)/signoff/mocoa_fe
+SIGNOFF_TILE_OUT := $(BUILD)/signoff/mocoa_tile
+SIGNOFF_MODES := func shift
+SIGNOFF_CORNERS := SS TT FF
+FLAT_REPORTS := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(TOP)/flat/timing_$(mode)_$(corner).txt))
+SLEW_REPORTS := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(TOP)/flat/clock_slew_$(mode)_$(corner).txt))
+
+signoff-top: $(TOP)/6_final.odb $(TOP)/scan/chains.txt libs
+	signoff run signoff/mocoa_fe.toml --out $(SIGNOFF_TOP_OUT)
+
+flat-timing-top: $(FLAT_REPORTS)
+	@head -qn1 $^
+
+clock-slew-top: $(SLEW_REPORTS)
+	@cat $^
+
+signoff: signoff-tile signoff-top
+	@$(MAKE) --no-print-directory flat-timing-top clock-slew-top
+
+flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=mocoa_fe FLAT_OUT=$(CURDIR)/$(3) \
+  FLAT_LIBS="$(call libs_of,$(2)) $(RAM_LIB_PATHS)" FLAT_SDC=$(CURDIR)/constraints/mocoa_fe.sdc \
+  FLAT_TOP_NETLIST=$(SIGNOFF_TOP_OUT)/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(2).spef \
+  FLAT_BLOCK_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v FLAT_BLOCK_SPEF=$(SIGNOFF_TILE_OUT)/parasitics/$(2).spef \
+  FLAT_BLOCK_INSTANCES="u_tile0 u_tile1 u_tile2 u_tile3"
+
+$(TOP)/flat/timing_%.txt: scripts/flat_timing.tcl scripts/flat_design.tcl $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TILE_OUT)/report.json
+	@mkdir -p $(@D)
+	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@) \
+	  taskset -c $(TOP_CPUS) sta -no_splash -exit scripts/flat_timing.tcl > $(@D)/timing_$*.log 2>&1 \
+	  || (tail -5 $(@D)/timing_$*.log; exit 1)
+
+$(TOP)/flat/clock_slew_%.txt: scripts/clock_slew.tcl scripts/flat_design.tcl $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TILE_OUT)/report.json
+	@mkdir -p $(@D)
+	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$@) \
+	  taskset -c $(TOP_CPUS) sta -no_splash -exit scripts/clock_slew.tcl > $(@D)/clock_slew_$*.log 2>&1 \
+	  || (tail -5 $(@D)/clock_slew_$*.log; exit 1)
+
+# EQUIVALENCE OF THE TOP
+# The last netlist against the RTL with the tiles as boxes, scan held off and the scan outputs
+# taken off both sides; run like the tile's.
+EQUIV_TOP_NETLIST ?= $(TOP)/6_final_logic.v
+EQUIV_TOP := $(TOP)/equivalence/$(basename $(notdir $(EQUIV_TOP_NETLIST)))
+equiv-top: $(EQUIV_TOP)/passed
+
+$(EQUIV_TOP)/passed: $(EQUIV_TOP_NETLIST) $(TOP_RTL) $(RAM_LIBS) scripts/drop_ports.py
+	@rm -rf $(EQUIV_TOP) && mkdir -p $(EQUIV_TOP)/in
+	@echo "equivalence of $(EQUIV_TOP_NETLIST) with the RTL: $(EQUIV_TOP)/equivalence.log"
+	@$(PYTHON) scripts/drop_ports.py $(EQUIV_TOP_NETLIST) scan_out > $(EQUIV_TOP)/in/netlist.v
+	@cp -r $(TOP)/synth/stages $(EQUIV_TOP)/in/stages
+	@cp $(RAM_LIBS) $(EQUIV_TOP)/in/
+	@$(EQUIV_REF_CMD) --top mocoa_fe --blackbox mocoa_tile \
+	  $(addprefix --lib ,$(SLOW_LIBS) $(addprefix $(EQUIV_TOP)/in/,$(notdir $(RAM_LIBS)))) \
+	  --remove-port scan_out -o $(EQUIV_TOP)/in/reference.v $(TOP_RTL) > $(EQUIV_TOP)/reference.log 2>&1 \
+	  || (tail -20 $(EQUIV_TOP)/reference.log; exit 1)
+	@$(EQUIV_JOB_CMD) mocoa_fe "clk ring_clk" "scan_en test_mode" $(SLOW_LIBS) $(addprefix in/,$(notdir $(RAM_LIBS))) \
+	  > $(EQUIV_TOP)/in/job.yaml
+	@cd $$(realpath $(EQUIV_TOP)) && taskset -c $(TOP_CPUS) $(EQUIV_CMD) in/job.yaml > equivalence.log 2>&1 \
+	  || (tail -30 equivalence.log; exit 1)
+	@tail -3 $(EQUIV_TOP)/equivalence.log
+	@touch $@
 
 # PICTURES
 # The layout and the placement congestion (RUDY) map of one stage, from its DEF.
@@ -349,8 +423,26 @@ ci-route-tile: $(TILE)/5_3_eco.odb
 	  | grep -E '^(pass|FAIL|      |route check)' | tee $(TILE)/reports/check_route.txt
 	@grep -q ': 0 failed$$' $(TILE)/reports/check_route.txt
 
-ci-eqcheck-tile: $(TILE)/5_3_eco.odb
-	@$(MAKE) --no-print-directory eqcheck-tile EQUIV_TILE_NETLIST=$(TILE)/5_3_eco_logic.v
+ci-equiv-tile: $(TILE)/5_3_eco.odb
+	@$(MAKE) --no-print-directory equiv-tile EQUIV_TILE_NETLIST=$(TILE)/5_3_eco_logic.v
+
+# The routed top against the same rules, timed with the tile's views at each corner, in the
+# functional mode as sign-off reads it: the flow's own timing bounds scan_en by a setting that the
+# constraints lack. Shift is left to sign-off, since OpenSTA passes no clock through a clock gate
+# whose test enable is held at 1.
+ci-route-top: $(TOP)/5_3_eco.odb
+	@CHECK_MODE=func FLOW_MACRO_LEFS="$(RAM_LEFS) $(TOP_TILE_LEF)" FLOW_MACRO_LIBS="$(RAM_LIB_PATHS)" CHECK_DESIGN=mocoa_fe \
+	  FLOW_SLOW_LIBS="$(SLOW_LIBS) $(CURDIR)/$(TOP_TILE)/views/mocoa_tile_slow.lib" \
+	  FLOW_FAST_LIBS="$(FAST_LIBS) $(CURDIR)/$(TOP_TILE)/views/mocoa_tile_fast.lib" \
+	  CHECK_DEF=$(CURDIR)/$(TOP)/5_3_eco.def CHECK_SPEF=$(CURDIR)/$(TOP)/5_3_eco.spef \
+	  CHECK_SDC=$(CURDIR)/constraints/mocoa_fe.sdc CHECK_DRC_REPORT=$(CURDIR)/$(TOP)/reports/5_3_eco_drc.rpt \
+	  CHECK_PENDING=$(CURDIR)/signoff/pending \
+	  taskset -c $(TOP_CPUS) openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_route.tcl \
+	  | grep -E '^(pass|FAIL|      |route check)' | tee $(TOP)/reports/check_route.txt
+	@grep -q ': 0 failed$$' $(TOP)/reports/check_route.txt
+
+ci-equiv-top: $(TOP)/5_3_eco.odb
+	@$(MAKE) --no-print-directory equiv-top EQUIV_TOP_NETLIST=$(TOP)/5_3_eco_logic.v
 
 early-tile: $(TILE)/3_place.odb
 	signoff run signoff/mocoa_tile.toml --early $(TILE)/3_place.def
@@ -383,7 +475,7 @@ latency:
 # CI
 # Each part runs even where an earlier one failed (make -k), and CI fails if any did.
 ci: tool-check model-test ci-bench-tile ci-bench-top place-tile place-top early-tile early-top check-tile check-top \
-    route-tile ci-route-tile ci-eqcheck-tile
+    route-tile ci-route-tile ci-equiv-tile route-top ci-route-top ci-equiv-top
 
 model-test:
 	$(PYTHON) -m unittest discover -s model

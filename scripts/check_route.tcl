@@ -27,6 +27,9 @@ set block [ord::get_db_block]
 # CONSTRAINTS
 # The constraints are read as the routed stage read them, behind the tree. The timer only warns
 # of a name that matches nothing, so its warnings are caught and counted.
+# A level that the flow times with settings of its own names the sign-off mode to check in
+# (CHECK_MODE); the constraints then read as in that mode.
+if {[info exists ::env(CHECK_MODE)]} { set ::env(SIGNOFF_MODE) $::env(CHECK_MODE) }
 set ::clock_tree_built 1
 with_output_to_variable sdc_messages { read_sdc [env_value CHECK_SDC] }
 set unmatched [regexp -all -line {not found} $sdc_messages]
@@ -34,11 +37,28 @@ verdict [expr {$unmatched == 0}] "every name in the constraints matches ($unmatc
 foreach corner {slow fast} { read_spef -corner $corner [env_value CHECK_SPEF] }
 
 # An endpoint is a register or macro input or an output port; outputs of cells that drive
-# nothing are left out. It is unconstrained where no clock's group gives it a finite slack.
+# nothing, pins held constant and macro pins that their model checks nothing at (unread inputs
+# of a hardened block) are left out. It is unconstrained where no clock's group gives it a finite slack.
+# Paths bounded by set_max_delay, such as the asynchronous resets, have groups of their own.
+proc checked_pin {pin} {
+    set inst [$pin instance]
+    set name [get_full_name $inst]
+    if {![info exists ::checked($name)]} {
+        set ::checked($name) {}
+        foreach edge [get_timing_edges -of_objects $inst] {
+            lappend ::checked($name) [get_full_name [get_property $edge to_pin]]
+        }
+    }
+    expr {[get_full_name $pin] in $::checked($name)}
+}
+
 set unconstrained 0
-set groups [lmap clock [all_clocks] { get_name $clock }]
+sta::worst_slack_cmd max
+set groups [lsort -unique [concat [lmap clock [all_clocks] { get_name $clock }] [sta::path_group_names]]]
 foreach pin [sta::endpoints] {
     if {![$pin is_top_level_port] && [$pin is_driver]} continue
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
+    if {![$pin is_top_level_port] && ![checked_pin $pin]} continue
     set open 1
     foreach group $groups {
         if {[sta::endpoint_slack $pin $group max] < 1e20} { set open 0 }
@@ -109,5 +129,5 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 verdict [expr {($setup >= 0 && $hold >= 0) || $listed}] \
     [format "setup WNS %.1f ps, hold WNS %.1f ps%s" $setup $hold [expr {$listed ? ", slack listed in signoff/pending" : ""}]]
 
-puts "route check of $design: $failures failed"
+puts "route check of $design[expr {[info exists ::env(CHECK_MODE)] ? " in $::env(CHECK_MODE)" : ""}]: $failures failed"
 if {$failures} { exit 1 }

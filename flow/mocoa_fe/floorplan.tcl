@@ -118,30 +118,26 @@ set_io_pin_constraint -pin_names [ports_with_prefix $west_prefixes] -region left
 set_io_pin_constraint -pin_names [ports_with_prefix $east_prefixes] -region [format "right:%.2f-%.2f" $force_low [expr {$force_low + 120.0}]]
 set_io_pin_constraint -pin_names [ports_with_prefix $north_prefixes] -region [format "top:%.2f-%.2f" $core_left [expr {$core_left + $west_width}]]
 
-# The scan ports of the top's own chains stand under the strips that hold the chains, and the
-# tiles' chains with scan_en and test_mode under the west half of the column.
-set west_scan {}
+# The scan ports of the east strip's chains stand under that strip. All other south ports stand
+# under the west strip: the tile column comes within 1.1 um of the south edge, and pins under it
+# could leave only on M7.
 set east_scan {}
 foreach group $scan_chains {
     lassign $group clock first count span
+    if {$span eq "" || [lindex $span 0] < $tile_x} continue
     for {set index $first} {$index < $first + $count} {incr index} {
-        set names [list "$scan_in_port\[$index\]" "$scan_out_port\[$index\]"]
-        if {$span ne "" && [lindex $span 0] > $tile_x} {
-            lappend east_scan {*}$names
-        } else {
-            lappend west_scan {*}$names
-        }
+        lappend east_scan "$scan_in_port\[$index\]" "$scan_out_port\[$index\]"
     }
 }
-set column_south [ports_with_prefix $south_prefixes]
-foreach name [concat $west_scan $east_scan] {
-    set column_south [lsearch -all -inline -not -exact $column_south $name]
+set west_south [ports_with_prefix $south_prefixes]
+foreach name $east_scan {
+    set west_south [lsearch -all -inline -not -exact $west_south $name]
 }
-set_io_pin_constraint -pin_names $west_scan -region [format "bottom:%.2f-%.2f" $core_left $tile_x]
-set_io_pin_constraint -pin_names $column_south -region [format "bottom:%.2f-%.2f" $tile_x [expr {$tile_x + $tile_width / 2}]]
+set_io_pin_constraint -pin_names $west_south -region [format "bottom:%.2f-%.2f" $core_left $tile_x]
 set_io_pin_constraint -pin_names $east_scan -region [format "bottom:%.2f-%.2f" $tile_right $core_right]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 # TAPS AND KEEP-OUTS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+

@@ -84,7 +84,10 @@ set hold_margin 10.0
 # Signals between the strips cross the column only in the channels between the tiles, on the
 # horizontal layers; over the tiles only M7 is free.
 set route_adjustments {M2-M7 0.25}
-set route_gate_ps -20.0       ;# worst setup or hold slack at global route that detailed routing may start from
+# The gate to detailed routing is wider than the tile's. The clock estimate at global route
+# reads the few registers that the tree reaches in the channels between the tiles up to 100 ps
+# late, and the repair on extracted wires after detailed routing has closed those 30 ps misses.
+set route_gate_ps -40.0       ;# worst setup or hold slack at global route that detailed routing may start from
 set eco_rounds 2              ;# rounds of the ECO stage on the routed database, when slack is short
 
 # FINISH
@@ -94,3 +97,4 @@ set gds_cells [list $::flow_platform/gds/asap7sc7p5t_28_L_220121a.gds $::flow_pl
 set gds_empty_cells {fakeram_256x.*}   ;# the kit ships no layout of its SRAMs
 # The tiles' layout is merged in from the tile's own final GDS, which make names.
 if {[flow_var FLOW_TILE_GDS] ne ""} { lappend gds_cells [flow_var FLOW_TILE_GDS] }
+

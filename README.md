@@ -8,52 +8,63 @@ four pair pipelines each, 8 SRAMs) under a top (`mocoa_fe`, 7 SRAMs): 39 macros 
 
 ![The top placed: four tiles in a column, staging to the west, slow cache to the east](doc/pictures/mocoa_fe_place_units.png)
 
-**Status: not signed off.** Both levels are placed at full size (trial netlist). Clock trees,
-scan stitching, routing, GDS and the whole sign-off runs are open. Figures below are from
-commit 52456f8 unless a row says otherwise.
+**Status: not signed off.** The tile (`mocoa_tile`) is routed and gives SIGNOFF PASS in a whole
+sign-off run (run 006). The top (`mocoa_fe`) is routed with GDS; its partial sign-off of slack,
+clocks and electrical passes slack and clocks, and no whole sign-off run of the top has been made
+yet. The late change (ECO) is not started. Tile figures are from run 006 (files of commit 67b65cc,
+rebuilt identically by CI at 6048042). Top figures are from a partial sign-off (slack, clocks,
+electrical) of the top's layout just before its last port-buffer change, which is in this commit
+and not yet judged by sign-off.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, setup at SS | 740.7 ps, WNS >= 0 | tile +32.2 ps, top -11.5 ps (placed, before clock tree) | runs 001, 002 |
-| hold at FF | >= 0 | not measured yet (no clock tree) | |
-| register ring | 10 ns, asynchronous | constrained; not timed on a layout yet | |
-| scan shift | 200 MHz | constrained; chains not stitched yet | |
-| position link budgets | 330 ps in and out | constrained (`signoff --early` passes) | |
-| force stream budgets | 370 ps in and out | constrained (`signoff --early` passes) | |
-| ring budgets | 4 ns each way | constrained (`signoff --early` passes) | |
+| main clock, setup at SS | 740.7 ps, slack >= 0 | tile +34.0 ps; top +4.0 ps (top's own paths, tiles by their Liberty) | 006; top partial sign-off |
+| hold, every corner | >= 0 | tile +9.2 ps (FF); top +10.1 ps (FF) | 006; top partial sign-off |
+| register ring | 10 ns, asynchronous | crossings bounded; timed in the top's partial sign-off | top partial sign-off |
+| scan shift | 200 MHz | tile: setup +3,204 ps, 8 chains shift in simulation; top: 37 chains shifted on an earlier routed netlist, not rerun on the last | 006; `make scan-sim` |
+| position link budgets | 330 ps in and out | met in the top's partial sign-off | top partial sign-off |
+| force stream budgets | 370 ps in and out | met in the top's partial sign-off | top partial sign-off |
+| ring budgets | 4 ns each way | met in the top's partial sign-off | top partial sign-off |
 | pipeline occupancy | >= 0.95 | 0.982 (15.70 pairs per cycle of 16) | bench run workload |
-| tile size | about 70,000 instances | 61,500 at PAIR_PIPES = 4 | run 001 |
-| top's own logic | about 30,000 instances | 30,299 | run 002 |
-| tile outline | about 2:1, 62% start | 245.5 x 123.7 um core, 62.0% start, 60.0% placed | run 001 |
-| channels between tiles | <= 12 um | 10.8 um | run 002 |
-| SLVT share | <= 35% | tile 4.9%, top 4.4% (synthesis) | runs 001, 002 |
-| static IR drop | 0.5% tile, 1.5% top | not measured yet | |
-| force word latency | <= 6 cycles | 5 by design; the project's check is not written yet | |
-| layers | tile M1-M6, top M1-M7, M8-M9 power | grids built; not routed yet | |
+| tile size | about 70,000 instances | 61,492 synthesized, 76,769 placed | 006 |
+| top's own logic | about 30,000 instances | 33,376 synthesized | synthesis at c906b4d |
+| tile outline | about 2:1, 62% start | 245.5 x 123.7 um core, 62.0% start, 67.3% final | 006 |
+| channels between tiles | <= 12 um | 10.8 um | 002 |
+| SLVT share | <= 35% | tile 6.2%, top 5.2% | 006; synthesis |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.30% (VSS); top not measured | 005, 006 |
+| force word latency | <= 6 cycles | 5 cycles (96 words, `make latency`) | 003 |
+| stage C and local thresholds | >= 60 ps reserve | table pins +124.8 ps, local thresholds +386 ps | tile reports |
+| layers | tile M1-M6, top M1-M7, M8-M9 power | tile routed on M1-M6; top routed | 006 |
+
+Setup figures rest on the SRAMs' typical-only views with a 10% derate, so they are estimates.
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review table
-(`doc/design_review.rst`), the bit-exact reference model and its cases, the RTL of both levels,
-both benches passing every run on the RTL (`signoff run --only lock,design,bench`), synthesis and
-placement of both levels at full size, and CI through placement with the early sign-off and the
-floorplan check.
+(`doc/design_review.rst`), the bit-exact reference model and its cases, the RTL of both levels
+(frozen at c906b4d), both benches with coverage and mutants passing at both levels, the tile
+through routing, GDS, views and a whole sign-off (SIGNOFF PASS), the tile's equivalence proof,
+the four-state simulation, the scan shift simulation and the force-word latency check, and CI
+through detailed routing with equivalence at both levels.
 
-Open, each listed in `signoff/pending` where sign-off judges it: mutants (the tile catches 25 of
-30 drawn mutants, one short of the bar), coverage, scan stitching and the scan shift simulation,
-clock trees, routing, GDS and hand-off views, equivalence, the whole sign-off runs, flat timing,
-the four-state simulation, the force-word latency check, and the late change as an ECO.
+Open, each listed in `signoff/pending`: the whole sign-off run of the top and whatever it finds,
+the top's IR drop at the assumed bump sites, flat timing across the hierarchy on the final layouts
+(the script exists and has not been run on the final pair), and the late change as an ECO with
+both revisions' hand-off.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's unit tests,
-`signoff run --only lock,design,bench` at both levels, synthesis, floorplan and placement of both
-levels at full size, `signoff run --early` on each placed design and the floorplan check.
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of both levels at
+full size through detailed routing, `signoff run --early` on each placed design, the floorplan and
+route checks, and the equivalence proof of the last netlist at each level. A clean run took
+21 minutes on this machine.
 
-Other targets: `make synth-tile place-tile synth-top place-top`, `make libs` (the SRAM views without
-their power groups), `make pictures`, `make tool-versions`. `build/` holds every result; it may be a
+Other targets: `make synth-tile place-tile cts-tile route-tile finish-tile views-tile` and the same
+for the top, `make signoff-tile`, `make fourstate`, `make scan-sim`, `make latency`, `make libs`
+(the SRAM views without their power groups), `make pictures`, `make tool-versions`. `build/` holds every result; it may be a
 link to a cache folder.
 
 The project needs the machine's `signoff` command, which is the project's sign-off, OpenROAD,
