@@ -45,8 +45,8 @@ proc checked_pin {pin} {
     set name [get_full_name $inst]
     if {![info exists ::checked($name)]} {
         set ::checked($name) {}
-        foreach edge [get_timing_edges -of_objects $inst] {
-            lappend ::checked($name) [get_full_name [get_property $edge to_pin]]
+        foreach edge [lindex [get_timing_edges -of_objects $inst] 0] {
+            lappend ::checked($name) [get_full_name [$edge to_pin]]
         }
     }
     expr {[get_full_name $pin] in $::checked($name)}
