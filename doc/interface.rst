@@ -259,6 +259,33 @@ therefore PAIRS over ACTIVE, at most PAIR_PIPES per cycle.
 INNER and CUTOFF are written only between passes. A write while a pass is active takes effect for
 the pairs classified after it, at a point that is not specified.
 
+Late-change revision
+--------------------
+
+Two revisions of the tile are delivered. The base revision is specified above. The late-change
+revision adds a second inner-shell threshold for pairs of unlike species (AB pairs), held in a new
+tile register at the spare address. The engine's ports, the top's registers and everything else in
+this note are the same in both revisions.
+
+======= ========= ===== ===== ==========================================================
+address name      acc   reset fields in the late-change revision
+======= ========= ===== ===== ==========================================================
+0x4     INNER_AB  rw    0     [9:0] inner-shell threshold for AB pairs; [31:10] read 0
+0x5     INFO      ro          [7:0] PAIR_PIPES, [15:8] revision 1
+======= ========= ===== ===== ==========================================================
+
+In the base revision, address 0x4 reads 0 and ignores writes, and INFO reads revision 0. A read or
+write of 0x4 completes with status 0 in both revisions. INNER_AB is cleared by rst_n, like INNER,
+and is written only between passes, with the same rule for a write during a pass.
+
+The classification of step 4 of the pair evaluation becomes: with ``c = r2[31:22]`` and the
+threshold ``T = INNER_AB`` for an AB pair and ``T = INNER`` for an AA or BB pair, the pair is inner
+if ``c < T``, shell if ``T <= c < CUTOFF``, and dropped otherwise. AA and BB pairs therefore behave
+as in the base revision, and INNER no longer affects AB pairs. For example, with ``INNER_AB = 40``
+and ``CUTOFF = 100``, an AB pair is inner at ``c = 39``, shell at ``c = 40`` and ``c = 41``, shell
+at ``c = 99`` and dropped at ``c = 100``. After rst_n both thresholds are 0, so no pair is inner
+until they are written.
+
 Resets
 ------
 
