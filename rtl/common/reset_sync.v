@@ -19,7 +19,25 @@ module reset_sync (
     end
   end
 
-  // Scan controls the reset directly in test mode.
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // TEST BYPASS
+  // Scan controls the reset directly in test mode. The selection is built from kit cells so that
+  // synthesis cannot merge it into other logic: with test_mode at 0 the AND-OR gate blocks the raw
+  // reset, which a crossing or DFT check can see from the cell alone.
+  wire functional;
+
+  (* keep *)
+  INVx2_ASAP7_75t_L u_bypass_select (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  (* keep *)
+  AO22x2_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_n_out)
+  );
 
 endmodule
