@@ -19,6 +19,11 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 22.0 [all_clocks]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
+# CLOCK TRANSITION
+# Every pin of the clock network, tree buffers and gates included, is held to a tenth of the
+# functional clk period at every corner (derived in the plan).
+set_max_transition -clock_path 74.0 [all_clocks]
+
 # MODES
 if {$mode eq "func"} {
     # Scan is idle in functional use: scan_en is held at 0.

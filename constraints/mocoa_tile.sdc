@@ -16,6 +16,11 @@ create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 22.0 [all_clocks]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
+# CLOCK TRANSITION
+# Every pin of the clock network, tree buffers and gates included, is held to a tenth of the
+# functional clk period at every corner (derived in the plan).
+set_max_transition -clock_path 74.0 [all_clocks]
+
 # MODES
 if {$mode eq "func"} {
     # Scan is idle in functional use: scan_en and test_mode are held at 0.

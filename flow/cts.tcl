@@ -23,8 +23,9 @@ foreach master $clock_macros {
 # TREE
 # Clock wires are priced as M5, where the trunks run.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -max_slew $cts_max_slew -max_skew $cts_max_skew
+set cts_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer -max_slew $cts_max_slew -max_skew $cts_max_skew]
+if {[info exists cts_cap_derate]} { lappend cts_options -sink_buffer_max_cap_derate $cts_cap_derate }
+clock_tree_synthesis {*}$cts_options
 
 # A leaf of the register tree: a net that a buffer drives, with register clock pins on it and no
 # clock gate between it and the port.
@@ -85,6 +86,7 @@ foreach pin $held {
     }
     set parent [[[$best getInst] findITerm A] getNet]
     set master [[$best getInst] getMaster]
+    if {[info exists sram_clock_buffer]} { set master [[ord::get_db] findMaster $sram_clock_buffer] }
 
     # The buffer stands outside the pin edge, clear of the halo.
     set ram [$pin getInst]
@@ -106,34 +108,10 @@ foreach pin $held {
 global_connect
 detailed_placement
 
-# CLOCK BUFFERS TAKEN OUT
-# A buffer that the design's setup names in clock_bypass leaves the tree, and its loads move to
-# its input net. Each must be a buffer of the tree with one load; a name that matches nothing
-# stops the stage, so that a changed tree is seen.
-if {[info exists clock_bypass]} {
-    foreach name $clock_bypass {
-        set inst [[block] findInst $name]
-        if {$inst eq "NULL"} { error "clock_bypass: no instance $name" }
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} {
-            error "clock_bypass: $name is not a buffer of a clock tree"
-        }
-        set loads {}
-        foreach iterm [$output getITerms] {
-            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
-        }
-        if {[llength $loads] != 1 || [llength [$output getBTerms]]} {
-            error "clock_bypass: $name drives [llength $loads] loads, not one"
-        }
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
-        puts "4_cts: $name taken out of the tree, its load now on [$input getName]"
-    }
+# BLOCK STEPS
+# A design's setup may name scripts that adjust its tree before the port budgets are set.
+if {[info exists tree_steps]} {
+    foreach step $tree_steps { source $step }
 }
 
 # PORT BUDGETS
@@ -148,6 +126,7 @@ report_clock_skew -digits 1 >> $::flow_out/reports/4_cts_tree.txt
 run_hook cts_reports
 report_timing_to 4_cts_tree
 report_hold_to 4_cts_tree
+report_clock_slew_to 4_cts_tree
 
 # REPAIR
 repair_design
@@ -158,6 +137,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_timing_to 4_cts
 report_hold_to 4_cts
+report_clock_slew_to 4_cts
 run_hook cts_reports
 
 save_stage 4_cts

@@ -38,3 +38,4 @@ write_verilog -remove_cells $physical_cells $::flow_out/5_3_eco_logic.v
 read_extraction 5_3_eco
 report_timing_to 5_3_eco
 report_hold_to 5_3_eco
+report_clock_slew_to 5_3_eco

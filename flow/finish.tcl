@@ -30,6 +30,7 @@ run_hook gds
 read_extraction 6_final
 report_timing_to 6_final
 report_hold_to 6_final
+report_clock_slew_to 6_final
 report_clock_latency -digits 1 > $::flow_out/reports/6_final_tree.txt
 report_clock_skew -digits 1 >> $::flow_out/reports/6_final_tree.txt
 run_hook cts_reports

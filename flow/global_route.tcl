@@ -29,6 +29,7 @@ global_route -end_incremental -congestion_report_file $::flow_out/reports/5_1_gr
 estimate_parasitics -global_routing
 report_timing_to 5_1_grt
 report_hold_to 5_1_grt
+report_clock_slew_to 5_1_grt
 run_hook grt_reports
 
 # GATE TO DETAILED ROUTING

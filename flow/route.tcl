@@ -25,3 +25,4 @@ save_stage 5_2_route
 read_extraction 5_2_route
 report_timing_to 5_2_route
 report_hold_to 5_2_route
+report_clock_slew_to 5_2_route

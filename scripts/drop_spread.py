@@ -10,8 +10,9 @@ cut at the pitch of the top's M7 straps ("spread"), which draws the current wher
 the tile. The spread figure is judged against the limit; both are reported.
 
 Resistances are the kit's: per square, the platform's per-micron values (setRC.tcl) times each
-layer's minimum width from the technology LEF; M8 and M9, which setRC.tcl leaves out, from the
-extraction rules; vias per cut from setRC.tcl, V9 as V8.
+layer's minimum width from the technology LEF; vias per cut from setRC.tcl, V9 as V8. M8 and M9,
+which setRC.tcl leaves out, take sign-off's 0.40 ohm per square (--upper-ohms), which is higher
+than the extraction rules' 0.34 and 0.36, so that this check is not kinder than sign-off.
 
 Exit status: 0 when the spread drop of every net is within the limit, 1 when one is over, 2 when
 an input is missing or a result can't be read.
@@ -32,7 +33,7 @@ class Fatal(Exception):
     pass
 
 
-def kit_resistances(platform, tech_lef):
+def kit_resistances(platform, tech_lef, upper_ohms):
     widths = {}
     layer = None
     for line in open(tech_lef):
@@ -51,17 +52,9 @@ def kit_resistances(platform, tech_lef):
         m = re.match(r"\s*set_layer_rc\s+-via\s+(V\d)\s+-resistance\s+(\S+)", line)
         if m:
             ohms[m.group(1)] = float(m.group(2)) * 1000.0
-    # The extraction rules' resistance table of each layer: its first row's last column, kilo-ohms
-    # per micron at minimum width.
-    rules = open(os.path.join(platform, "rcx_patterns.rules")).read()
-    for number in (8, 9):
-        name = f"M{number}"
-        if name in ohms:
-            continue
-        row = re.search(r"^Metal %d RESOVER 0\s*\nDIST[^\n]*\n([^\n]*)\n" % number, rules, re.M)
-        if not row:
-            raise Fatal(f"extraction rules: no resistance of {name}")
-        ohms[name] = float(row.group(1).split()[-1]) * 1000.0 * widths[name]
+    for name in ("M8", "M9"):
+        if name not in ohms:
+            ohms[name] = upper_ohms
     if "V9" not in ohms:
         ohms["V9"] = ohms["V8"]
     for name in [f"M{i}" for i in range(1, 10)] + [f"V{i}" for i in range(1, 10)]:
@@ -87,6 +80,7 @@ def main():
     parser.add_argument("--half", type=float, default=1.0, help="half size of a feed point, um")
     parser.add_argument("--out", required=True)
     parser.add_argument("--limit-pct", type=float, help="overrides the limits file")
+    parser.add_argument("--upper-ohms", type=float, default=0.40, help="M8 and M9, ohms per square")
     parser.add_argument("--nets", nargs="+", help="only these nets (default: every net with sources)")
     parser.add_argument("--kinds", nargs="+", choices=["lumped", "spread"], default=["lumped", "spread"])
     parser.add_argument("--sources-limit", type=int,
@@ -119,7 +113,7 @@ def main():
         subprocess.run([sys.executable, os.path.join(HERE, "split_block_pins.py"), args.block_lef,
                         "--pins", *sources.keys(), "--layer", "M6", "--length", str(args.pitch),
                         "-o", split_lef], check=True)
-        ohms = kit_resistances(args.platform, args.tech_lef)
+        ohms = kit_resistances(args.platform, args.tech_lef, args.upper_ohms)
     except (Fatal, KeyError, OSError, subprocess.CalledProcessError) as error:
         print(f"error: {error}", file=sys.stderr)
         return 2

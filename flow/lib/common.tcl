@@ -174,3 +174,34 @@ proc report_hold_to {name} {
     report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full_clock_expanded -digits 1 >> $path
     puts "$name: $summary"
 }
+
+# The limit is the constraints' set_max_transition -clock_path, read from their text.
+proc report_clock_slew_to {name} {
+    set limit ""
+    set handle [open [flow_var FLOW_SDC]]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*set_max_transition\s+(?:.*\s)?-clock_path\s} "$line "] && [regexp {\s([0-9.]+)\s} " $line " -> value]} {
+            set limit $value
+        }
+    }
+    close $handle
+    if {$limit eq ""} { error "report_clock_slew_to: the constraints set no clock-path transition" }
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin [get_pins -hierarchical *] {
+        if {![sta::is_clock $pin]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew eq ""} continue
+        if {$slew > $limit} { incr over }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    set summary [format "clock slew worst %.1f ps at %s, %d pins over %.1f ps" $worst $worst_pin $over $limit]
+    set handle [open $::flow_out/reports/$name.txt a]
+    puts $handle "\n$summary"
+    close $handle
+    puts "$name: $summary"
+}
