@@ -89,10 +89,31 @@ the constraints are read again once it is built.
 The top's tree is built the same way, with the tiles' clock pins as sinks whose latency their
 timing views give. The force merge's 11,316 registers set the mean arrival. The tree builder
 balances the short west branch, which holds the link input registers next to the clock port,
-with a chain of five buffers; the tree stage's estimate put those registers within 6 ps of the
-mean, but routed they came 54 ps after it at SS, over the port window of 5% of the period
-(37 ps). The flow takes the one-load buffer of that chain (named in the top's setup) out after the
-tree is built, which brings the worst port register to 30 ps (run 107).
+with a chain of one-load buffers above their clock gate; the tree stage's estimate puts those
+registers at the mean, but routed they came 42 ps after it at SS, over the port window of 5% of
+the period (37 ps). After the build the flow takes out the lowest one-load buffer that every
+register behind the position link's inputs shares, found by the tree's structure, which brings
+them to 4 ps after the mean (run 109).
+
+Every pin of the clock network, tree buffers, clock gates, the SRAMs' clock buffers and the clock
+pins that they reach, is held to 74 ps at every corner and in every mode, a tenth of the clk period
+(set_max_transition -clock_path in both constraints). A tenth of the period is the usual bound for
+clock edges. It also keeps every node of the tree within a few picoseconds of what sign-off allows
+at the register clock pins, 60 ps at TT, which is about 69 ps at SS, since the slow corner's edges
+came 15% slower than the typical ones on the same pins (run 108). The tree builder aims its slew
+at the register clock pins only, so the limit is met by the settings of each level:
+
+* The tile's tree aims at 40 ps on its register clock pins. Aimed at 60 ps, its routed tree
+  reached 82 ps at SS on the inputs of the pipelines' leaf buffers; aimed at 40 ps it reads 49 ps.
+* The top's tree uses buffers up to BUFx16f, aims at 50 ps and loads new buffers to half of
+  their limit, and the SRAMs' own buffers are BUFx8. With buffers up to BUFx12 and an aim of 60 ps,
+  the routed tree reached 116 ps at SS on the inputs of its upper buffers. Long branch nets of
+  180 to 230 um still read up to 84 ps, so tree buffers whose loads see more than 70 ps on the
+  tree stage's estimate, and then more than nine tenths of the limit on the extracted wires of
+  the routed design, are sized up the buffer list.
+
+make signoff measures the slew at every clock-network pin of both levels together, in each mode
+at each corner, and fails where one is over the limit.
 
 Stage budget
 ------------

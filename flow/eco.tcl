@@ -12,6 +12,23 @@ read_extraction 5_3_eco_start
 report_timing_to 5_3_eco_start
 report_hold_to 5_3_eco_start
 
+# CLOCK-PATH TRANSITION
+# The tree stage's estimate misjudges some long branch nets. On the extracted wires, each tree
+# buffer whose loads see more than nine tenths of the constraints' clock-path limit moves up the
+# buffer list (clock_sizing_buffers where a design gives one); the resized buffers are legalized
+# and their nets routed again.
+set sizes $cts_buffers
+if {[info exists clock_sizing_buffers]} { set sizes $clock_sizing_buffers }
+set sized [size_clock_drivers $sizes [expr {0.9 * [clock_slew_limit]}]]
+if {$sized} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::flow_out/reports/5_3_eco_drc.rpt -verbose 1
+    read_extraction 5_3_eco_clock
+}
+puts "5_3_eco: $sized tree buffers sized up"
+
 # ECO ROUND
 # What the routed repair left is mended in place: new and resized cells are legalized among
 # the routed ones, their nets are routed globally and in detail, and the rest keeps its wires.

@@ -40,6 +40,8 @@ foreach unit [lsort [dict keys $groups]] {
     incr colour
 }
 save_image -area $area -width $width ${out}_units.png
+# A small copy of the same view for the README.
+save_image -area $area -width 320 ${out}_small.png
 gui::clear_highlights -1
 
 # PLACEMENT CONGESTION

@@ -176,7 +176,7 @@ proc report_hold_to {name} {
 }
 
 # The limit is the constraints' set_max_transition -clock_path, read from their text.
-proc report_clock_slew_to {name} {
+proc clock_slew_limit {} {
     set limit ""
     set handle [open [flow_var FLOW_SDC]]
     foreach line [split [read $handle] "\n"] {
@@ -185,7 +185,12 @@ proc report_clock_slew_to {name} {
         }
     }
     close $handle
-    if {$limit eq ""} { error "report_clock_slew_to: the constraints set no clock-path transition" }
+    if {$limit eq ""} { error "clock_slew_limit: the constraints set no clock-path transition" }
+    return $limit
+}
+
+proc report_clock_slew_to {name} {
+    set limit [clock_slew_limit]
     set worst 0.0
     set worst_pin ""
     set over 0
@@ -204,4 +209,36 @@ proc report_clock_slew_to {name} {
     puts $handle "\n$summary"
     close $handle
     puts "$name: $summary"
+}
+
+# The worst slew at the loads of a net, on the parasitics that are loaded.
+proc worst_load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {![llength $pin]} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+# Each tree buffer whose loads see more than the aim moves up the buffer list until they do not.
+proc size_clock_drivers {buffers aim} {
+    set resized 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} continue
+        set position [lsearch -exact $buffers [[$driver getMaster] getName]]
+        if {$position < 0} continue
+        while {$position < [llength $buffers] - 1 && [worst_load_slew $net] > $aim} {
+            incr position
+            $driver swapMaster [[ord::get_db] findMaster [lindex $buffers $position]]
+            incr resized
+        }
+    }
+    return $resized
 }

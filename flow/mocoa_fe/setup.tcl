@@ -68,19 +68,24 @@ set enable_branch_buffer BUFx8_ASAP7_75t_L
 set port_buffer BUFx4f_ASAP7_75t_L
 
 # CLOCK TREE
-# As in the tile: LVT buffers on M5-priced trunks, slew aimed below the 60 ps that sign-off
-# allows at the typical corner, skew within the window that sign-off gives port registers.
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_root_buffer BUFx12_ASAP7_75t_L
-set cts_max_slew 60.0
+# LVT buffers up to BUFx16f on M5-priced trunks, skew within the window that sign-off gives port
+# registers. With buffers up to BUFx12 and slew aimed at 60 ps, the routed tree reached 116 ps at
+# SS on the inputs of its upper buffers, against the constraints' 74 ps; with BUFx16f at the root,
+# the aim at 50 ps and new buffers loaded to half their limit, 84 ps on four long branch nets.
+# Those branches' drivers are sized up after the build, and the SRAMs' own buffers are BUFx8.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_max_slew 50.0
 set cts_max_skew 25.0
-# The tree stage's estimate put the west strip's port registers (the link input registers and
-# the first flop of chain 32) within 6 ps of the mean clock arrival; routed, they came 54 and
-# 58 ps after it at SS, against a window of 37 ps. All of them hang below one buffer of one load
-# in a chain of five that the tree builder put there to balance the short west branch; taking it
-# out takes about 25 ps from each.
-set clock_bypass {clkbuf_9_0__f_clk}
+set cts_cap_derate 0.5
+set sram_clock_buffer BUFx8_ASAP7_75t_L
 set clock_macros {fakeram_256x128 fakeram_256x64}
+set tree_steps [list $::flow_block/port_branch.tcl $::flow_block/clock_drivers.tcl]
+set port_branch_ports {pos_}
+set tree_slew_aim_ps 70.0
+# On the routed design the last branch net, 233 um to the east strip's SRAM buffer, still read
+# 73.2 ps from a BUFx16f; its driver may go up to BUFx24 there.
+set clock_sizing_buffers [concat $cts_buffers BUFx24_ASAP7_75t_L]
 
 # REPAIR MARGINS
 # Sign-off read the scan inputs' paths 16 ps slower than the flow (-2.2 ps against +13.5 ps at
