@@ -215,14 +215,15 @@ reserve-tile: $(TILE)/6_final.odb
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # path of the build folder with its inputs one folder below.
 EQUIV_TILE_NETLIST ?= $(TILE)/6_final_logic.v
-EQUIV_TILE := $(TILE)/equivalence/$(basename $(notdir $(EQUIV_TILE_NETLIST)))
+EQUIV_TILE_STAGES ?= $(TILE)/synth/stages
+EQUIV_TILE := $(dir $(EQUIV_TILE_NETLIST))equivalence/$(basename $(notdir $(EQUIV_TILE_NETLIST)))
 equiv-tile: $(EQUIV_TILE)/passed
 
 $(EQUIV_TILE)/passed: $(EQUIV_TILE_NETLIST) $(TILE_RTL) $(RAM_LIBS) scripts/drop_ports.py
 	@rm -rf $(EQUIV_TILE) && mkdir -p $(EQUIV_TILE)/in
 	@echo "equivalence of $(EQUIV_TILE_NETLIST) with the RTL: $(EQUIV_TILE)/equivalence.log"
 	@$(PYTHON) scripts/drop_ports.py $(EQUIV_TILE_NETLIST) scan_out > $(EQUIV_TILE)/in/netlist.v
-	@cp -r $(TILE)/synth/stages $(EQUIV_TILE)/in/stages
+	@cp -r $(EQUIV_TILE_STAGES) $(EQUIV_TILE)/in/stages
 	@cp $(RAM_LIBS) $(EQUIV_TILE)/in/
 	@$(EQUIV_REF_CMD) --top mocoa_tile $(addprefix --lib ,$(SLOW_LIBS) $(addprefix $(EQUIV_TILE)/in/,$(notdir $(RAM_LIBS)))) \
 	  --remove-port scan_out -o $(EQUIV_TILE)/in/reference.v $(TILE_RTL) > $(EQUIV_TILE)/reference.log 2>&1 \
@@ -513,6 +514,133 @@ early-tile: $(TILE)/3_place.odb
 early-top: $(TOP)/3_place.odb
 	signoff run signoff/mocoa_fe.toml --early $(TOP)/3_place.def
 
+# LATE CHANGE
+# The late-change revision is the base tile's routed database with a patch applied by script.
+# Its RTL, model and tests are the base's with eco/rtl.patch and eco/tests.patch applied to a
+# copy in build/eco/src; the base files and their build stay as they are. The revision's top is
+# the base top's routed database, finished again with the changed tile's views and GDS.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_TILE := $(ECO)/mocoa_tile
+ECO_TOP := $(ECO)/mocoa_fe
+ECO_PATCHES := eco/rtl.patch eco/tests.patch
+ECO_COPIED := rtl model models tb tests
+ECO_TILE_RTL := $(addprefix $(ECO_SRC)/,$(TILE_RTL))
+ECO_TILE_VIEWS := $(ECO_TILE)/views/mocoa_tile.lef $(foreach corner,$(TILE_CORNERS),$(ECO_TILE)/views/mocoa_tile_$(corner).lib)
+ECO_TILE_LEF := $(CURDIR)/$(ECO_TILE)/views/mocoa_tile.lef
+SIGNOFF_TILE_ECO_OUT := $(BUILD)/signoff/mocoa_tile_eco
+SIGNOFF_TOP_ECO_OUT := $(BUILD)/signoff/mocoa_fe_eco
+.PHONY: eco-src synth-tile-eco late-change-tile views-tile-eco equiv-tile-eco signoff-tile-eco \
+        finish-top-eco views-top-eco signoff-top-eco signoff-eco
+
+eco-src: $(ECO)/stamps/src
+
+$(ECO)/stamps/src: FORCE
+	@scripts/hash_inputs.sh $@.inputs $(ECO_PATCHES) $$(git ls-files $(ECO_COPIED) 2>/dev/null || find $(ECO_COPIED) -type f | sort)
+	@if ! cmp -s $@.inputs $@; then \
+	  rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(ECO_COPIED) $(ECO_SRC)/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done && \
+	  mv $@.inputs $@ && echo "late-change sources: $(ECO_SRC)"; \
+	else rm $@.inputs; fi
+
+$(ECO_TILE_RTL): $(ECO)/stamps/src
+
+# The changed RTL is synthesized as the base is; its netlist is what sign-off and the
+# equivalence proof compare the patched layout with.
+synth-tile-eco: $(ECO_TILE)/synth/netlist.v
+
+$(ECO_TILE)/stamps/synth: FORCE $(RAM_LIBS) $(ECO)/stamps/src
+	@scripts/hash_inputs.sh $@ $(ECO_TILE_RTL) $(RAM_LIBS) tools/synth.tcl constraints/mocoa_tile.sdc \
+	  "parameters=$(TILE_PARAMETERS)" "dont_use=$(DONT_USE)" "effort=$(SYNTH_EFFORT)" "hierarchy=kept"
+
+$(ECO_TILE)/synth/netlist.v: $(ECO_TILE)/stamps/synth
+	@mkdir -p $(@D)
+	@echo "synthesis of the late-change tile: $(@D)/synth.log"
+	@$(call synth_env,mocoa_tile,$(@D),$(ECO_TILE_RTL),$(TILE_PARAMETERS),,constraints/mocoa_tile.sdc,1) \
+	  taskset -c $(TILE_CPUS) $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@$(PYTHON) scripts/cell_stats.py --netlist $@ --top mocoa_tile --libs "$(SLOW_LIBS) $(RAM_LIBS)" \
+	  $(addprefix --macro-lef ,$(RAM_LEFS)) --figures $(@D)/figures.txt --max-slvt-pct 35 > $(@D)/cell_stats.txt
+
+# The patch on the signed-off routed tile, written as a tile build folder's 6_final.
+late-change-tile: $(ECO_TILE)/6_final.odb $(ECO_TILE)/scan/chains.txt
+
+$(ECO_TILE)/stamps/late: FORCE $(TILE)/6_final.odb
+	@scripts/hash_inputs.sh $@ $(TILE)/6_final.odb $(TILE_FLOW) flow/late_change.tcl constraints/mocoa_tile.sdc
+
+$(ECO_TILE)/6_final.odb: $(ECO_TILE)/stamps/late
+	@mkdir -p $(@D)/logs $(@D)/reports
+	@FLOW_ECO_BASE=$(CURDIR)/$(TILE)/6_final.odb $(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/late_change.tcl)
+
+$(ECO_TILE)/scan/chains.txt: $(ECO_TILE)/6_final.odb scripts/trace_chains.tcl
+	@mkdir -p $(@D)
+	@TRACE_TECH_LEF=$(TECH_LEF) TRACE_CELL_LEFS="$(CELL_LEFS)" TRACE_MACRO_LEFS="$(RAM_LEFS)" \
+	  TRACE_DEF=$(ECO_TILE)/6_final.def TRACE_OUT=$@ \
+	  taskset -c $(TILE_CPUS) openroad -no_splash -exit -threads 4 scripts/trace_chains.tcl > $(ECO_TILE)/logs/trace_chains.log 2>&1 \
+	  || (tail -5 $(ECO_TILE)/logs/trace_chains.log; exit 1)
+	@echo "scan chains of the late-change tile: $@, $$(wc -l < $@) chains"
+
+views-tile-eco: $(ECO_TILE_VIEWS)
+
+$(ECO_TILE)/views/views.sdc: constraints/mocoa_tile.sdc
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $< > $@
+
+$(ECO_TILE)/views/mocoa_tile_%.lib: $(ECO_TILE)/6_final.odb $(ECO_TILE)/views/views.sdc flow/views.tcl
+	@FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBS="$(call corner_libs,$*)" FLOW_VIEW_SDC=$(CURDIR)/$(ECO_TILE)/views/views.sdc \
+	  $(call flow_run,mocoa_tile,$(CURDIR)/$(ECO_TILE),$(TILE_CPUS),flow/views.tcl)
+
+$(ECO_TILE)/views/mocoa_tile.lef: $(ECO_TILE)/6_final.odb flow/views.tcl
+	@FLOW_VIEW_LAYOUT=1 FLOW_VIEW_CORNER=typical FLOW_VIEW_LIBS="$(TYPICAL_LIBS)" \
+	  $(call flow_run,mocoa_tile,$(CURDIR)/$(ECO_TILE),$(TILE_CPUS),flow/views.tcl)
+
+# The patched netlist against the changed RTL, run as the base's proof is.
+equiv-tile-eco: $(ECO_TILE)/6_final.odb $(ECO_TILE)/synth/netlist.v
+	@$(MAKE) --no-print-directory equiv-tile TILE_RTL="$(ECO_TILE_RTL)" EQUIV_TILE_STAGES=$(ECO_TILE)/synth/stages \
+	  EQUIV_TILE_NETLIST=$(ECO_TILE)/6_final_logic.v
+
+signoff-tile-eco: $(ECO_TILE)/6_final.odb $(ECO_TILE)/synth/netlist.v $(ECO_TILE)/scan/chains.txt libs
+	signoff run signoff/mocoa_tile_eco.toml --out $(SIGNOFF_TILE_ECO_OUT)
+
+# The revision's top: the base top's routed database, filled and streamed again with the
+# changed tile's GDS and timed with its views.
+finish-top-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/scan/chains.txt
+
+$(ECO_TOP)/5_3_eco.odb: $(TOP)/5_3_eco.odb
+	@mkdir -p $(@D)/logs $(@D)/reports
+	cp $< $@
+
+$(ECO_TOP)/stamps/finish: FORCE $(ECO_TOP)/5_3_eco.odb $(ECO_TILE_VIEWS) $(ECO_TILE)/6_final.odb
+	@scripts/hash_inputs.sh $@ $(ECO_TOP)/5_3_eco.odb $(TOP_FLOW) $(ECO_TILE_VIEWS) $(ECO_TILE)/6_final.gds flow/finish.tcl constraints/mocoa_fe.sdc
+
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/stamps/finish
+	@FLOW_TILE_GDS=$(CURDIR)/$(ECO_TILE)/6_final.gds FLOW_SLOW_BLOCK_LIBS=$(CURDIR)/$(ECO_TILE)/views/mocoa_tile_slow.lib \
+	  FLOW_FAST_BLOCK_LIBS=$(CURDIR)/$(ECO_TILE)/views/mocoa_tile_fast.lib \
+	  $(call flow_run,mocoa_fe,$(CURDIR)/$(ECO_TOP),$(TOP_CPUS),flow/finish.tcl,$(ECO_TILE_LEF))
+
+$(ECO_TOP)/scan/chains.txt: $(ECO_TOP)/6_final.odb $(ECO_TILE)/scan/chains.txt scripts/trace_chains.tcl
+	@mkdir -p $(@D)
+	@TRACE_TECH_LEF=$(TECH_LEF) TRACE_CELL_LEFS="$(CELL_LEFS)" TRACE_MACRO_LEFS="$(RAM_LEFS) $(ECO_TILE_LEF)" \
+	  TRACE_DEF=$(ECO_TOP)/6_final.def TRACE_BLOCK_CHAINS=$(ECO_TILE)/scan/chains.txt TRACE_OUT=$@ \
+	  taskset -c $(TOP_CPUS) openroad -no_splash -exit -threads 4 scripts/trace_chains.tcl > $(ECO_TOP)/logs/trace_chains.log 2>&1 \
+	  || (tail -5 $(ECO_TOP)/logs/trace_chains.log; exit 1)
+	@echo "scan chains of the late-change top: $@, $$(wc -l < $@) chains"
+
+views-top-eco: $(ECO_TOP)/6_final.odb $(ECO_TILE_VIEWS)
+	@$(MAKE) --no-print-directory views-top TOP=$(ECO_TOP) TOP_TILE=$(ECO_TILE) -o $(ECO_TOP)/6_final.odb
+
+signoff-top-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/scan/chains.txt libs
+	signoff run signoff/mocoa_fe_eco.toml --out $(SIGNOFF_TOP_ECO_OUT)
+
+# Every own check of the base, on the late-change revision's layouts and sign-off results.
+eco_checks = TILE=$(ECO_TILE) TOP=$(ECO_TOP) TOP_TILE=$(ECO_TILE) SIGNOFF_TILE_OUT=$(SIGNOFF_TILE_ECO_OUT) \
+  SIGNOFF_TOP_OUT=$(SIGNOFF_TOP_ECO_OUT) -o $(ECO_TILE)/6_final.odb -o $(ECO_TOP)/6_final.odb \
+  -o $(ECO_TILE)/scan/chains.txt -o $(ECO_TOP)/scan/chains.txt
+
+signoff-eco: signoff-tile-eco signoff-top-eco views-tile-eco views-top-eco equiv-tile-eco
+	@$(MAKE) --no-print-directory flat-timing-top clock-slew-top reset-reach-top drop-top scan-sim $(eco_checks) \
+	  SCAN_SIM_OUT=$(ECO)/scan_sim
+	@$(MAKE) --no-print-directory fourstate latency FOURSTATE_RTL=$(ECO_SRC) LATENCY_RTL=$(ECO_SRC)
+
 # VERIFICATION SCRIPTS
 # Checks that sign-off does not make: the four-state simulation from X (FOURSTATE_RTL may name a
 # folder that holds a copy of rtl/), the scan shift through every chain of the final netlists,
@@ -520,6 +648,7 @@ early-top: $(TOP)/3_place.odb
 .PHONY: fourstate scan-sim latency
 SCAN_TILE_CHAINS ?= $(TILE)/scan/chains.txt
 SCAN_TOP_CHAINS ?= $(TOP)/scan/chains.txt
+SCAN_SIM_OUT ?= $(BUILD)/scan_sim
 scan_models = --libs "$(SLOW_LIBS)" --models models/fakeram_256x128.v models/fakeram_256x64.v
 
 fourstate:
@@ -527,13 +656,13 @@ fourstate:
 
 scan-sim: $(TILE)/6_final.odb $(TOP)/6_final.odb
 	$(PYTHON) scripts/sim/scan_shift.py --top mocoa_tile --netlist $(TILE)/6_final_logic.v \
-	  --chains $(SCAN_TILE_CHAINS) $(scan_models) --out $(BUILD)/scan_sim/mocoa_tile
+	  --chains $(SCAN_TILE_CHAINS) $(scan_models) --out $(SCAN_SIM_OUT)/mocoa_tile
 	$(PYTHON) scripts/sim/scan_shift.py --top mocoa_fe --netlist $(TOP)/6_final_logic.v \
 	  --chains $(SCAN_TOP_CHAINS) $(scan_models) --block mocoa_tile --block-netlist $(TOP_TILE)/6_final_logic.v \
-	  --block-chains $(TOP_TILE)/scan/chains.txt --block-chain-base 0 8 16 24 --out $(BUILD)/scan_sim/mocoa_fe
+	  --block-chains $(TOP_TILE)/scan/chains.txt --block-chain-base 0 8 16 24 --out $(SCAN_SIM_OUT)/mocoa_fe
 
 latency:
-	scripts/sim/latency.sh
+	scripts/sim/latency.sh $(LATENCY_RTL)
 
 # CI
 # Each part runs even where an earlier one failed (make -k), and CI fails if any did.

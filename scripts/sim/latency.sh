@@ -13,13 +13,15 @@ module ICGx1_ASAP7_75t_L (output GCLK, input CLK, input ENA, input SE);
 endmodule
 MODEL
 
-files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/mocoa_fe.json"))["files"]))')
+# An optional root holding a copy of rtl/ and tb/ (the late-change sources) runs the same check there.
+root=${1:-.}
+files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/mocoa_fe.json"))["files"]))' | sed "s|rtl/|$root/rtl/|g")
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
   --Mdir "$out/obj" --top-module latency_fe -o latency \
   "$out/icg_cell.v" models/kit_cells.v models/fakeram_256x128.v models/fakeram_256x64.v $files \
-  tb/mocoa_fe_tb.sv scripts/sim/latency_fe.sv > "$out/build.log" 2>&1 \
+  $root/tb/mocoa_fe_tb.sv scripts/sim/latency_fe.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "latency: FAIL (build)"; exit 1; }
 
 "$out/obj/latency" +verilator+seed+1 +test=workload +case=engine_latency > "$out/run.log" 2>&1
