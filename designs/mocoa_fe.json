@@ -75,7 +75,10 @@
       "+test=reset_ring +seed=6",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=near_after_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=backpressure +case=engine_random +seed=9"
+      "+test=backpressure +case=engine_random +seed=9",
+      "+test=ring_header +seed=10",
+      "+test=reset_short +seed=11",
+      "+test=test_mode +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

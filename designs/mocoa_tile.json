@@ -47,7 +47,8 @@
       "+test=short +seed=4",
       "+test=short +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=short +case=tile_random +seed=6",
-      "+test=backpressure +case=tile_random +seed=7"
+      "+test=backpressure +case=tile_random +seed=7",
+      "+test=short +case=tile_multiplier +seed=8"
     ]
   },
   "spec": "doc/interface.rst",

@@ -82,6 +82,11 @@ of 512 entries as 512 ``pos_credit`` pulses, one per cycle, and afterwards one p
 entry that it frees. The router sends a word (``pos_valid`` high for one cycle) only while it holds a
 credit, and each word spends one credit.
 
+The first pulse follows the 19th rising edge of clk at which rst_n is high, counting the first such
+edge as 1. Two of these edges pass in the reset synchronizer and 16 cycles while the tiles leave
+reset. An rst_n that rises within a setup time of an edge may be taken at the next edge. In test mode
+the first pulse comes two edges sooner (see Resets).
+
 rst_n also clears the router's credit counter and abandons the current step: the router holds
 ``pos_valid`` low from the time rst_n is asserted until it receives its first credit after reset,
 and then starts with a far step. Words sent while rst_n is asserted, or before the first credit, are
@@ -222,7 +227,11 @@ Register ring
 
 The ring carries one access at a time. A request is two words with ``ring_in_valid`` high: a header
 ``{[31] write, [15:0] address}`` and then a data word (ignored for a read), in the next cycle with
-ring_in_valid high. The response is two words in consecutive cycles with ``ring_out_valid`` high: a
+ring_in_valid high. A header whose next cycle has ring_in_valid low is discarded with no response,
+and a write header discarded this way changes no register. The ring side then takes the next word
+with ring_in_valid high as a new header, which may come in the cycle right after the low one.
+
+The response is two words in consecutive cycles with ``ring_out_valid`` high: a
 header ``{[31:30] status, [15:0] address}`` and a data word (the read data; 0 for a write or an
 error). A request header that arrives before the response to the previous request has been sent is
 discarded, with no response.
@@ -323,6 +332,19 @@ with status 0 and the true data or with status 1 and data 0. It is never perform
 completes with status 0 and data other than the register's. The clk side accepts a request only
 after it has seen the request line low since its reset, and its read data and response status
 registers are not reset; they change only when a new request is accepted.
+
+Shorter rst_n pulses. A pulse of rst_n of 10 ns or more clears the clk domain as a full reset
+does. The ring handshake is what needs the minimum length. A ring access in flight across a pulse is
+never performed after it, because the clk side waits for the request line to fall before it takes
+the next request. Across a pulse of 20 ns (two ring_clk cycles) or more the access completes as one
+across a full reset does, with status 0 and the true data or with status 1 and data 0. A shorter
+pulse can pass unseen by the ring side, and the access may then get no response until ring_rst_n.
+
+Test mode. With test_mode at 1 and scan_en at 0, each synchronized reset follows its port directly.
+Assertion acts at once, as in functional use. Release skips the synchronizer's two edges, so the
+first credit follows the 17th rising edge of clk at which rst_n is high, and the ring side accepts a
+request header from the first ring_clk rising edge after ring_rst_n rises. The engine otherwise
+behaves as in functional use.
 
 Pair tile ports
 ---------------

@@ -57,8 +57,9 @@ result depends on it.
        zero sums, because every home atom gets one word per pass.
    * - tables on the link
      - COEF and EMBED words may stand wherever a RECORD word may, so the cases place them after
-       the first PASS header and before that pass's commands. The interface does not say whether
-       they may come before the first header.
+       the first PASS header and before that pass's commands, and engine_mid_pass also puts COEF
+       words between commands. The interface does not say whether they may come before the first
+       header.
 
 Smooth potentials
 -----------------
@@ -249,6 +250,16 @@ the tile and every COEF word), checked against the tile model alone.
      - 1,745
      - 198
      - 128 to 320
+   * - tile_multiplier (tile 3)
+     - 336
+     - 346
+     - 52
+     - 34
+   * - engine_mid_pass
+     - 863
+     - 888
+     - 132
+     - 28
 
 engine_workload
   Thresholds are written and read back over the ring, and the smooth tables are loaded in the
@@ -327,6 +338,32 @@ engine_latency
   engine before the next tile has a word to send. It is played by the latency script, not by the
   testbench.
 
+Two directed cases reach points that random operands and the link's usual order leave out.
+
+tile_multiplier
+  A tile case of its own, aimed at bit 6 of the first registered carry-save row in the three force
+  multipliers of every pipeline (``u_force_x``, ``u_force_y``, ``u_force_z``). The output keeps
+  product bits [47:16], so that bit changes the term only when the product's low half is 0x0001
+  with the bit set or 0xFFC1 with it clear. That needs a difference of 3 modulo 4 and a scalar
+  whose low half is the matching inverse, 32,768 of the 2^32 pairs of low halves, or one pair in
+  131,072. Every directed pair has the difference (-13, -13, -13) (AA and AB) or (11, 11, 11) (BB),
+  so r2 is 507 or 363 and f = 1. The force table entry of each pair type for r2 below 2^24 holds
+  v = 0x0123, the slope that gives the scalar its low half (0xB13B for AA, 0x627B for AB, 0x8BA3
+  for BB) and a zero rho'/r half, so that F' plays no part. The first group pairs every home atom
+  with a like partner (product 0x0001) and the two others pair theirs with an unlike one (0xFFC1),
+  so every lane meets both kinds. Each home atom has one partner because the two kinds move a term
+  by -1 and +1 and would cancel in one sum. A far and a near step follow, and the generator checks
+  the low half of every directed product through the model.
+
+engine_mid_pass
+  The same directed pairs in every tile, with a RECORD word per tile and a COEF word between the
+  commands of each pass. After the second group, a record that the second and third groups both
+  read moves from beside the second group's last atom to beside the third group's first, and the
+  AA force entry gets another v. The distributor must hold both words until the second group has
+  left the merge, so the second group sees only the old record and entry and the third only the
+  new ones. Each pass writes the record and the entry back before its first command. One far and
+  one near step.
+
 Testbench runs
 --------------
 
@@ -351,6 +388,8 @@ one of them on the RTL and on the netlists. Runs that name no case play the case
      - tile_random with prompt credits
    * - backpressure, tile_random, seed 7
      - tile_random with drain credits withheld
+   * - short, tile_multiplier, seed 8
+     - tile_multiplier with prompt credits
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +415,96 @@ one of them on the RTL and on the netlists. Runs that name no case play the case
      - engine_near_after_reset from a random start, with random force_ready
    * - backpressure, engine_random, seed 9
      - engine_random with force_ready low for long stretches
+   * - ring_header, seed 10
+     - 25 request headers without their data word, each followed after one to three access times
+       by a whole request, which must be answered as a new one; no lone header may be answered
+       or change a register
+   * - reset_short, seed 11
+     - 16 rst_n pulses shorter than the minimum across ring writes (eight of 10 to 14 ns, four of
+       20 ns, four longer), half of them starting just after the request reaches the clk side;
+       each write must be gone after the pulse and 512 credits must come back, and a pulse under
+       20 ns may leave the access without a response, which ring_rst_n then ends; then
+       engine_mid_pass with random force_ready
+   * - test_mode, seed 12
+     - test_mode at 1: rst_n alone and in mid-traffic (engine_short), the cleared registers,
+       engine_near_after_reset, a request from the first ring_clk edge after ring_rst_n, and one
+       functional release for comparison
 
-All runs together take about 2 s (tile) and under 10 s (engine) of simulation in Verilator.
+Every run also times the first credit after each rst_n: 19 or 20 falling edges of clk after the
+last one with rst_n low, exactly 19 when rst_n rises a quarter cycle after a falling edge, and two
+fewer in test mode. The ring run and the tile's cfg run write nonzero values (with [9:0] nonzero)
+to the spare address 0x4 of every tile, which must read 0 with status 0, and check that INFO gives
+revision 0 and PAIR_PIPES.
+
+All runs together take about 2 s (tile) and 10 s (engine) of simulation in Verilator.
+
+Mutant survivors
+----------------
+
+Sign-off draws its mutants afresh on each run, so this table holds the survivors of the runs named
+under Results. Two earlier survivors are now caught: bit 6 of the first carry-save row in pipeline
+2's z product (``mul_add_pipe.v:99``) by tile_multiplier, and the inverted hold-off compare
+(``mocoa_fe.v:135``, ``holdoff_count == 4'd15``) by the first-credit check of every run, where the
+first credit came 5 cycles after the release instead of 19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 44 28
+
+   * - mutant
+     - why no port shows it
+     - tried
+   * - tile ``pair_issue.v:188``, record_write stuck at 0 in ``~record_write`` (the i load pick)
+     - An i record load may then share a bank cycle with a record write. The distributor holds
+       every RECORD and COEF word until every tile and the merge have finished all earlier
+       commands, so at the engine's ports a record write never meets a pending load. The
+       interface gives no outcome for an ld\_ word while the tile holds a command, so the tile
+       bench sends none.
+     - engine_mid_pass in the reset_short run, with RECORD and COEF words between the commands
+       of a pass; it fails when the distributor lets them through at once
+   * - top ``rr_arbiter.v:25``, the density arbiter's rst_n stuck at 1
+     - The round-robin pointer then keeps its value across rst_n. Any value grants one of the
+       requesting tiles, and words of different tiles may interleave in any order, so the
+       stream carries the same words in another order.
+     - every engine run, with rst_n in mid-traffic (reset_clk, test_mode) and from random
+       start states (reset_min, near_after_reset); the four-state simulation does see it, because
+       the pointer then starts unknown, and a copy with the mutant fails fe_near_after_reset and
+       fe_reset_clk there (force_valid unknown from 2,851 ns)
+
+Three points that coverage had missed now have runs of their own: a ring header without its data
+word (``ring_port.v:56``, ring_header), the clk side waiting in S_ARM for the request line to fall
+(``cfg_master.v:77``, reset_short, where a pulse of 10 to 14 ns ends before the ring side drops the
+request) and the reset synchronizers' test-mode selection (test_mode). Each run was also played on
+a copy of the RTL with one fault, and each failed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - fault in the copy
+     - run
+     - first error
+   * - bit 6 of ``partial_rows`` inverted in one force multiplier (each of the 12, in turn)
+     - short, tile_multiplier
+     - 4 drain words off by one in the axis
+   * - ring_port takes the cycle after a header as its data word whatever ring_in_valid is
+     - ring_header
+     - a response to a lone header
+   * - cfg_master leaves S_ARM without waiting for the request line to fall
+     - reset_short
+     - the write of a 13 ns pulse's access is performed after it
+   * - reset_sync without its test-mode selection
+     - test_mode
+     - first credit 20 cycles after the release, expected 17 or 18
+   * - hold-off compare inverted (the former survivor)
+     - every run
+     - first credit 5 cycles after the release
+   * - distributor passes RECORD and COEF words without waiting for idle
+     - reset_short
+     - wrong EMBED_OUT words of the first pass in every tile
+   * - spare address 0x4 written like INNER_AB, or INFO revision 1
+     - ring, cfg
+     - 0x4 reads back the value written; INFO gives revision 1
 
 Scripts
 -------
@@ -449,6 +576,26 @@ limit (exit 1).
 
 Results
 -------
+
+Sign-off's checks of the testbenches on the RTL (``--only bench,coverage,mutants``, in
+``/var/cache/mocoa/verif/tile_mut`` and ``/var/cache/mocoa/verif/fe_mut``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 40
+
+   * - level
+     - bench
+     - lines, branches
+     - mutants (all, control)
+   * - mocoa_tile
+     - 8 runs pass
+     - 100%, 100% (534, 209)
+     - 29 of 30 (96.7%), 20 of 20; survivor ``pair_issue.v:188``
+   * - mocoa_fe
+     - 12 runs pass
+     - 100%, 100% (923, 405)
+     - 29 of 30 (96.7%), 20 of 20; survivor ``rr_arbiter.v:25``
 
 On the RTL and the netlists as they stand:
 

@@ -873,8 +873,216 @@ def engine_latency(pair_pipes):
     return case, [], runner
 
 
+# DIRECTED MULTIPLIER PAIRS
+# A product whose low half is 0x0001 with bit 6 of the first carry-save row set, or 0xFFC1 with
+# it clear, is one carry away from bit 16, so that bit changes the force term. Each force table
+# entry below makes the scalar's low half the inverse that gives such a product for its offset,
+# with f = 1 (r2 of 256 to 511) and the rho'/r half zero, so that F' plays no part. The two kinds
+# move a term by -1 and +1, so each home atom gets one partner and no sum holds both kinds.
+MULTIPLIER_VALUE = 0x0123
+MULTIPLIER_SLOPES = {1: 0xB13B, 2: 0x627B, 3: 0x8BA3}      # force table region: AA, AB, BB
+MULTIPLIER_OFFSETS = {1: -13, 2: -13, 3: 11}
+MULTIPLIER_PRODUCTS = (0x0001, 0xFFC1)
+MULTIPLIER_SPACING = 40000
+MULTIPLIER_INNER = 100
+MULTIPLIER_CUTOFF = 200
+
+
+def multiplier_entry(region, value):
+    return (value << 48) | (MULTIPLIER_SLOPES[region] << 32)
+
+
+def multiplier_table(rng, value=MULTIPLIER_VALUE):
+    table = [rng.getrandbits(64) for _ in range(model.TABLE_WORDS)]
+    for region in MULTIPLIER_SLOPES:
+        table[region << 6] = multiplier_entry(region, value)
+    return table
+
+
+def multiplier_groups(pair_pipes):
+    half = pair_pipes // 2
+    return [list(range(pair_pipes)), list(range(half)), list(range(half, pair_pipes))]
+
+
+class MultiplierTile:
+    """Home atoms of one tile in the directed groups, with a like partner in the first group and
+    an unlike one in the others, so that every lane meets both kinds of product."""
+
+    def __init__(self, rng, pair_pipes, centre):
+        self.groups = []
+        self.homes = []
+        self.partners = []
+        for number, lanes in enumerate(multiplier_groups(pair_pipes)):
+            members = []
+            for lane in lanes:
+                species = (lane + number) % 2
+                position = (centre[0] + len(self.homes) * MULTIPLIER_SPACING, centre[1], centre[2])
+                members.append((lane, len(self.homes)))
+                self.homes.append(Atom(species, position))
+            self.groups.append(members)
+        for number, members in enumerate(self.groups):
+            for _, home in members:
+                species = self.homes[home].species
+                partner_species = species if number == 0 else 1 - species
+                offset = MULTIPLIER_OFFSETS[1 + species + partner_species]
+                position = tuple(p + offset for p in self.homes[home].position)
+                self.partners.append(Atom(partner_species, position, fprime=rng.getrandbits(32)))
+
+    def check(self, table):
+        for home, partner in zip(self.homes, self.partners):
+            d = [pj - pi for pi, pj in zip(home.position, partner.position)]
+            r2 = sum(axis * axis for axis in d)
+            scalar = model.force_scalar(table, r2, home.species, partner.species,
+                                        model.wrap32(partner.fprime))
+            for axis in d:
+                if (scalar * axis) & 0xFFFF not in MULTIPLIER_PRODUCTS:
+                    raise model.ModelError("directed multiplier pair misses its product")
+
+
+def tile_multiplier(pair_pipes):
+    rng = random.Random(20272)
+    case = TileCase("tile_multiplier", 3, pair_pipes)
+    passes = TilePasses(case)
+    atoms = MultiplierTile(rng, pair_pipes, (0x300000, 0x700000, 0x500000))
+    partner_base = model.HOME_SLOTS + 40
+    table = multiplier_table(rng)
+    atoms.check(table)
+
+    case.cfg_write(model.REG_INNER, MULTIPLIER_INNER)
+    case.cfg_write(model.REG_CUTOFF, MULTIPLIER_CUTOFF)
+    case.cfg_check(model.REG_INNER)
+    case.cfg_check(model.REG_CUTOFF)
+    for address, value in enumerate(table):
+        case.load(model.coef_word(address, value))
+
+    # Each group's near range also holds the partners of the atoms on either side of it.
+    commands = []
+    for number, members in enumerate(atoms.groups):
+        slots = [None] * model.SLOTS
+        for lane, home in members:
+            slots[lane] = home
+        first = min(home for _, home in members)
+        start = max(0, first - 1)
+        count = min(len(atoms.partners), first + len(members) + 1) - start
+        commands.append((slots, (partner_base + start, count), (partner_base, 0)))
+
+    for far in (1, 0):
+        for force in (0, 1):
+            for slot, home in enumerate(atoms.homes):
+                fprime = rng.getrandbits(32) if force else 0
+                case.load(model.record_word(1 << case.index, slot, home.species, home.position,
+                                            fprime))
+            for k, partner in enumerate(atoms.partners):
+                case.load(model.record_word(1 << case.index, partner_base + k, partner.species,
+                                            partner.position, partner.fprime if force else 0))
+            passes.run(force, far, commands)
+    case.cfg_check(model.REG_PAIRS)
+    case.finish()
+    return case, [], passes
+
+
+MID_PASS_STEPS = ((0x0040, 1), (0x0041, 0))
+
+
+def engine_mid_pass(pair_pipes):
+    rng = random.Random(20273)
+    case = EngineCase("engine_mid_pass", pair_pipes)
+    tiles = [MultiplierTile(rng, pair_pipes, (0x200000, 0x200000 + 0x100000 * t, 0x600000))
+             for t in range(model.TILES)]
+    table = multiplier_table(rng)
+    embedding = [rng.getrandbits(64) for _ in range(model.TABLE_WORDS)]
+    for atoms in tiles:
+        atoms.check(table)
+    moved_value = MULTIPLIER_VALUE ^ 0x0F00
+    moved_entry = multiplier_entry(1, moved_value)
+    atoms.check([moved_entry if a == 1 << 6 else w for a, w in enumerate(table)])
+
+    # The record between the second and third group moves from the last atom of the second to
+    # the first atom of the third, so each group sees it only on its own side of the move.
+    partner_base = model.HOME_SLOTS
+    first, second, third = tiles[0].groups
+    moving = partner_base + len(first) + len(second)
+    last_second = second[-1][1]
+    first_third = third[0][1]
+
+    def moving_word(tile, atoms, moved, force):
+        anchor = atoms.homes[first_third if moved else last_second]
+        offset = (-500, 250, 100) if moved else (700, -300, 200)
+        position = tuple(p + o for p, o in zip(anchor.position, offset))
+        return model.record_word(1 << tile, moving, 0, position,
+                                 0x00400000 * (tile + 1) if force else 0)
+
+    def group_words(number):
+        words = []
+        for tile, atoms in enumerate(tiles):
+            members = atoms.groups[number]
+            slots = [None] * model.SLOTS
+            for lane, home in members:
+                slots[lane] = home
+            start = min(home for _, home in members)
+            count = len(members)
+            if number == 1:
+                near = (partner_base + start, count + 1)
+            elif number == 2:
+                near = (moving, count + 1)
+            else:
+                near = (partner_base + start, count)
+            words.append(model.command_word(tile, slots, near, (partner_base, 0)))
+        return words
+
+    set_thresholds(case, MULTIPLIER_INNER, MULTIPLIER_CUTOFF)
+    runner = StepRunner(case, None, 0)
+    fprimes = {}
+    for number, (step, far) in enumerate(MID_PASS_STEPS):
+        for force in (0, 1):
+            before = [dict(tile.statistics) for tile in case.engine.tiles]
+            case.send(model.pass_word(step, force, far))
+            if number == 0 and force == 0:
+                for address in range(model.TABLE_WORDS):
+                    case.send(model.coef_word(address, table[address]))
+                    case.send(model.embed_word(address, embedding[address]))
+            else:
+                case.send(model.coef_word(1 << 6, table[1 << 6]))
+            for tile, atoms in enumerate(tiles):
+                for slot, home in enumerate(atoms.homes):
+                    fprime = fprimes.get((tile, slot), 0) if force else 0
+                    case.send(model.record_word(1 << tile, slot, home.species, home.position,
+                                                fprime))
+                for k, partner in enumerate(atoms.partners):
+                    index = partner_base + k + (k >= moving - partner_base)
+                    case.send(model.record_word(1 << tile, index, partner.species,
+                                                partner.position, partner.fprime if force else 0))
+                case.send(moving_word(tile, atoms, False, force))
+            out = []
+            for word in group_words(0) + group_words(1):
+                out += case.send(word)
+
+            # words in mid-pass, applied once every earlier command has finished
+            for tile, atoms in enumerate(tiles):
+                case.send(moving_word(tile, atoms, True, force))
+            case.send(model.coef_word(1 << 6, moved_entry))
+
+            for word in group_words(2):
+                out += case.send(word)
+            out += case.send(model.pass_end_word())
+            after = [tile.statistics for tile in case.engine.tiles]
+            runner.pass_statistics.append([{key: after[t].get(key, 0) - before[t].get(key, 0)
+                                            for key in after[t]} for t in range(model.TILES)])
+            if not force:
+                case.wait_done()
+                for word in out:
+                    if model.word_type(word) == model.OUT_EMBED:
+                        key = (model.field(word, 123, 122), model.field(word, 121, 114))
+                        fprimes[key] = model.field(word, 31, 0)
+    case.wait_done()
+    check_pairs(case)
+    case.ring_check(model.REG_STATUS)
+    case.finish()
+    return case, [], runner
+
+
 CASES = (engine_workload, engine_near_after_reset, engine_short, tile_random, engine_random,
-         engine_latency)
+         engine_latency, tile_multiplier, engine_mid_pass)
 
 
 def pairs_per_pass(runner):
