@@ -1,8 +1,11 @@
 #!/bin/bash
 set -uo pipefail
 
+# An optional root holds copies of rtl/ and tb/ (the late-change sources); FOURSTATE_PLUSARGS
+# adds plusargs to every run, such as the revision that the bench checks.
 rtl_root=${1:-.}
-out=build/fourstate
+extra=${FOURSTATE_PLUSARGS:-}
+out=build/fourstate${FOURSTATE_SUFFIX:-}
 threads=4
 mkdir -p "$out"
 
@@ -26,10 +29,10 @@ run() {
     "designs/mocoa_$level.json" | sed "s|^rtl/|$rtl_root/rtl/|" > "$list"
   ls models/*.v >> "$list"
   echo "$out/icg_cell.v" >> "$list"
-  echo "tb/mocoa_${level}_tb.sv" >> "$list"
-  echo "$bench" >> "$list"
+  echo "$rtl_root/tb/mocoa_${level}_tb.sv" >> "$list"
+  echo "$rtl_root/$bench" >> "$list"
 
-  poppy sim -f "$list" --top "fourstate_$level" --timescale 1ns/1ps --threads $threads --seed 1 "$@" \
+  poppy sim -f "$list" --top "fourstate_$level" --timescale 1ns/1ps --threads $threads --seed 1 "$@" $extra \
     > "$log" 2>&1
   local status=$?
   if [ $status -eq 0 ] && grep -q '^BENCH PASS' "$log" && grep -q '^FOURSTATE PASS' "$log"; then
