@@ -368,6 +368,7 @@ clock-slew-top: $(SLEW_REPORTS)
 signoff: signoff-tile signoff-top views-tile views-top
 	@$(MAKE) --no-print-directory flat-timing-top clock-slew-top reset-reach-top drop-top \
 	  check-tile check-top fourstate latency scan-sim
+	@$(MAKE) --no-print-directory signoff-eco
 
 # OWN CHECKS OF THE TOP
 # They stand in where sign-off's crossing search and drop solver can't serve the top (see
@@ -639,7 +640,9 @@ eco_checks = TILE=$(ECO_TILE) TOP=$(ECO_TOP) TOP_TILE=$(ECO_TILE) SIGNOFF_TILE_O
 signoff-eco: signoff-tile-eco signoff-top-eco views-tile-eco views-top-eco equiv-tile-eco
 	@$(MAKE) --no-print-directory flat-timing-top clock-slew-top reset-reach-top drop-top scan-sim $(eco_checks) \
 	  SCAN_SIM_OUT=$(ECO)/scan_sim
-	@$(MAKE) --no-print-directory fourstate latency FOURSTATE_RTL=$(ECO_SRC) LATENCY_RTL=$(ECO_SRC)
+	@$(MAKE) --no-print-directory fourstate latency FOURSTATE_RTL=$(ECO_SRC) FOURSTATE_SUFFIX=_eco LATENCY_RTL=$(ECO_SRC) \
+	  FOURSTATE_PLUSARGS="+revision=1 +cases=$(ECO_SRC)/tests/cases/revision1" LATENCY_SUFFIX=_eco \
+	  LATENCY_PLUSARGS="+revision=1 +cases=$(ECO_SRC)/tests/cases/revision1"
 
 # VERIFICATION SCRIPTS
 # Checks that sign-off does not make: the four-state simulation from X (FOURSTATE_RTL may name a

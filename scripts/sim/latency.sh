@@ -1,7 +1,7 @@
 #!/bin/bash
 set -uo pipefail
 
-out=build/latency
+out=build/latency${LATENCY_SUFFIX:-}
 mkdir -p "$out"
 
 # The kit gives no simulation model of its clock gate.
@@ -13,7 +13,8 @@ module ICGx1_ASAP7_75t_L (output GCLK, input CLK, input ENA, input SE);
 endmodule
 MODEL
 
-# An optional root holding a copy of rtl/ and tb/ (the late-change sources) runs the same check there.
+# An optional root holding a copy of rtl/ and tb/ (the late-change sources) runs the same check
+# there; LATENCY_PLUSARGS then names the revision that the bench checks.
 root=${1:-.}
 files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/mocoa_fe.json"))["files"]))' | sed "s|rtl/|$root/rtl/|g")
 
@@ -24,7 +25,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   $root/tb/mocoa_fe_tb.sv scripts/sim/latency_fe.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "latency: FAIL (build)"; exit 1; }
 
-"$out/obj/latency" +verilator+seed+1 +test=workload +case=engine_latency > "$out/run.log" 2>&1
+"$out/obj/latency" +verilator+seed+1 +test=workload +case=engine_latency ${LATENCY_PLUSARGS:-} > "$out/run.log" 2>&1
 status=$?
 grep -E '^(LATENCY|BENCH)' "$out/run.log"
 if [ $status -ne 0 ] || ! grep -q '^BENCH PASS' "$out/run.log" || ! grep -q '^LATENCY PASS' "$out/run.log"; then
