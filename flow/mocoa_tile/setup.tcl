@@ -70,9 +70,9 @@ foreach {pattern sites} $eco_room {
 # CLOCK TREE
 # Strong LVT buffers on M5-priced trunks. With BUFx4 to BUFx12 the tree was 40 ps later and
 # slack 10 ps smaller. Skew is held within the window that sign-off gives the port registers
-# (30 ps about the mean). The tree builder aims its slew at the register clock pins only; aimed
+# (37 ps, 5% of the period, about the mean). The tree builder aims its slew at the register clock pins only; aimed
 # at 60 ps, the routed tree reached 82 ps at SS on the inputs of the pipelines' leaf buffers,
-# against the constraints' 74 ps on every clock pin. Aimed at 40 ps it reads 63 ps routed.
+# against the constraints' 74 ps on every clock pin. Aimed at 40 ps it reads 49 ps routed.
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts_root_buffer BUFx24_ASAP7_75t_L
 set cts_max_slew 40.0
