@@ -81,10 +81,11 @@ The tile's clock enters at the west edge, and its farthest register lies about 2
 60 um north or south of it. Its 12,963 sinks at up to 64 per leaf, with a fanout of about 8 per
 level, give about five buffer levels plus one clock-gate level. At SS a buffer stage with its wire
 costs 30 to 40 ps and a clock gate about 40 ps, so the insertion-delay target is about 300 ps at
-SS. The SRAMs' clock pins are taken off the net while the tree is built, and each SRAM then gets
-its own buffer beside its clock pin, driven from the nearest leaf of the ungated register tree,
-so that the macros are not clocked early on a tree of their own. The port budgets follow the tree:
-the constraints are read again once it is built.
+SS. Built to the clock-path transition limit below, the tree came to 356 ps in run 007, since its
+40 ps slew aim adds buffers and about 46 ps of delay. The SRAMs' clock pins are taken off the net
+while the tree is built, and each SRAM then gets its own buffer beside its clock pin, driven from
+the nearest leaf of the ungated register tree, so that the macros are not clocked early on a tree
+of their own. The port budgets follow the tree: the constraints are read again once it is built.
 
 The top's tree is built the same way, with the tiles' clock pins as sinks whose latency their
 timing views give. The force merge's 11,316 registers set the mean arrival. The tree builder
@@ -109,8 +110,11 @@ at the register clock pins only, so the limit is met by the settings of each lev
   their limit, and the SRAMs' own buffers are BUFx8. With buffers up to BUFx12 and an aim of 60 ps,
   the routed tree reached 116 ps at SS on the inputs of its upper buffers. Long branch nets of
   180 to 230 um still read up to 84 ps, so tree buffers whose loads see more than 70 ps on the
-  tree stage's estimate, and then more than nine tenths of the limit on the extracted wires of
-  the routed design, are sized up the buffer list.
+  tree stage's estimate, and then more than eight tenths of the limit on the extracted wires of
+  the routed design, are sized up the buffer list (up to BUFx24). At nine tenths, sign-off's
+  maximum-RC extraction at SS read one branch at 79.3 ps where the flow read under 67 ps
+  (run 109). At eight tenths the worst pin reads 73.7 ps at SS (run 110), on the input of an
+  SRAM clock buffer 134 um from a BUFx24 that cannot be sized further.
 
 make signoff measures the slew at every clock-network pin of both levels together, in each mode
 at each corner, and fails where one is over the limit.

@@ -14,12 +14,14 @@ report_hold_to 5_3_eco_start
 
 # CLOCK-PATH TRANSITION
 # The tree stage's estimate misjudges some long branch nets. On the extracted wires, each tree
-# buffer whose loads see more than nine tenths of the constraints' clock-path limit moves up the
-# buffer list (clock_sizing_buffers where a design gives one); the resized buffers are legalized
-# and their nets routed again.
+# buffer whose loads see more than nine tenths of the constraints' clock-path limit (or a
+# design's clock_sizing_aim) moves up the buffer list (or a design's clock_sizing_buffers); the
+# resized buffers are legalized and their nets routed again.
 set sizes $cts_buffers
 if {[info exists clock_sizing_buffers]} { set sizes $clock_sizing_buffers }
-set sized [size_clock_drivers $sizes [expr {0.9 * [clock_slew_limit]}]]
+set aim 0.9
+if {[info exists clock_sizing_aim]} { set aim $clock_sizing_aim }
+set sized [size_clock_drivers $sizes [expr {$aim * [clock_slew_limit]}]]
 if {$sized} {
     global_route -start_incremental
     detailed_placement
@@ -32,8 +34,9 @@ puts "5_3_eco: $sized tree buffers sized up"
 # ECO ROUND
 # What the routed repair left is mended in place: new and resized cells are legalized among
 # the routed ones, their nets are routed globally and in detail, and the rest keeps its wires.
+# A round also follows the clock sizing, whose earlier branches take setup slack from some paths.
 set rounds 0
-while {$rounds < $eco_rounds && ([worst_slack -max] < 0 || [worst_slack -min] < 0)} {
+while {$rounds < $eco_rounds && ([worst_slack -max] < 0 || [worst_slack -min] < 0 || ($sized && $rounds == 0))} {
     incr rounds
     global_route -start_incremental
     repair_design

@@ -86,6 +86,9 @@ set tree_slew_aim_ps 70.0
 # On the routed design the last branch net, 233 um to the east strip's SRAM buffer, still read
 # 73.2 ps from a BUFx16f; its driver may go up to BUFx24 there.
 set clock_sizing_buffers [concat $cts_buffers BUFx24_ASAP7_75t_L]
+# Sign-off's maximum-RC extraction at SS read the longest branch net 79.3 ps where the flow's
+# extraction read under 67 ps (run 109), so the top's drivers are sized to eight tenths.
+set clock_sizing_aim 0.8
 
 # REPAIR MARGINS
 # Sign-off read the scan inputs' paths 16 ps slower than the flow (-2.2 ps against +13.5 ps at
