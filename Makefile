@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .PHONY: cts-tile route-tile finish-tile views-tile equiv-tile signoff-tile reserve-tile ci-route-tile ci-equiv-tile
 .PHONY: cts-top route-top finish-top views-top equiv-top signoff-top ci-route-top ci-equiv-top flat-timing-top clock-slew-top signoff \
         reset-reach-top drop-top
-.PHONY: all ci-bench-tile ci-bench-top tool-versions pictures synth-tile floorplan-tile place-tile abstract-tile check-tile \
+.PHONY: all ci-bench-tile ci-bench-top ci-late-change tool-versions pictures synth-tile floorplan-tile place-tile abstract-tile check-tile \
         synth-top floorplan-top place-top check-top libs early-tile early-top ci clean FORCE
 
 include tools/tools.mk
@@ -669,8 +669,8 @@ latency:
 
 # CI
 # Each part runs even where an earlier one failed (make -k), and CI fails if any did.
-ci: tool-check model-test ci-bench-tile ci-bench-top place-tile place-top early-tile early-top check-tile check-top \
-    route-tile ci-route-tile ci-equiv-tile route-top ci-route-top ci-equiv-top
+ci: tool-check model-test ci-bench-tile ci-bench-top ci-late-change place-tile place-top early-tile early-top check-tile \
+    check-top route-tile ci-route-tile ci-equiv-tile route-top ci-route-top ci-equiv-top
 
 model-test:
 	$(PYTHON) -m unittest discover -s model
@@ -680,6 +680,11 @@ ci-bench-tile: libs
 
 ci-bench-top: libs
 	signoff run signoff/mocoa_fe.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/mocoa_fe.bench
+
+# The late-change patches must apply, and the patched model, cases and tile bench must pass.
+ci-late-change: eco-src libs
+	cd $(ECO_SRC)/model && $(PYTHON) -m unittest discover -s .
+	signoff run signoff/mocoa_tile_eco.toml --only design,bench -j 6 --out $(BUILD)/signoff/mocoa_tile_eco.bench
 
 tool-versions:
 	@$(TOOL_VERSIONS)
