@@ -200,10 +200,14 @@ $(TILE)/views/mocoa_tile.lef: $(TILE)/6_final.odb flow/views.tcl
 	  $(call flow_run,mocoa_tile,$(CURDIR)/$(TILE),$(TILE_CPUS),flow/views.tcl)
 
 # SIGN-OFF OF THE TILE
+# SIGNOFF_FLAGS passes options to the four whole runs, such as --record after a change that moves
+# the recorded figures.
+SIGNOFF_FLAGS ?=
+
 # The whole sign-off run, then the paths that the late change will lengthen: each group of them
 # must keep 60 ps of setup slack at SS on the final layout.
 signoff-tile: $(TILE)/6_final.odb libs
-	signoff run signoff/mocoa_tile.toml
+	signoff run signoff/mocoa_tile.toml $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory reserve-tile
 
 reserve-tile: $(TILE)/6_final.odb
@@ -357,7 +361,7 @@ FLAT_REPORTS := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNE
 SLEW_REPORTS := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(TOP)/flat/clock_slew_$(mode)_$(corner).txt))
 
 signoff-top: $(TOP)/6_final.odb $(TOP)/scan/chains.txt libs
-	signoff run signoff/mocoa_fe.toml --out $(SIGNOFF_TOP_OUT)
+	signoff run signoff/mocoa_fe.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_OUT)
 
 flat-timing-top: $(FLAT_REPORTS)
 	@head -qn1 $^
@@ -600,15 +604,18 @@ equiv-tile-eco: $(ECO_TILE)/6_final.odb $(ECO_TILE)/synth/netlist.v
 	  EQUIV_TILE_NETLIST=$(ECO_TILE)/6_final_logic.v
 
 signoff-tile-eco: $(ECO_TILE)/6_final.odb $(ECO_TILE)/synth/netlist.v $(ECO_TILE)/scan/chains.txt libs
-	signoff run signoff/mocoa_tile_eco.toml --out $(SIGNOFF_TILE_ECO_OUT)
+	signoff run signoff/mocoa_tile_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TILE_ECO_OUT)
 
 # The revision's top: the base top's routed database, filled and streamed again with the
 # changed tile's GDS and timed with its views.
 finish-top-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/scan/chains.txt
 
-$(ECO_TOP)/5_3_eco.odb: $(TOP)/5_3_eco.odb
+$(ECO_TOP)/5_3_eco.odb: $(TOP)/5_3_eco.odb flow/export_def.tcl
 	@mkdir -p $(@D)/logs $(@D)/reports
 	cp $< $@
+	@FLOW_EXPORT_ODB=$(CURDIR)/$@ FLOW_EXPORT_DEF=$(CURDIR)/$(@:.odb=.def) \
+	  taskset -c $(TOP_CPUS) $(PNR_CMD) -log $(@D)/logs/export_def.log $(CURDIR)/flow/export_def.tcl > /dev/null \
+	  || (tail -5 $(@D)/logs/export_def.log; exit 1)
 
 $(ECO_TOP)/stamps/finish: FORCE $(ECO_TOP)/5_3_eco.odb $(ECO_TILE_VIEWS) $(ECO_TILE)/6_final.odb
 	@scripts/hash_inputs.sh $@ $(ECO_TOP)/5_3_eco.odb $(TOP_FLOW) $(ECO_TILE_VIEWS) $(ECO_TILE)/6_final.gds flow/finish.tcl constraints/mocoa_fe.sdc
@@ -630,7 +637,7 @@ views-top-eco: $(ECO_TOP)/6_final.odb $(ECO_TILE_VIEWS)
 	@$(MAKE) --no-print-directory views-top TOP=$(ECO_TOP) TOP_TILE=$(ECO_TILE) -o $(ECO_TOP)/6_final.odb
 
 signoff-top-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/scan/chains.txt libs
-	signoff run signoff/mocoa_fe_eco.toml --out $(SIGNOFF_TOP_ECO_OUT)
+	signoff run signoff/mocoa_fe_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_ECO_OUT)
 
 # Every own check of the base, on the late-change revision's layouts and sign-off results.
 eco_checks = TILE=$(ECO_TILE) TOP=$(ECO_TOP) TOP_TILE=$(ECO_TILE) SIGNOFF_TILE_OUT=$(SIGNOFF_TILE_ECO_OUT) \

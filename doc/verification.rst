@@ -462,6 +462,17 @@ first credit came 5 cycles after the release instead of 19.
        bench sends none.
      - engine_mid_pass in the reset_short run, with RECORD and COEF words between the commands
        of a pass; it fails when the distributor lets them through at once
+   * - tile ``pair_pipe.v:94``, ``bus_valid | bus_first`` stuck at 1 in a pipeline's clock-gate
+       enable (control)
+     - The pipeline's clock then runs on every cycle. Every register behind that gate is a data
+       register whose valid bit runs on the ungated clock, and while the gate would be closed no
+       valid bit is set in the pipeline, so the extra edges move only data that nothing reads.
+       The stage-A outputs (out_set from the set tag) are read in the cycle of valid_a, before the
+       extra edge. The mutant costs power and changes no word at the ports.
+     - every tile and engine run; the testbenches watch ports only, so a check on the gated
+       clock itself (no edge of a pipeline's clock while it holds no pair) is the test that
+       would catch it, and it is not written, because the netlist simulations run the same
+       benches and do not keep the RTL's hierarchical names
    * - top ``rr_arbiter.v:25``, the density arbiter's rst_n stuck at 1
      - The round-robin pointer then keeps its value across rst_n. Any value grants one of the
        requesting tiles, and words of different tiles may interleave in any order, so the
@@ -546,10 +557,12 @@ than six cycles, or if no word was measured.
 Checks that stand in for sign-off
 ---------------------------------
 
-Two items of the top's sign-off stay open as limits of the sign-off command (``signoff/pending``,
-rows starting with 'tool:'), and a check of the project's own stands in for each. Both run from
-``make signoff`` after the sign-off runs, on sign-off's own export of the final layout, and each
-also runs on a bad input that must fail.
+One item of the top's sign-off stays open as a limit of the sign-off command (``signoff/pending``,
+the row starting with 'tool:'), the static drop, and ``make drop-top`` stands in for it. The reset
+crossing was a second such item until the reset synchronizers' bypass was built from kit cells;
+sign-off's crossing check has passed since, and ``make reset-reach-top`` still runs as a check of
+the same structure. Both run from ``make signoff`` after the sign-off runs, on sign-off's own
+export of the final layout, for each revision, and each also runs on a bad input that must fail.
 
 ``make reset-reach-top`` (``scripts/reset_reach.py``) follows rst_n and ring_rst_n forward
 through the final netlist with test_mode and scan_en held at 0 and the tie cells' constants
@@ -566,8 +579,8 @@ ends it with exit 2.
 static drop solver on the top's final layout with sign-off's instance powers (the workload's,
 plus the SRAMs' and tiles' own figures), the bump points of the sign-off configuration and the
 kit's resistances: per square for M1 to M7 from the platform's per-micron values times each
-layer's minimum width, for M8 and M9 from the extraction rules (0.34 and 0.36 ohm, where
-sign-off takes 0.40), per cut for vias. It solves each net twice: with the tile's abstract as it
+layer's minimum width, for M8 and M9 sign-off's 0.40 ohm (the extraction rules give 0.34 and
+0.36, which would read a smaller drop), per cut for vias. It solves each net twice: with the tile's abstract as it
 is (lumped, which reads close to sign-off's figure) and with the tile's M6 supply pins cut into
 5.4 um pieces (``scripts/split_block_pins.py``), so that the tile's current is drawn at one node
 of each piece, where the top's M7 straps feed it. The spread figure is held against the limit.

@@ -12,6 +12,23 @@ synth = "build/mocoa_fe/synth/netlist.v"      # the top's RTL is unchanged and t
 def = "${top}/6_final.def"
 gds = "${top}/6_final.gds"
 
+# LATE CHANGE
+# The top's RTL and layout are the base's and only the tiles inside it change. The revision's top
+# is finished from the base top's routed database (5_3_eco), so its cells, places, pins, outline
+# and clock tree must equal that database's. The base top's final DEF cannot serve as the start,
+# since the revision's final DEF equals it.
+[frozen]
+start = "build/eco/mocoa_fe/5_3_eco.def"
+keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
 # MODES
 [[mode]]
 name = "func"
