@@ -43,12 +43,12 @@ Port timing
 The engine's port budgets are 330 ps for the position link (pos_data, pos_valid and pos_credit),
 370 ps for the force stream (force_data, force_valid and force_ready) and 4 ns for the ring ports.
 Each counts from the mean clock arrival at the engine's own registers of the port's clock, that
-is the top's registers and not those inside the tiles, at each corner. An input must be stable
-from its budget after that arrival until the arrival itself plus the hold time, and an output is
-valid from that arrival until its budget before the next clock edge. The router's and the
-integrator's registers that meet these ports must be clocked at that arrival. The engine's
-timing views carry it as the clock latency of the port registers, and every port register lies
-within 5% of the clk period (37 ps) of the mean. Sign-off's port-budget and port-skew checks and
+is the top's registers and not those inside the tiles, at each corner. An input may change from
+that arrival until its budget after it, and must then hold until the next arrival. An output
+changes no earlier than that arrival and is stable from its budget before the next arrival.
+The router's and the integrator's registers that meet these ports must be clocked at that
+arrival. The engine's timing views carry it as the clock latency of the port registers, and every
+port register lies within 5% of the clk period (37 ps) of the mean. Sign-off's port-budget and port-skew checks and
 the flat timing across both levels count from the same arrival.
 
 Step and pass sequence

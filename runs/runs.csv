@@ -14,3 +14,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 106,mocoa_fe,signoff,8.2,0.0,10.7,0,0,,e1c9250,"setup margin 25 ps; partial sign-off: slack and electrical pass, port skew 58.5 ps at SS and 39.8 ps at TT against 37.0, reset crossing through the bypass's consensus term"
 107,mocoa_fe,signoff,20.1,0.0,10.8,0,0,,4c88c32,"clkbuf_9_0__f_clk taken out above the west strip at the tree stage; partial sign-off: port skew 29.9 ps against 37.0, slack, clocks and electrical pass"
 108,mocoa_fe,signoff,20.1,0.0,10.8,0,0,10420,3dafe76,"whole sign-off: SIGNOFF OPEN, 27 passed; open only on two 'tool:' rows (reset crossing through the bypass's consensus term, drop drawn on the tiles' centre line); own checks: reset reach clean, spread drop 0.32% and 0.38%, flat timing +18.4 ps setup, +7.9 ps hold"
+007,mocoa_tile,signoff,36.6,0.0,10.1,0,0,12040,693ea1d,"tree aimed at 40 ps on the register clock pins to meet the 74 ps clock-path limit; whole sign-off: SIGNOFF PASS"
+008,mocoa_tile,signoff,36.6,0.0,10.1,0,0,12040,a0598b9,"run 007's layout rebuilt byte-equal, with the closed benches; whole sign-off with --record: SIGNOFF PASS"
+109,mocoa_fe,signoff,16.1,0.0,8.2,0,0,,3716014,"top tree to the 74 ps limit, link registers at the mean by structure; whole sign-off: all but the drop row and the record pass; flat clock slew 79.3 ps at SS"
+110,mocoa_fe,final,21.3,0.0,10.6,0,0,,4cffe42,"tree drivers sized to 0.8 of the limit; flat clock slew 73.7 ps at SS on sign-off's parasitics; whole sign-off stopped by the machine's memory, repeated in run 300"
+200,mocoa_tile_eco,final,30.4,0.0,10.4,0,0,,54f08ef,"late change on the routed base tile: 112 cells added, 0 moved, 0 resized; proved equal to the changed RTL"
