@@ -134,7 +134,9 @@ if {$chain_after eq ""} { error "late change: INNER bit 9 leads to no scan input
 
 set scan_in $chain_net
 for {set bit 0} {$bit < 10} {incr bit} {
-    set name "u_cfg.inner_ab_q\[$bit\]\$_SDFFE_PP0P_"
+    # The base's register names hold escaped brackets (inner_q\[0\]); the new flops follow them,
+    # since a name with bare brackets reads as a bus bit in the parasitics and goes unannotated.
+    set name "u_cfg.inner_ab_q\\\[$bit\\\]\$_SDFFE_PP0P_"
     set anchor "u_cfg.inner_q\[$bit\]\$_SDFFE_PP0P_"
     set data [cell "late_change_data_$bit" INVx1_ASAP7_75t_L "cfg_wdata_q\[$bit\]\$_DFF_P_" \
         [list A [inverted "cfg_wdata_q\[$bit\]\$_DFF_P_"]]]
