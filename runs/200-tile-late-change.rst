@@ -5,7 +5,7 @@ The late change adds INNER_AB, a second 10-bit inner-shell threshold for pairs o
 at tile address 0x4 (Mocoa-FE interface, Late-change revision). The RTL change is
 ``eco/rtl.patch``. The layout change is ``flow/late_change.tcl``, run by ``make late-change-tile``
 on the routed database of the signed-off base tile (run 007's layout, rebuilt byte-equal at
-commit a0598b9). It adds the cells that synthesis of the changed RTL gives for the changed cones:
+commit a0598b9). The figures below are the flow's; the sign-off of the revision is in run 300. It adds the cells that synthesis of the changed RTL gives for the changed cones:
 
 * ten SDFHx1 flops for INNER_AB, on the cfg clock leaf ``clknet_leaf_9_u_cfg__0130_``, which
   clocks INNER's clock gate, with their write and hold muxes and inverters
@@ -55,3 +55,9 @@ proof, and the make target failed::
 
 An undecided proof fails the target in the same way as a counterexample does, so the bad input
 is caught, but the checker did not name the differing bit.
+
+Sign-off's first whole run of the revision (in run 300) failed its parasitics check on the 23 nets
+of the new flops' pins: the flops were named ``u_cfg.inner_ab_q[0]...``, with bare brackets, which
+the parasitics read as bus bits, while the base's registers hold escaped brackets
+(``u_cfg.inner_q\[0\]...``). The script now names them as the base does (commit a6891fa), and
+the revision's tile then passed its whole sign-off.

@@ -2,20 +2,20 @@ name,figure,value
 mocoa_fe,bench_cycles,41081
 mocoa_fe,bench_pair_pipelines,16
 mocoa_fe,bench_pairs_per_cycle,15.7044
-mocoa_fe,cell_area_um2,10420.1
+mocoa_fe,cell_area_um2,10656.6
 mocoa_fe,core_area_um2,178478
 mocoa_fe,die_area_um2,180359
-mocoa_fe,excepted_endpoints,380
+mocoa_fe,excepted_endpoints,362
 mocoa_fe,exceptions,14
-mocoa_fe,hold_slack_ns,0.01077
+mocoa_fe,hold_slack_ns,0.010273
 mocoa_fe,max_delays_ns,15.7407
 mocoa_fe,period_ns,0.7407
 mocoa_fe,pipeline_occupancy,0.981525
-mocoa_fe,power_mw,320.855
-mocoa_fe,setup_slack_ns,0.020052
-mocoa_fe,synth_cells,33369
+mocoa_fe,power_mw,324.985
+mocoa_fe,setup_slack_ns,0.013946
+mocoa_fe,synth_cells,33397
 mocoa_fe,timed_endpoints,67370
-mocoa_fe,wire_length_um,591666
+mocoa_fe,wire_length_um,604965
 mocoa_tile,bench_cycles,25921
 mocoa_tile,bench_pair_pipelines,4
 mocoa_tile,bench_pairs_per_cycle,3.9195
@@ -31,3 +31,18 @@ mocoa_tile,setup_slack_ns,0.036645
 mocoa_tile,synth_cells,61492
 mocoa_tile,timed_endpoints,53187
 mocoa_tile,wire_length_um,401887
+mocoa_tile_eco,bench_cycles,25927
+mocoa_tile_eco,bench_pair_pipelines,4
+mocoa_tile_eco,bench_pairs_per_cycle,3.9195
+mocoa_tile_eco,cell_area_um2,12054.5
+mocoa_tile_eco,core_area_um2,30356.6
+mocoa_tile_eco,die_area_um2,31158.6
+mocoa_tile_eco,excepted_endpoints,0
+mocoa_tile_eco,exceptions,5
+mocoa_tile_eco,hold_slack_ns,0.010114
+mocoa_tile_eco,period_ns,0.7407
+mocoa_tile_eco,power_mw,73.0366
+mocoa_tile_eco,setup_slack_ns,0.036925
+mocoa_tile_eco,synth_cells,61571
+mocoa_tile_eco,timed_endpoints,53227
+mocoa_tile_eco,wire_length_um,404423
