@@ -234,19 +234,21 @@ level  limit run      VDD   VSS   power
 tile   0.5%  005, 006 0.21% 0.30% 72.1 mW
 tile   0.5%  007            0.20% 73.0 mW
 top    1.5%  108      0.32% 0.38% 320.9 mW
-sum    2%    108            0.68%
+top    1.5%  300      0.51% 0.37% 325.0 mW
+sum    2%    300      0.71%
 ====== ===== ======== ===== ===== ========
 
 Run 007 gives the worst tile rail only, which is VSS. The top power includes the four tiles. The top
-drop is taken with the tile current spread over the tile pins. Run 108 was built with the tile of
-run 006, and its sum adds the worst top rail to the tile figure of the same rail.
+drop is taken with the tile current spread over the tile pins. Run 108 took M8 and M9 at the
+extraction rules' resistance and run 300 at sign-off's 0.40 ohm per square. The sum in run 300
+adds the worst top rail (VDD) to the tile's worst rail.
 
-Sign-off's drop solver reads 3.36% on VDD and 3.22% on VSS for the top (run 108). It draws the whole
+Sign-off's drop solver reads 3.40% on VDD and 3.27% on VSS for the top (run 300). It draws the whole
 current of each tile at one node of each M6 supply pin, which puts it on the centre line of the
 tile. That item stays open in the sign-off pending list as a limit of the solver.
 ``make drop-top`` stands in for it. It runs the same solver with the tile pins cut at the M7 pitch
 of the top, which draws the current where the top feeds the tile, and gives the top figures in the
-table. No drop figure has been recorded for the late-change revision.
+table. The late-change revision reads the same figures (run 300).
 
 Register map
 ------------

@@ -590,12 +590,12 @@ limit (exit 1).
 Results
 -------
 
-Sign-off's checks of the testbenches on the RTL (``--only bench,coverage,mutants``, in
-``/var/cache/mocoa/verif/tile_mut`` and ``/var/cache/mocoa/verif/fe_mut``):
+Sign-off's checks of the testbenches on the RTL of each revision, in the clean-checkout run 300
+(base) and in the late-change function runs on the patched copy:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 22 22 40
+   :widths: 20 18 20 42
 
    * - level
      - bench
@@ -603,14 +603,22 @@ Sign-off's checks of the testbenches on the RTL (``--only bench,coverage,mutants
      - mutants (all, control)
    * - mocoa_tile
      - 8 runs pass
-     - 100%, 100% (534, 209)
-     - 29 of 30 (96.7%), 20 of 20; survivor ``pair_issue.v:188``
+     - 100%, 100%
+     - 29 of 30 (96.7%), 19 of 20 (95%); survivors ``pair_issue.v:188`` and ``pair_pipe.v:94``
    * - mocoa_fe
      - 12 runs pass
-     - 100%, 100% (923, 405)
+     - 100%, 100%
+     - 29 of 30 (96.7%), 20 of 20; survivor ``rr_arbiter.v:25``
+   * - mocoa_tile_eco
+     - 10 runs pass
+     - 100%, 100%
+     - 29 of 30 (96.7%), 19 of 20 (95%); the same two survivors
+   * - mocoa_fe_eco
+     - 12 runs pass
+     - 100%, 100%
      - 29 of 30 (96.7%), 20 of 20; survivor ``rr_arbiter.v:25``
 
-On the RTL and the netlists as they stand:
+Our checks on the base revision's final netlists and sign-off's parasitics, run 300:
 
 .. list-table::
    :header-rows: 1
@@ -625,28 +633,32 @@ On the RTL and the netlists as they stand:
    * - scan-sim
      - passes on the final netlists: the tile's 8 chains of 1,620 or 1,621 flops, and the top's
        37 chains, 32 through the tiles (as shift registers of the tile's lengths and polarities)
-       and 5 of the top's own flops (2,454, 4,103, 4,103, 4,104 and 123)
+       and 5 of the top's own flops
    * - latency
      - passes: 96 FORCE words measured, none left out, worst 5 cycles on near and far steps
        (limit 6)
    * - reset-reach-top
-     - passes on run 108's netlist: the raw resets reach only the six synchronizer flops; with
-       test_mode free, 344 register pins (exit 1, as it must)
+     - passes: the raw resets reach only the six synchronizer flops; with test_mode free, 344
+       register pins (exit 1, as it must)
    * - drop-top
-     - passes on run 108's layout: 0.32% on VDD and 0.38% on VSS with the tiles' current spread,
-       3.13% and 3.03% lumped (sign-off: 3.36% and 3.22%); fed at one pad, 74.7% (exit 1, as
-       it must)
+     - passes: 0.51% on VDD and 0.37% on VSS with the tiles' current spread, 3.40% and 3.26%
+       lumped (sign-off: 3.40% and 3.27%); fed at one pad, 82.9% (exit 1, as it must)
    * - flat-timing-top
-     - passes on run 108 with the tile of run 006: setup +18.4 ps (func SS), hold +7.9 ps (func
-       FF, inside a tile, against 9.2 ps in the tile alone); shift setup +2,936.8 ps. With the
-       port budgets taken from the mean over every register, tiles included, it failed (setup
-       -13.0 ps to pos_credit at SS, hold -0.6 ps from scan_in[35] at FF); the script now takes
-       the top's own registers, as sign-off does at the top
+     - passes: setup +13.9 ps (func SS), hold +5.0 ps (func FF, inside a tile, against 10.1 ps
+       in the tile alone); shift setup +2,904.4 ps
    * - clock-slew-top
-     - runs in every mode and corner on run 108 (89,114 clock-network pins of both levels): worst
-       101.0 ps at TT, on the input of the tree buffer clkbuf_2_0__f_clk; the constraints set no
-       clock-path transition limit, so nothing is judged against one. Sign-off's own limit on the
-       registers' clock pins (60 ps at TT) is met: 40.2 ps at the top, 44.8 ps in the tile
+     - passes in every mode and corner over 90,910 clock-network pins of both levels: worst
+       73.7 ps at SS, 68.9 ps at TT and 67.2 ps at FF, all at ``clkbuf_sram_2/A``, against the
+       constraints' 74 ps; on run 109's layout it failed (79.3 ps at SS)
+
+The same checks on the late-change revision, run 300: the four-state simulation (4 runs) and the
+latency check (96 words, worst 5 cycles) on the patched sources with ``+revision=1``, the scan
+shift through the tile's 8 chains (chain 2 now 1,631 flops) and the top's 37, flat timing
+(setup +13.9 ps at func SS, hold +5.1 ps at func FF), the clock-network slew (73.7 ps at worst
+over 90,950 pins), the reset reach (six synchronizer flops; 344 pins with test_mode free, exit 1)
+and the spread drop (0.51% VDD and 0.37% VSS; fed at one pad, 82.9%, exit 1) all pass. The proof of the
+patched tile against the changed RTL passes, and fails on a copy with one threshold mux's inputs
+swapped (run 200).
 
 Running
 -------

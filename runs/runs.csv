@@ -19,3 +19,8 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 109,mocoa_fe,signoff,16.1,0.0,8.2,0,0,,3716014,"top tree to the 74 ps limit, link registers at the mean by structure; whole sign-off: all but the drop row and the record pass; flat clock slew 79.3 ps at SS"
 110,mocoa_fe,final,21.3,0.0,10.6,0,0,,4cffe42,"tree drivers sized to 0.8 of the limit; flat clock slew 73.7 ps at SS on sign-off's parasitics; whole sign-off stopped by the machine's memory, repeated in run 300"
 200,mocoa_tile_eco,final,30.4,0.0,10.4,0,0,,54f08ef,"late change on the routed base tile: 112 cells added, 0 moved, 0 resized; proved equal to the changed RTL"
+201,mocoa_fe_eco,final,21.3,0.0,10.6,0,0,,54f08ef,"base top's routed database finished with the late-change tile's views and GDS; frozen check: 0 changes"
+300,mocoa_tile,signoff,36.6,0.0,10.1,0,0,12040,e51b5c7,"make signoff from a clean checkout with --record: SIGNOFF PASS"
+300,mocoa_fe,signoff,13.9,0.0,10.3,0,0,10657,e51b5c7,"make signoff from a clean checkout with --record: SIGNOFF OPEN on the drop row only; own checks pass"
+300,mocoa_tile_eco,signoff,36.9,0.0,10.1,0,0,,a6891fa,"same checkout at a6891fa: SIGNOFF PASS; 112 cells added, 0 moved"
+300,mocoa_fe_eco,signoff,13.9,0.0,10.3,0,0,10657,a6891fa,"same checkout: every check but DRC in one --only run (open only on the drop row), DRC alone passes; own checks pass"

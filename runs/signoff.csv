@@ -16,6 +16,23 @@ mocoa_fe,setup_slack_ns,0.013946
 mocoa_fe,synth_cells,33397
 mocoa_fe,timed_endpoints,67370
 mocoa_fe,wire_length_um,604965
+mocoa_fe_eco,bench_cycles,42054
+mocoa_fe_eco,bench_pair_pipelines,16
+mocoa_fe_eco,bench_pairs_per_cycle,15.7044
+mocoa_fe_eco,cell_area_um2,10656.6
+mocoa_fe_eco,core_area_um2,178478
+mocoa_fe_eco,die_area_um2,180359
+mocoa_fe_eco,excepted_endpoints,362
+mocoa_fe_eco,exceptions,14
+mocoa_fe_eco,hold_slack_ns,0.010273
+mocoa_fe_eco,max_delays_ns,15.7407
+mocoa_fe_eco,period_ns,0.7407
+mocoa_fe_eco,pipeline_occupancy,0.981525
+mocoa_fe_eco,power_mw,324.949
+mocoa_fe_eco,setup_slack_ns,0.013946
+mocoa_fe_eco,synth_cells,33397
+mocoa_fe_eco,timed_endpoints,67370
+mocoa_fe_eco,wire_length_um,604965
 mocoa_tile,bench_cycles,25921
 mocoa_tile,bench_pair_pipelines,4
 mocoa_tile,bench_pairs_per_cycle,3.9195

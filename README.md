@@ -6,92 +6,104 @@ pass each step, keeps the slow shell terms of every fourth step in a cache, and 
 results on a 128-bit valid/ready force stream. It is four hardened pair tiles (`mocoa_tile`,
 four pair pipelines each, 8 SRAMs) under a top (`mocoa_fe`, 7 SRAMs): 39 macros in all.
 
-![The top routed: four tiles in a column, staging to the west, slow cache to the east](doc/pictures/mocoa_fe_final_units.png)
+![The top routed: four tiles in a column, staging to the west, slow cache to the east](doc/pictures/mocoa_fe_final_small.png)
 
-**Status: not signed off.** The tile (`mocoa_tile`) gives SIGNOFF PASS in a whole sign-off run
-(run 006, files of commit 67b65cc). The top (`mocoa_fe`) gives SIGNOFF OPEN in a whole sign-off
-run (run 108, files of commit 3dafe76): 27 checks pass, and two items are open, each a limit of
-the sign-off command that `signoff/pending` lists with a 'tool:' reason and a check of our own
-standing in (see below). The late change (ECO) and the two-revision hand-off are not started.
-Tile figures are from run 006, top figures from run 108; records are in `runs/`.
+**Release 1.0.** `make signoff` from a clean checkout at commit e51b5c7 (run 300) gave SIGNOFF PASS
+for the tile and SIGNOFF OPEN for the top, open only on the static drop, a 'tool:' row of
+`signoff/pending` with our own check standing in. In the same checkout, brought to a6891fa, the
+late-change tile gave SIGNOFF PASS, and the late-change top passed every check but that same drop
+row in two `--only` runs (DRC apart), so no single whole run of it exists. Later commits change
+only documents and recorded figures; the figures in this README are from run 300.
+
+The late change (a second inner-shell threshold for unlike pairs) is a scripted ECO on the
+signed-off routed tile: 112 cells added, none moved. Run records are in `runs/`, and the closure
+notes of the two revisions are `doc/closure_base.rst` and `doc/closure_late_change.rst`. Larger
+pictures are in `doc/pictures/`.
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| main clock, setup at SS | 740.7 ps, slack >= 0 | tile +34.0 ps; top +20.1 ps (tiles by their views); flat, both levels: +18.4 ps | 006; 108; flat timing on 108 |
-| hold, every corner | >= 0 | tile +9.2 ps (FF); top +10.8 ps (FF); flat: +7.9 ps (FF, inside a tile) | 006; 108; flat |
-| register ring | 10 ns, asynchronous | crossings bounded and timed; reset crossing open on a 'tool:' row | 108 |
-| scan shift | 200 MHz | setup +3,204 ps (tile), +2,955 ps (top); 8 and 37 chains shift on the final netlists | 006; 108; `make scan-sim` |
-| position link, force stream, ring budgets | 330 ps, 370 ps, 4 ns | met at every corner | 108 |
-| port registers near the mean clock arrival | 5% of the period (37.0 ps) | tile 17.2 ps; top 29.9 ps | 006; 108 |
-| clock-pin slew at TT | <= 60 ps | tile 44.8 ps; top 40.2 ps | 006; 108 |
-| clock insertion, tile | about 300 ps at SS (plan) | 310 ps at SS | 006 |
-| pipeline occupancy | >= 0.95 | 0.982 (15.70 pairs per cycle of 16) | 108 |
-| tile size | about 70,000 instances | 61,492 synthesized, 76,769 placed | 006 |
-| top's own logic | about 30,000 instances | 33,369 synthesized, 62,820 placed | 108 |
-| tile outline | about 2:1, 62% start | 245.5 x 123.7 um core, 62.0% start, 67.3% final | 006 |
-| channels between tiles | <= 12 um | 10.8 um | 002 |
-| SLVT share | <= 35% | tile 6.2%, top 5.2% | 006; synthesis |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.30%; top 3.36% by sign-off's solver (tile current on its centre line, open, 'tool:'); 0.32% VDD and 0.38% VSS with the tiles' current spread over their pins | 006; 108; `make drop-top` |
-| force word latency | <= 6 cycles | 5 cycles (96 words, `make latency`) | on the frozen RTL |
-| stage C and local thresholds | >= 60 ps reserve | table pins +124.8 ps, local thresholds +386 ps | tile reports |
-| layers | tile M1-M6, top M1-M7, M8-M9 power | as specified | 006; 108 |
-| power | (no limit) | tile 72.1 mW; engine 320.9 mW, of which the top's own cells 6.0 mW | 006; 108 |
+| target | specification | base revision | late change | run |
+|---|---|---|---|---|
+| main clock, setup at SS | 740.7 ps, slack >= 0 | tile +36.6 ps; top +13.9 ps; flat, both levels +13.9 ps | tile +36.9 ps; top +13.9 ps; flat +13.9 ps | 300 |
+| hold, every corner | >= 0 | tile +10.1 ps; top +10.3 ps; flat +5.0 ps (FF, inside a tile) | tile +10.1 ps; top +10.3 ps; flat +5.1 ps (FF, inside a tile) | 300 |
+| register ring | 10 ns, asynchronous | 6 crossings with their schemes, all pass | 6 crossings, all pass | 300 |
+| scan shift | 200 MHz | setup +3,198.6 ps (tile), +2,919.4 ps (top); 8 and 37 chains shift on the final netlists | setup +3,201.4 ps (tile); chain 2 now 1,631 flops; 8 and 37 chains shift | 300 |
+| position link, force stream, ring budgets | 330 ps, 370 ps, 4 ns | met at every corner | met at every corner | 300 |
+| port registers near the mean clock arrival | 5% of the period (37.0 ps) | tile 17.7 ps; top 17.5 ps | tile 17.7 ps; top 17.5 ps | 300 |
+| register clock-pin slew at TT | <= 60 ps | tile 29.4 ps; top 38.4 ps | tile 29.4 ps; top 38.4 ps | 300 |
+| clock-network slew, every pin, mode and corner | <= 74 ps (a tenth of the period, plan) | 73.7 ps at SS over 90,910 pins of both levels | 73.7 ps at SS over 90,950 pins | 300 |
+| clock insertion, tile | about 300 ps at SS (plan) | 356 ps at SS | same tree | 300 |
+| pipeline occupancy | >= 0.95 | 0.982 (15.70 pairs per cycle of 16) | 0.982 | 300 |
+| tile size | about 70,000 instances | 61,492 synthesized, 78,344 placed | 112 cells added, 0 moved (goals 150 and 300) | 300 |
+| top's own logic | about 30,000 instances | 33,397 synthesized, 64,163 placed | unchanged (frozen, 0 changes) | 300 |
+| outlines | tile 31,200 um2, top 180,400 um2 | 31,158.6 and 180,359.3 um2 | unchanged | 300 |
+| channels between tiles | <= 12 um | 10.8 um | unchanged | 002 |
+| SLVT share | <= 35% | tile 4.9%, top 4.9% | layout: the base cells and 112 LVT cells; the changed RTL synthesized alone 5.8% | synthesis |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.20%; top 3.40% by sign-off's solver (open, 'tool:'); 0.51% VDD and 0.37% VSS with the tiles' current spread | tile 0.20%; top 3.40% by sign-off (open, 'tool:'); spread 0.51% VDD and 0.37% VSS | 300, `make drop-top` |
+| force word latency | <= 6 cycles | 5 cycles (96 words) | 5 cycles (96 words) | `make latency` |
+| stage C and local thresholds | >= 60 ps reserve | table pins +124.8 ps, local thresholds +386 ps | used by the late change: setup +30.4 ps in the flow | 005, 200 |
+| equivalence | proved | tile and top, final netlists against the RTL | patched tile against the changed RTL | 300 |
+| layers | tile M1-M6, top M1-M7, M8-M9 power | as specified | unchanged | 300 |
+| power | (no limit) | tile 73.0 mW; engine 325.0 mW | tile 73.0 mW; engine 324.9 mW | 300 |
 
 Setup figures rest on the SRAMs' typical-only views with a 10% derate, so they are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the design review table
-(`doc/design_review.rst`), the bit-exact reference model and its cases, the RTL of both levels
-(frozen at c906b4d), both benches with coverage and mutants passing at both levels, scan, clock
-trees, routing, GDS and hand-off views (`make views-tile views-top`) at both levels, the tile's
-whole sign-off (SIGNOFF PASS), the top's whole sign-off with every miss listed, equivalence
-proofs at both levels, the four-state simulation, the scan shift simulation and the force-word
-latency check, flat timing across the hierarchy, and CI through detailed routing with
-equivalence at both levels.
+Closed, both revisions: the specification (`doc/interface.rst` with its late-change revision,
+`doc/plan.rst`), the design review table (`doc/design_review.rst`), the bit-exact reference model
+with its revision switch and the cases of both revisions, the RTL of both levels and the late
+change as a patch (`eco/`), both benches with coverage and mutants at both levels in both
+revisions, scan, clock trees built to the 74 ps clock-path limit, routing, GDS and hand-off views
+of both levels in both revisions (`doc/integration.rst`), the late change made by script on the
+signed-off routed tile (`flow/late_change.tcl`), equivalence proofs at both levels and of the
+patched tile, flat timing and clock-network slew across the hierarchy, the four-state
+simulation, the scan shift simulation and the force-word latency check, and CI through detailed
+routing with equivalence at both levels.
 
-Open, each listed in `signoff/pending`:
+Open:
 
-- `mocoa_fe:crossings:reset/rst_n`, a limit of the command. Synthesis made the ring reset
-  synchronizer's test-mode bypass into one OA222 whose third term is the multiplexer's consensus
-  term; with test_mode at 0 its output does not depend on ring_rst_n, but the crossing search
-  follows the pins and takes the ring port's registers for first stages. Standing in:
-  `make reset-reach-top` (`scripts/reset_reach.py`), which follows the raw resets by the cells'
-  functions and finds only the six synchronizer flops.
-- `mocoa_fe:ir`, a limit of the command. Sign-off's drop solver draws each tile's whole 72 mW at
-  one node of each of the tile's M6 supply pins, which span the tile, so on its centre line, and
-  reads 3.36% there. Standing in: `make drop-top` (`scripts/drop_spread.py`), the same solver with
-  the tile's pins cut at the top's M7 pitch. The split of 1.5% for the top and 0.5% for the tile
-  is then met: 0.38% at the top and 0.30% in the tile, 0.68% of 2% per rail.
+- `mocoa_fe:ir` and `mocoa_fe_eco:ir` in `signoff/pending`, a limit of the sign-off command,
+  tried again in run 300 with the same reading. Sign-off's drop solver draws each tile's whole
+  73 mW at one node of each of the tile's M6 supply pins, which span the tile, so the current
+  enters the top's grid on the tile's centre line and reads 3.40% there. Standing in:
+  `make drop-top` (`scripts/drop_spread.py`), the same solver with the tile's pins cut at the
+  top's M7 pitch and M8 and M9 at sign-off's 0.40 ohm per square: 0.51% on VDD and 0.37% on VSS,
+  and with the tile's own 0.20%, 0.71% of 2% per rail.
+- A single whole sign-off run of the late-change top: its checks ran as two `--only` runs in
+  run 300 (all pass but the drop row), to end within the session.
 
-Not started: the late change as an ECO, and the hand-off of both revisions.
+Known weaknesses, listed in the closure notes: the worst clock-network pin has 0.3 ps of margin
+to the 74 ps limit (`clkbuf_sram_2/A`, run 110), the setup figures rest on typical-only SRAM
+views, and one tile mutant survives that no port can show (a pipeline's clock-gate enable held
+at 1; `doc/verification.rst`).
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model's unit tests,
-`signoff run --only lock,design,bench,coverage,mutants` at both levels, the flow of both levels at
-full size through detailed routing, `signoff run --early` on each placed design, the floorplan and
-route checks, and the equivalence proof of the last netlist at each level. A clean run from a
-fresh checkout with an empty HOME took 22 minutes on this machine (1,312 s, at 3dafe76).
+`signoff run --only lock,design,bench,coverage,mutants` at both levels, the late-change patches
+with their model tests and tile bench, the flow of both levels at full size through detailed
+routing, `signoff run --early` on each placed design, the floorplan and route checks, and the
+equivalence proof of the last netlist at each level. A clean run from a fresh checkout with an empty HOME took 22 minutes
+at 3dafe76; CI was not run again at the release commits.
 
-`make signoff` rebuilds both levels to GDS, runs the whole sign-off of the tile and then of the
-top, builds the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlist, SPEF
-and SDC), and runs the project's own checks: flat timing and clock-pin slew across both levels
-in every mode and corner (`make flat-timing-top clock-slew-top`), the two checks that stand in
-for sign-off (`make reset-reach-top drop-top`), the floorplan checks (`make check-tile
-check-top`), the four-state simulation, the force-word latency and the scan shift simulation
-(`make fourstate latency scan-sim`). Each own check that can pass also runs on a bad input that
-must fail; `doc/verification.rst` describes them.
-From a fresh checkout (CI's build folder, empty HOME) at 876f203, `make signoff` ran to the end in
-5,427 s: tile SIGNOFF PASS (record 17 of 17 within 2% of `runs/signoff.csv`), top SIGNOFF OPEN on
-the two 'tool:' rows (record 19 of 19), and every own check as recorded for run 108.
+`make signoff` rebuilds both levels of both revisions from RTL to GDS, runs the four whole
+sign-off runs (tile, top, late-change tile, late-change top), builds the hand-off views of each
+(GDS, LEF, Liberty for each corner, netlist, SPEF and SDC; `doc/integration.rst` gives the
+paths), and runs the project's own checks on each revision: flat timing and clock-network slew
+across both levels in every mode and corner (`make flat-timing-top clock-slew-top`), the reach of
+the raw resets and the spread static drop (`make reset-reach-top drop-top`), the floorplan
+checks (`make check-tile check-top`), the four-state simulation, the force-word latency and the
+scan shift simulation (`make fourstate latency scan-sim`), and for the late change the
+equivalence proof of the patched tile (`make equiv-tile-eco`). Each own check that can pass also
+runs on a bad input that must fail; `doc/verification.rst` describes them. `make signoff-eco`
+runs the late-change part alone, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 
 Other targets: `make synth-tile place-tile cts-tile route-tile finish-tile views-tile` and the same
-for the top, `make signoff-tile signoff-top`, `make libs` (the SRAM views without their power
-groups), `make pictures`, `make tool-versions`. `build/` holds every result; it may be a link to
-a cache folder.
+for the top, `make late-change-tile finish-top-eco views-tile-eco views-top-eco`,
+`make signoff-tile signoff-top signoff-tile-eco signoff-top-eco`, `make libs` (the SRAM views
+without their power groups), `make pictures`, `make tool-versions`. `build/` holds every result;
+it may be a link to a cache folder.
 
 The project needs the machine's `signoff` command, which is the project's sign-off, OpenROAD and
 OpenSTA, Verilator, Python 3.11, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and
@@ -102,15 +114,16 @@ the synthesis, layout, simulation and equivalence tools named in `tools/README.r
 | folder | contents |
 |---|---|
 | `rtl/` | RTL: `common/` wrappers, `tile/`, `top/` |
-| `models/` | our simulation models of the two SRAM macros |
+| `eco/` | the late change: RTL patch, and the patch of model, cases and benches |
+| `models/` | our simulation models of the two SRAM macros and the kit cells of the reset bypass |
 | `model/` | the reference model, its unit tests and the case generator |
 | `tests/cases/` | generated cases (stimulus and expected words) |
 | `tb/` | the engine and tile benches |
-| `designs/` | the design descriptions that sign-off reads |
-| `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, placement and the per-block settings |
+| `designs/` | the design descriptions that sign-off reads, for both revisions |
+| `constraints/` | SDC by level |
+| `flow/` | floorplan, power grid, placement, tree, routing, ECO and late-change scripts, per-block settings |
 | `tools/` | the tool layer: commands, synthesis script, hooks, versions |
 | `scripts/` | the project's own checks (cell counts and SLVT share, floorplan, route, flat timing, clock slew, reset reach, drop, chains, SRAM views) |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | plan, interface, design review, verification |
-| `runs/` | the run table and the records of runs that decided something |
+| `signoff/` | sign-off configurations of both revisions, locked limits and the pending list |
+| `doc/` | plan, interface, design review, verification, integration notes, closure notes |
+| `runs/` | the run table, the recorded sign-off figures and the records of runs that decided something |
