@@ -84,8 +84,9 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model's unit t
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the late-change patches
 with their model tests and tile bench, the flow of both levels at full size through detailed
 routing, `signoff run --early` on each placed design, the floorplan and route checks, and the
-equivalence proof of the last netlist at each level. A clean run from a fresh checkout with an empty HOME took 22 minutes
-at 3dafe76; CI was not run again at the release commits.
+equivalence proof of the last netlist at each level. A clean run from a fresh checkout with an empty HOME passed in 2,233 s
+(37 minutes) at 82d6af7, whose files other than documents and recorded figures are those of
+the release.
 
 `make signoff` rebuilds both levels of both revisions from RTL to GDS, runs the four whole
 sign-off runs (tile, top, late-change tile, late-change top), builds the hand-off views of each
