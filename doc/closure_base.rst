@@ -3,10 +3,11 @@ Closure of the base revision
 
 The base revision is the engine as specified in the Mocoa-FE interface note without the late
 change: four hardened pair tiles (``mocoa_tile``) under the top (``mocoa_fe``), at 1.35 GHz in
-the ASAP7 PDK. We signed it off with ``make signoff`` from a clean checkout (run 300, commit
-e51b5c7), which builds both levels from RTL to GDS, runs the whole sign-off of each level, writes
-the hand-off views and runs our own checks. Later commits change only the late-change script,
-documents and recorded figures.
+the ASAP7 PDK. It was signed off with one ``make signoff`` from a clean checkout at commit fd6d883 (run 301,
+the release run), which builds both levels from RTL to GDS, runs the whole sign-off of each level,
+writes the hand-off views and runs our own checks, then does the same for the late-change
+revision. Its figures equal those of run 300 (commit e51b5c7), the first such run. Later commits
+change only documents and run records.
 
 Verdicts
 --------
@@ -38,7 +39,7 @@ die area                                  31,158.6 um2 180,359.3 um2 31,200, 180
 DRC violations                            0            0             0
 ========================================= ============ ============= ===================
 
-Our checks across both levels, on sign-off's netlists and parasitics (run 300):
+Our checks across both levels, on sign-off's netlists and parasitics (run 301):
 
 ================================ ======================================================================
 check                            result
@@ -60,7 +61,7 @@ What stays open
 The top's static drop stays open as a limit of the sign-off command. Its solver draws each tile's
 whole current at one node of each of the tile's M6 supply pins, which span the tile, so the
 current of a tile enters the top's grid at a few nodes on its centre line instead of at every
-M7 strap that crosses it. It reads 3.40% on VDD and 3.27% on VSS there, against 1.5%.
+M7 strap that crosses it. It reads 3.40% on VDD and 3.27% on VSS there, against 1.5%, in runs 300 and 301.
 ``make drop-top`` runs the same solver with the tile's pins cut at the top's M7 pitch, so that
 the current is drawn where the top feeds the tile, and with M8 and M9 at sign-off's 0.40 ohm per
 square. It reads 0.51% on VDD and 0.37% on VSS, and with the tile's own 0.20% the worst sum is
@@ -74,5 +75,8 @@ Known weaknesses
   cannot be sized further. Moving that SRAM buffer's driver closer would give margin.
 - Setup figures rest on the SRAMs' typical-only Liberty with a 10% derate, so they are
   estimates.
-- One tile mutant survives (a pipeline's clock-gate enable held at 1), and no test at the ports
-  can show it (Reference model and test cases, Mutant survivors).
+- Mutants survive that no test at the ports can show: the tile's ``pair_issue.v:188`` and the
+  top's ``rr_arbiter.v:25`` (run 301), and in run 300 a pipeline's clock-gate enable held at 1
+  (``pair_pipe.v:94``), which run 301's draw set aside by sign-off's rule for power-saving
+  enables, without proof. No check of the gated clock itself is written (Reference model and
+  test cases, Mutant survivors).

@@ -4,9 +4,10 @@ Closure of the late-change revision
 The late-change revision adds INNER_AB, a second inner-shell threshold for pairs of unlike
 species, to each tile (Mocoa-FE interface, Late-change revision). We made it as a scripted ECO on
 the signed-off routed base tile (``make late-change-tile``) and finished the base top again with
-the changed tile's views and GDS. In run 300 the clean checkout that signed off the base revision
-was brought to commit a6891fa, which fixes the names of the new flops, and make rebuilt the
-revision's layouts there, signed off both levels and ran our own checks on them.
+the changed tile's views and GDS. The release run (run 301, one ``make signoff`` from a clean checkout at commit
+fd6d883) made the late change after signing off the base revision, signed off both levels of the
+revision with one whole run each and ran our own checks on them. Its figures equal run 300's,
+where the revision's top ran as two ``--only`` runs.
 
 Verdicts
 --------
@@ -15,7 +16,7 @@ Verdicts
 level          verdict                          open
 ============== ================================ ==================================================================
 mocoa_tile_eco SIGNOFF PASS                     nothing
-mocoa_fe_eco   every check run; open only on ir the static drop, a 'tool:' row of the pending list, as in the base
+mocoa_fe_eco   SIGNOFF OPEN                     the static drop, a 'tool:' row of the pending list, as in the base
 ============== ================================ ==================================================================
 
 The change
@@ -53,10 +54,9 @@ now 1,631 flops.
 The top of the revision reads +13.9 ps of setup slack and +10.3 ps of hold at sign-off, the
 same as the base top, and flat timing across both levels gives setup +13.9 ps (func SS) and hold +5.1 ps (func FF, inside a tile); the clock-network slew is 73.7 ps at worst over 90,950 pins, the reset reach is clean, and the four-state simulation, the latency check (5 cycles) and the scan shift through all 8 tile and 37 top chains pass.
 
-The revision's top was signed off in two parts to end within the session: every check but DRC in
-one run (27 passed, open only on ir), and DRC in a run of its own beside the late-change tile's
-whole run (0 violations). Its levels check passed on the late-change tile's whole run. A single
-whole run of the revision's top has not been made.
+In run 300 the revision's top was signed off in two parts to end within the session (every
+check but DRC in one run, DRC alone). Run 301 made its first single whole run: 29 checks passed,
+open only on ir (3.40% on VDD, 3.27% on VSS), DRC with 0 violations.
 
 What stays open
 ---------------

@@ -243,12 +243,12 @@ drop is taken with the tile current spread over the tile pins. Run 108 took M8 a
 extraction rules' resistance and run 300 at sign-off's 0.40 ohm per square. The sum in run 300
 adds the worst top rail (VDD) to the tile's worst rail.
 
-Sign-off's drop solver reads 3.40% on VDD and 3.27% on VSS for the top (run 300). It draws the whole
+Sign-off's drop solver reads 3.40% on VDD and 3.27% on VSS for the top (runs 300 and 301). It draws the whole
 current of each tile at one node of each M6 supply pin, which puts it on the centre line of the
 tile. That item stays open in the sign-off pending list as a limit of the solver.
 ``make drop-top`` stands in for it. It runs the same solver with the tile pins cut at the M7 pitch
 of the top, which draws the current where the top feeds the tile, and gives the top figures in the
-table. The late-change revision reads the same figures (run 300).
+table. The late-change revision reads the same figures (runs 300 and 301).
 
 Register map
 ------------

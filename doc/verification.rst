@@ -590,8 +590,8 @@ limit (exit 1).
 Results
 -------
 
-Sign-off's checks of the testbenches on the RTL of each revision, in the clean-checkout run 300
-(base) and in the late-change function runs on the patched copy:
+Sign-off's checks of the testbenches on the RTL of each revision, in the release run 301 (one
+``make signoff`` from a clean checkout; the late-change revision on the patched copy):
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +604,7 @@ Sign-off's checks of the testbenches on the RTL of each revision, in the clean-c
    * - mocoa_tile
      - 8 runs pass
      - 100%, 100%
-     - 29 of 30 (96.7%), 19 of 20 (95%); survivors ``pair_issue.v:188`` and ``pair_pipe.v:94``
+     - 29 of 30 (96.7%), 20 of 20; survivor ``pair_issue.v:188``
    * - mocoa_fe
      - 12 runs pass
      - 100%, 100%
@@ -612,13 +612,19 @@ Sign-off's checks of the testbenches on the RTL of each revision, in the clean-c
    * - mocoa_tile_eco
      - 10 runs pass
      - 100%, 100%
-     - 29 of 30 (96.7%), 19 of 20 (95%); the same two survivors
+     - 29 of 30 (96.7%), 20 of 20; survivor ``pair_issue.v:188``
    * - mocoa_fe_eco
      - 12 runs pass
      - 100%, 100%
      - 29 of 30 (96.7%), 20 of 20; survivor ``rr_arbiter.v:25``
 
-Our checks on the base revision's final netlists and sign-off's parasitics, run 300:
+In run 300 the tile's control draw had a second survivor, ``pair_pipe.v:94`` (19 of 20 at both
+revisions). Run 301's draw set that mutant aside by sign-off's rule for a power-saving enable
+whose extra loads nothing uses, without proof, and drew another; the mutant is unchanged and the
+benches still cannot show it.
+
+Our checks on the base revision's final netlists and sign-off's parasitics, run 301 (the same
+figures as run 300):
 
 .. list-table::
    :header-rows: 1
@@ -651,7 +657,7 @@ Our checks on the base revision's final netlists and sign-off's parasitics, run 
        73.7 ps at SS, 68.9 ps at TT and 67.2 ps at FF, all at ``clkbuf_sram_2/A``, against the
        constraints' 74 ps; on run 109's layout it failed (79.3 ps at SS)
 
-The same checks on the late-change revision, run 300: the four-state simulation (4 runs) and the
+The same checks on the late-change revision, run 301 (as in run 300): the four-state simulation (4 runs) and the
 latency check (96 words, worst 5 cycles) on the patched sources with ``+revision=1``, the scan
 shift through the tile's 8 chains (chain 2 now 1,631 flops) and the top's 37, flat timing
 (setup +13.9 ps at func SS, hold +5.1 ps at func FF), the clock-network slew (73.7 ps at worst

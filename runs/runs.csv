@@ -24,3 +24,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 300,mocoa_fe,signoff,13.9,0.0,10.3,0,0,10657,e51b5c7,"make signoff from a clean checkout with --record: SIGNOFF OPEN on the drop row only; own checks pass"
 300,mocoa_tile_eco,signoff,36.9,0.0,10.1,0,0,,a6891fa,"same checkout at a6891fa: SIGNOFF PASS; 112 cells added, 0 moved"
 300,mocoa_fe_eco,signoff,13.9,0.0,10.3,0,0,10657,a6891fa,"same checkout: every check but DRC in one --only run (open only on the drop row), DRC alone passes; own checks pass"
+301,mocoa_tile,signoff,36.6,0.0,10.1,0,0,,fd6d883,"make signoff from a clean checkout, one invocation, both revisions: SIGNOFF PASS"
+301,mocoa_fe,signoff,13.9,0.0,10.3,0,0,10657,fd6d883,"same invocation: SIGNOFF OPEN on the drop row only ('tool:', 3.40%); own checks pass"
+301,mocoa_tile_eco,signoff,36.9,0.0,10.1,0,0,,fd6d883,"same invocation: SIGNOFF PASS; 112 cells added, 0 moved; patched tile proved equal to the changed RTL"
+301,mocoa_fe_eco,signoff,13.9,0.0,10.3,0,0,10657,fd6d883,"same invocation, first single whole run of this top: SIGNOFF OPEN on the drop row only; own checks pass"

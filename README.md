@@ -8,12 +8,12 @@ four pair pipelines each, 8 SRAMs) under a top (`mocoa_fe`, 7 SRAMs): 39 macros 
 
 ![The top routed: four tiles in a column, staging to the west, slow cache to the east](doc/pictures/mocoa_fe_final_small.png)
 
-**Release 1.0.** `make signoff` from a clean checkout at commit e51b5c7 (run 300) gave SIGNOFF PASS
-for the tile and SIGNOFF OPEN for the top, open only on the static drop, a 'tool:' row of
-`signoff/pending` with our own check standing in. In the same checkout, brought to a6891fa, the
-late-change tile gave SIGNOFF PASS, and the late-change top passed every check but that same drop
-row in two `--only` runs (DRC apart), so no single whole run of it exists. Later commits change
-only documents and recorded figures; the figures in this README are from run 300.
+**Release 1.0 is commit fd6d883.** One `make signoff` from a clean checkout at that commit (run
+301, 4 h 54 min) rebuilt both revisions at both levels and gave SIGNOFF PASS for the tile and
+the late-change tile, and SIGNOFF OPEN for the top and the late-change top, open only on the
+static drop, a 'tool:' row of `signoff/pending` with our own check standing in; every own check
+of both revisions passed in the same invocation. Later commits change only documents and run
+records; the figures in this README are from run 301, and equal run 300's.
 
 The late change (a second inner-shell threshold for unlike pairs) is a scripted ECO on the
 signed-off routed tile: 112 cells added, none moved. Run records are in `runs/`, and the closure
@@ -24,27 +24,27 @@ pictures are in `doc/pictures/`.
 
 | target | specification | base revision | late change | run |
 |---|---|---|---|---|
-| main clock, setup at SS | 740.7 ps, slack >= 0 | tile +36.6 ps; top +13.9 ps; flat, both levels +13.9 ps | tile +36.9 ps; top +13.9 ps; flat +13.9 ps | 300 |
-| hold, every corner | >= 0 | tile +10.1 ps; top +10.3 ps; flat +5.0 ps (FF, inside a tile) | tile +10.1 ps; top +10.3 ps; flat +5.1 ps (FF, inside a tile) | 300 |
-| register ring | 10 ns, asynchronous | 6 crossings with their schemes, all pass | 6 crossings, all pass | 300 |
-| scan shift | 200 MHz | setup +3,198.6 ps (tile), +2,919.4 ps (top); 8 and 37 chains shift on the final netlists | setup +3,201.4 ps (tile); chain 2 now 1,631 flops; 8 and 37 chains shift | 300 |
-| position link, force stream, ring budgets | 330 ps, 370 ps, 4 ns | met at every corner | met at every corner | 300 |
-| port registers near the mean clock arrival | 5% of the period (37.0 ps) | tile 17.7 ps; top 17.5 ps | tile 17.7 ps; top 17.5 ps | 300 |
-| register clock-pin slew at TT | <= 60 ps | tile 29.4 ps; top 38.4 ps | tile 29.4 ps; top 38.4 ps | 300 |
-| clock-network slew, every pin, mode and corner | <= 74 ps (a tenth of the period, plan) | 73.7 ps at SS over 90,910 pins of both levels | 73.7 ps at SS over 90,950 pins | 300 |
-| clock insertion, tile | about 300 ps at SS (plan) | 356 ps at SS | same tree | 300 |
-| pipeline occupancy | >= 0.95 | 0.982 (15.70 pairs per cycle of 16) | 0.982 | 300 |
-| tile size | about 70,000 instances | 61,492 synthesized, 78,344 placed | 112 cells added, 0 moved (goals 150 and 300) | 300 |
-| top's own logic | about 30,000 instances | 33,397 synthesized, 64,163 placed | unchanged (frozen, 0 changes) | 300 |
-| outlines | tile 31,200 um2, top 180,400 um2 | 31,158.6 and 180,359.3 um2 | unchanged | 300 |
+| main clock, setup at SS | 740.7 ps, slack >= 0 | tile +36.6 ps; top +13.9 ps; flat, both levels +13.9 ps | tile +36.9 ps; top +13.9 ps; flat +13.9 ps | 301 |
+| hold, every corner | >= 0 | tile +10.1 ps; top +10.3 ps; flat +5.0 ps (FF, inside a tile) | tile +10.1 ps; top +10.3 ps; flat +5.1 ps (FF, inside a tile) | 301 |
+| register ring | 10 ns, asynchronous | 6 crossings with their schemes, all pass | 6 crossings, all pass | 301 |
+| scan shift | 200 MHz | setup +3,198.6 ps (tile), +2,919.4 ps (top); 8 and 37 chains shift on the final netlists | setup +3,201.4 ps (tile); chain 2 now 1,631 flops; 8 and 37 chains shift | 301 |
+| position link, force stream, ring budgets | 330 ps, 370 ps, 4 ns | met at every corner | met at every corner | 301 |
+| port registers near the mean clock arrival | 5% of the period (37.0 ps) | tile 17.7 ps; top 17.5 ps | tile 17.7 ps; top 17.5 ps | 301 |
+| register clock-pin slew at TT | <= 60 ps | tile 29.4 ps; top 38.4 ps | tile 29.4 ps; top 38.4 ps | 301 |
+| clock-network slew, every pin, mode and corner | <= 74 ps (a tenth of the period, plan) | 73.7 ps at SS over 90,910 pins of both levels | 73.7 ps at SS over 90,950 pins | 301 |
+| clock insertion, tile | about 300 ps at SS (plan) | 356 ps at SS | same tree | 301 |
+| pipeline occupancy | >= 0.95 | 0.982 (15.70 pairs per cycle of 16) | 0.982 | 301 |
+| tile size | about 70,000 instances | 61,492 synthesized, 78,344 placed | 112 cells added, 0 moved (goals 150 and 300) | 301 |
+| top's own logic | about 30,000 instances | 33,397 synthesized, 64,163 placed | unchanged (frozen, 0 changes) | 301 |
+| outlines | tile 31,200 um2, top 180,400 um2 | 31,158.6 and 180,359.3 um2 | unchanged | 301 |
 | channels between tiles | <= 12 um | 10.8 um | unchanged | 002 |
 | SLVT share | <= 35% | tile 4.9%, top 4.9% | layout: the base cells and 112 LVT cells; the changed RTL synthesized alone 5.8% | synthesis |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.20%; top 3.40% by sign-off's solver (open, 'tool:'); 0.51% VDD and 0.37% VSS with the tiles' current spread | tile 0.20%; top 3.40% by sign-off (open, 'tool:'); spread 0.51% VDD and 0.37% VSS | 300, `make drop-top` |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.20%; top 3.40% by sign-off's solver (open, 'tool:'); 0.51% VDD and 0.37% VSS with the tiles' current spread | tile 0.20%; top 3.40% by sign-off (open, 'tool:'); spread 0.51% VDD and 0.37% VSS | 301, `make drop-top` |
 | force word latency | <= 6 cycles | 5 cycles (96 words) | 5 cycles (96 words) | `make latency` |
 | stage C and local thresholds | >= 60 ps reserve | table pins +124.8 ps, local thresholds +386 ps | used by the late change: setup +30.4 ps in the flow | 005, 200 |
-| equivalence | proved | tile and top, final netlists against the RTL | patched tile against the changed RTL | 300 |
-| layers | tile M1-M6, top M1-M7, M8-M9 power | as specified | unchanged | 300 |
-| power | (no limit) | tile 73.0 mW; engine 325.0 mW | tile 73.0 mW; engine 324.9 mW | 300 |
+| equivalence | proved | tile and top, final netlists against the RTL | patched tile against the changed RTL | 301 |
+| layers | tile M1-M6, top M1-M7, M8-M9 power | as specified | unchanged | 301 |
+| power | (no limit) | tile 73.0 mW; engine 325.0 mW | tile 73.0 mW; engine 324.9 mW | 301 |
 
 Setup figures rest on the SRAMs' typical-only views with a 10% derate, so they are estimates.
 
@@ -64,19 +64,20 @@ routing with equivalence at both levels.
 Open:
 
 - `mocoa_fe:ir` and `mocoa_fe_eco:ir` in `signoff/pending`, a limit of the sign-off command,
-  tried again in run 300 with the same reading. Sign-off's drop solver draws each tile's whole
+  tried again in runs 300 and 301 with the same reading. Sign-off's drop solver draws each tile's whole
   73 mW at one node of each of the tile's M6 supply pins, which span the tile, so the current
   enters the top's grid on the tile's centre line and reads 3.40% there. Standing in:
   `make drop-top` (`scripts/drop_spread.py`), the same solver with the tile's pins cut at the
   top's M7 pitch and M8 and M9 at sign-off's 0.40 ohm per square: 0.51% on VDD and 0.37% on VSS,
   and with the tile's own 0.20%, 0.71% of 2% per rail.
-- A single whole sign-off run of the late-change top: its checks ran as two `--only` runs in
-  run 300 (all pass but the drop row), to end within the session.
 
 Known weaknesses, listed in the closure notes: the worst clock-network pin has 0.3 ps of margin
 to the 74 ps limit (`clkbuf_sram_2/A`, run 110), the setup figures rest on typical-only SRAM
-views, and one tile mutant survives that no port can show (a pipeline's clock-gate enable held
-at 1; `doc/verification.rst`).
+views, and mutants survive that no port can show: the tile's `pair_issue.v:188` and the top's
+`rr_arbiter.v:25` in run 301, and in run 300 also a pipeline's clock-gate enable held at 1
+(`pair_pipe.v:94`), which run 301's draw set aside by sign-off's rule for power-saving enables,
+without proof; no check of the gated clock itself is written (`doc/verification.rst`, Mutant
+survivors).
 
 ## Building and testing
 
