@@ -1,11 +1,9 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: cts-tile route-tile finish-tile views-tile equiv-tile signoff-tile reserve-tile ci-route-tile ci-equiv-tile
-.PHONY: cts-top route-top finish-top views-top equiv-top signoff-top ci-route-top ci-equiv-top flat-timing-top clock-slew-top signoff \
-        reset-reach-top drop-top
-.PHONY: all ci-bench-tile ci-bench-top ci-late-change tool-versions pictures synth-tile floorplan-tile place-tile abstract-tile check-tile \
-        synth-top floorplan-top place-top check-top libs early-tile early-top ci clean FORCE
+.PHONY: all libs ci clean FORCE tool-versions tool-check model-test pictures fourstate scan-sim latency \
+        signoff signoff-eco signoff-fast eco-src reserve-tile ci-bench-tile ci-bench-top ci-late-change \
+        ci-route-tile ci-route-top ci-equiv-tile ci-equiv-top early-tile early-top
 
 include tools/tools.mk
 
@@ -60,8 +58,82 @@ TOP_RTL := $(TILE_RTL) $(sort $(wildcard rtl/top/*.v))
 TILE_PARAMETERS ?=
 SYNTH_EFFORT ?= high
 
-TILE := $(BUILD)/mocoa_tile
-TOP := $(BUILD)/mocoa_fe
+TILE_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/mocoa_tile/*.tcl) $(TOOL_HOOKS)
+TOP_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/mocoa_fe/*.tcl) $(TOOL_HOOKS)
+TILE_CORNERS := slow typical fast
+corner_libs = $(call libs_of,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)))
+
+# BUILDS
+# Three builds share the rules below, which are written once for each level: release 1.0's base
+# revision, its late change (a patch on the base's routed tile, see LATE CHANGE), and the 1.5 GHz
+# grade of the base revision. Each build has a tile folder and a top folder, a suffix for its
+# targets, its sign-off configurations and their output folders, and the environment that its
+# synthesis, layout and timing runs see.
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+FAST := $(BUILD)/fast
+
+base.tile := $(BUILD)/mocoa_tile
+base.top := $(BUILD)/mocoa_fe
+base.suffix :=
+base.tile_rtl := $(TILE_RTL)
+base.top_rtl := $(TOP_RTL)
+base.sources :=
+base.tile_config := signoff/mocoa_tile.toml
+base.top_config := signoff/mocoa_fe.toml
+base.tile_out := $(BUILD)/signoff/mocoa_tile
+base.top_out := $(BUILD)/signoff/mocoa_fe
+base.env :=
+base.settings :=
+base.tile_outline :=
+base.top_outline :=
+base.scan_sim := $(BUILD)/scan_sim
+
+eco.tile := $(ECO)/mocoa_tile
+eco.top := $(ECO)/mocoa_fe
+eco.suffix := -eco
+eco.tile_rtl := $(addprefix $(ECO_SRC)/,$(TILE_RTL))
+eco.top_rtl := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+eco.sources := $(ECO)/stamps/src
+eco.tile_config := signoff/mocoa_tile_eco.toml
+eco.top_config := signoff/mocoa_fe_eco.toml
+eco.tile_out := $(BUILD)/signoff/mocoa_tile_eco
+eco.top_out := $(BUILD)/signoff/mocoa_fe_eco
+eco.env :=
+eco.settings :=
+eco.scan_sim := $(ECO)/scan_sim
+
+# The grade is the base revision at a 666.7 ps clk period. Its layouts keep release 1.0's
+# outlines and pins, read from the base revision's floorplans, and sign-off holds them to the
+# base revision's final layouts.
+FAST_PERIOD_PS := 666.7
+fast.tile := $(FAST)/mocoa_tile
+fast.top := $(FAST)/mocoa_fe
+fast.suffix := -fast
+fast.tile_rtl := $(TILE_RTL)
+fast.top_rtl := $(TOP_RTL)
+fast.sources :=
+fast.tile_config := signoff/mocoa_tile_fast.toml
+fast.top_config := signoff/mocoa_fe_fast.toml
+fast.tile_out := $(BUILD)/signoff/mocoa_tile_fast
+fast.top_out := $(BUILD)/signoff/mocoa_fe_fast
+fast.env := MOCOA_PERIOD_PS=$(FAST_PERIOD_PS) MOCOA_GRADE=fast
+fast.settings := "grade=fast" "period=$(FAST_PERIOD_PS)"
+fast.tile_outline := $(base.tile)/2_floorplan.def
+fast.top_outline := $(base.top)/2_floorplan.def
+fast.tile_frozen := $(base.tile)/6_final.odb
+fast.top_frozen := $(base.top)/6_final.odb
+fast.scan_sim := $(FAST)/scan_sim
+
+# The plain names that earlier targets and scripts use for the base build.
+TILE := $(base.tile)
+TOP := $(base.top)
+ECO_TILE := $(eco.tile)
+ECO_TOP := $(eco.top)
+SIGNOFF_TILE_OUT := $(base.tile_out)
+SIGNOFF_TOP_OUT := $(base.top_out)
+SIGNOFF_TILE_ECO_OUT := $(eco.tile_out)
+SIGNOFF_TOP_ECO_OUT := $(eco.top_out)
 
 all: place-tile place-top
 
@@ -72,471 +144,451 @@ $(BUILD)/lib/%.lib: $(LIB_DIR)/%.lib scripts/liberty_without_power.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/liberty_without_power.py $< $@
 
-# SYNTHESIS
+# TOOL RUNS
+# synth_env TOP OUT FILES PARAMETERS BLACKBOXES SDC: a synthesis run's settings.
 synth_env = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_FILES="$(3)" SYNTH_PARAMETERS="$(4)" \
-  SYNTH_BLACKBOXES="$(5)" SYNTH_SDC=$(6) SYNTH_KEEP_HIERARCHY=$(7) \
+  SYNTH_BLACKBOXES="$(5)" SYNTH_SDC=$(6) SYNTH_KEEP_HIERARCHY=1 \
   SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(RAM_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS)" \
   SYNTH_DONT_USE="$(DONT_USE)" SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(FLOW_THREADS)
 
-synth-tile: $(TILE)/synth/netlist.v
-
-$(TILE)/stamps/synth: FORCE $(RAM_LIBS)
-	@scripts/hash_inputs.sh $@ $(TILE_RTL) $(RAM_LIBS) tools/synth.tcl constraints/mocoa_tile.sdc \
-	  "parameters=$(TILE_PARAMETERS)" "dont_use=$(DONT_USE)" "effort=$(SYNTH_EFFORT)" "hierarchy=kept"
-
-$(TILE)/synth/netlist.v: $(TILE)/stamps/synth
-	@mkdir -p $(@D)
-	@echo "synthesis of mocoa_tile: $(@D)/synth.log"
-	@$(call synth_env,mocoa_tile,$(@D),$(TILE_RTL),$(TILE_PARAMETERS),,constraints/mocoa_tile.sdc,1) \
-	  taskset -c $(TILE_CPUS) $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
-	@$(PYTHON) scripts/cell_stats.py --netlist $@ --top mocoa_tile --libs "$(SLOW_LIBS) $(RAM_LIBS)" \
-	  $(addprefix --macro-lef ,$(RAM_LEFS)) --figures $(@D)/figures.txt --max-slvt-pct 35 | tee $(@D)/cell_stats.txt
-
-synth-top: $(TOP)/synth/netlist.v
-
-$(TOP)/stamps/synth: FORCE $(RAM_LIBS)
-	@scripts/hash_inputs.sh $@ $(TOP_RTL) $(RAM_LIBS) tools/synth.tcl constraints/mocoa_fe.sdc \
-	  "dont_use=$(DONT_USE)" "effort=$(SYNTH_EFFORT)" "hierarchy=kept"
-
-$(TOP)/synth/netlist.v: $(TOP)/stamps/synth
-	@mkdir -p $(@D)
-	@echo "synthesis of mocoa_fe: $(@D)/synth.log"
-	@$(call synth_env,mocoa_fe,$(@D),$(TOP_RTL),,mocoa_tile,constraints/mocoa_fe.sdc,1) \
-	  taskset -c $(TOP_CPUS) $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
-	@$(PYTHON) scripts/cell_stats.py --netlist $@ --top mocoa_fe --libs "$(SLOW_LIBS) $(RAM_LIBS)" \
-	  $(addprefix --macro-lef ,$(RAM_LEFS)) --block mocoa_tile --figures $(@D)/figures.txt \
-	  --max-slvt-pct 35 | tee $(@D)/cell_stats.txt
-
-# LAYOUT STAGES
-# flow_run DESIGN OUT CPUS SCRIPT: one stage of the layout flow in its own session.
+# flow_run DESIGN OUT CPUS SCRIPT [MACRO_LEF]: one stage of the layout flow in its own session.
 flow_run = FLOW_DESIGN=$(1) FLOW_OUT=$(2) FLOW_BLOCK=$(CURDIR)/flow/$(1) \
   FLOW_MACRO_LEFS="$(RAM_LEFS) $(5)" FLOW_MACRO_LIBS="$(RAM_LIB_PATHS)" \
   FLOW_SDC=$(CURDIR)/constraints/$(1).sdc \
   taskset -c $(3) $(PNR_CMD) -log $(2)/logs/$(notdir $(basename $(4))).log $(CURDIR)/$(4) \
-  | { grep -E '^(tile|strips|channels?|lane|[0-9]_[0-9a-z_]+:)'; true; } \
+  | { grep -E '^(tile|strips|channels?|lane|pins|[0-9]_[0-9a-z_]+:)'; true; } \
   || (tail -40 $(2)/logs/$(notdir $(basename $(4))).log; exit 1)
 
-TILE_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/mocoa_tile/*.tcl) $(TOOL_HOOKS)
-TOP_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/mocoa_fe/*.tcl) $(TOOL_HOOKS)
+# trace_chains DEF OUT MACRO_LEFS BLOCK_CHAINS CPUS LOG: the scan chains as a layout has them.
+trace_chains = TRACE_TECH_LEF=$(TECH_LEF) TRACE_CELL_LEFS="$(CELL_LEFS)" TRACE_MACRO_LEFS="$(3)" \
+  TRACE_DEF=$(1) $(if $(4),TRACE_BLOCK_CHAINS=$(4)) TRACE_OUT=$(2) \
+  taskset -c $(5) openroad -no_splash -exit -threads 4 scripts/trace_chains.tcl > $(6) 2>&1 \
+  || (tail -5 $(6); exit 1)
 
-floorplan-tile: $(TILE)/2_floorplan.odb
-place-tile: $(TILE)/3_place.odb $(TILE)/pictures/3_place.png
-cts-tile: $(TILE)/4_cts.odb
-route-tile: $(TILE)/5_3_eco.odb
-finish-tile: $(TILE)/6_final.odb $(TILE)/pictures/6_final.png
-abstract-tile: $(TILE)/mocoa_tile.lef
-
-$(TILE)/stamps/floorplan: FORCE $(TILE)/synth/netlist.v
-	@scripts/hash_inputs.sh $@ $(TILE)/synth/netlist.v $(TILE_FLOW) flow/floorplan.tcl constraints/mocoa_tile.sdc $(RAM_LIBS)
-
-$(TILE)/2_floorplan.odb: $(TILE)/stamps/floorplan
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@FLOW_NETLIST=$(CURDIR)/$(TILE)/synth/netlist.v FLOW_FIGURES=$(CURDIR)/$(TILE)/synth/figures.txt $(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/floorplan.tcl)
-
-# Scan flops go in after the floorplan and are stitched after a first placement; the tile's
-# placement starts from that database.
-$(TILE)/stamps/scan: FORCE $(TILE)/2_floorplan.odb
-	@scripts/hash_inputs.sh $@ $(TILE)/2_floorplan.odb $(TILE_FLOW) flow/scan.tcl constraints/mocoa_tile.sdc
-
-$(TILE)/2_1_scan.odb: $(TILE)/stamps/scan
-	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/scan.tcl)
-
-$(TILE)/stamps/place: FORCE $(TILE)/2_1_scan.odb
-	@scripts/hash_inputs.sh $@ $(TILE)/2_1_scan.odb $(TILE_FLOW) flow/place.tcl constraints/mocoa_tile.sdc
-
-$(TILE)/3_place.odb: $(TILE)/stamps/place
-	@FLOW_PLACE_FROM=2_1_scan $(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/place.tcl)
-
-# TILE BACK END
-# Each stage starts from the database of the one before and keeps its own.
-$(TILE)/stamps/cts: FORCE $(TILE)/3_place.odb
-	@scripts/hash_inputs.sh $@ $(TILE)/3_place.odb $(TILE_FLOW) flow/cts.tcl constraints/mocoa_tile.sdc
-
-$(TILE)/4_cts.odb: $(TILE)/stamps/cts
-	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/cts.tcl)
-
-$(TILE)/stamps/grt: FORCE $(TILE)/4_cts.odb
-	@scripts/hash_inputs.sh $@ $(TILE)/4_cts.odb $(TILE_FLOW) flow/global_route.tcl constraints/mocoa_tile.sdc
-
-$(TILE)/5_1_grt.odb: $(TILE)/stamps/grt
-	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/global_route.tcl)
-
-$(TILE)/stamps/route: FORCE $(TILE)/5_1_grt.odb
-	@scripts/hash_inputs.sh $@ $(TILE)/5_1_grt.odb $(TILE_FLOW) flow/route.tcl constraints/mocoa_tile.sdc
-
-$(TILE)/5_2_route.odb: $(TILE)/stamps/route
-	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/route.tcl)
-
-$(TILE)/stamps/eco: FORCE $(TILE)/5_2_route.odb
-	@scripts/hash_inputs.sh $@ $(TILE)/5_2_route.odb $(TILE_FLOW) flow/eco.tcl constraints/mocoa_tile.sdc
-
-$(TILE)/5_3_eco.odb: $(TILE)/stamps/eco
-	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/eco.tcl)
-
-$(TILE)/stamps/finish: FORCE $(TILE)/5_3_eco.odb
-	@scripts/hash_inputs.sh $@ $(TILE)/5_3_eco.odb $(TILE_FLOW) flow/finish.tcl constraints/mocoa_tile.sdc
-
-$(TILE)/6_final.odb: $(TILE)/stamps/finish
-	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/finish.tcl)
-
-# HAND-OFF VIEWS OF THE TILE
-# Timing views are written one corner a session, from the constraints without port drivers
-# and derates; the abstract and the constraints as sign-off reads them come from one more.
-TILE_CORNERS := slow typical fast
-corner_libs = $(call libs_of,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)))
-TILE_VIEWS := $(TILE)/views/mocoa_tile.lef $(foreach corner,$(TILE_CORNERS),$(TILE)/views/mocoa_tile_$(corner).lib)
-views-tile: $(TILE_VIEWS)
-
-$(TILE)/views/views.sdc: constraints/mocoa_tile.sdc
-	@mkdir -p $(@D)
-	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $< > $@
-
-$(TILE)/views/mocoa_tile_%.lib: $(TILE)/6_final.odb $(TILE)/views/views.sdc flow/views.tcl
-	@FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBS="$(call corner_libs,$*)" FLOW_VIEW_SDC=$(CURDIR)/$(TILE)/views/views.sdc \
-	  $(call flow_run,mocoa_tile,$(CURDIR)/$(TILE),$(TILE_CPUS),flow/views.tcl)
-
-$(TILE)/views/mocoa_tile.lef: $(TILE)/6_final.odb flow/views.tcl
-	@FLOW_VIEW_LAYOUT=1 FLOW_VIEW_CORNER=typical FLOW_VIEW_LIBS="$(TYPICAL_LIBS)" \
-	  $(call flow_run,mocoa_tile,$(CURDIR)/$(TILE),$(TILE_CPUS),flow/views.tcl)
-
-# SIGN-OFF OF THE TILE
-# SIGNOFF_FLAGS passes options to the four whole runs, such as --record after a change that moves
+# SIGN-OFF
+# SIGNOFF_FLAGS passes options to the whole runs, such as --record after a change that moves
 # the recorded figures.
 SIGNOFF_FLAGS ?=
-
-# The whole sign-off run, then the paths that the late change will lengthen: each group of them
-# must keep 60 ps of setup slack at SS on the final layout.
-signoff-tile: $(TILE)/6_final.odb libs
-	signoff run signoff/mocoa_tile.toml $(SIGNOFF_FLAGS)
-	@$(MAKE) --no-print-directory reserve-tile
-
-reserve-tile: $(TILE)/6_final.odb
-	@grep 'worst setup slack' $(TILE)/reports/6_final_reserve.txt
-	@awk '/worst setup slack/ { if ($$(NF-3) + 0 < 60.0) short = 1 } END { exit short }' $(TILE)/reports/6_final_reserve.txt
-
-# EQUIVALENCE OF THE TILE
-# The last netlist against the RTL, with scan held off and the scan outputs taken off both sides.
-# The checker refuses paths through links and inputs in its own folder, so it runs in the real
-# path of the build folder with its inputs one folder below.
-EQUIV_TILE_NETLIST ?= $(TILE)/6_final_logic.v
-EQUIV_TILE_STAGES ?= $(TILE)/synth/stages
-EQUIV_TILE := $(dir $(EQUIV_TILE_NETLIST))equivalence/$(basename $(notdir $(EQUIV_TILE_NETLIST)))
-equiv-tile: $(EQUIV_TILE)/passed
-
-$(EQUIV_TILE)/passed: $(EQUIV_TILE_NETLIST) $(TILE_RTL) $(RAM_LIBS) scripts/drop_ports.py
-	@rm -rf $(EQUIV_TILE) && mkdir -p $(EQUIV_TILE)/in
-	@echo "equivalence of $(EQUIV_TILE_NETLIST) with the RTL: $(EQUIV_TILE)/equivalence.log"
-	@$(PYTHON) scripts/drop_ports.py $(EQUIV_TILE_NETLIST) scan_out > $(EQUIV_TILE)/in/netlist.v
-	@cp -r $(EQUIV_TILE_STAGES) $(EQUIV_TILE)/in/stages
-	@cp $(RAM_LIBS) $(EQUIV_TILE)/in/
-	@$(EQUIV_REF_CMD) --top mocoa_tile $(addprefix --lib ,$(SLOW_LIBS) $(addprefix $(EQUIV_TILE)/in/,$(notdir $(RAM_LIBS)))) \
-	  --remove-port scan_out -o $(EQUIV_TILE)/in/reference.v $(TILE_RTL) > $(EQUIV_TILE)/reference.log 2>&1 \
-	  || (tail -20 $(EQUIV_TILE)/reference.log; exit 1)
-	@$(EQUIV_JOB_CMD) mocoa_tile clk "scan_en test_mode" $(SLOW_LIBS) $(addprefix in/,$(notdir $(RAM_LIBS))) \
-	  > $(EQUIV_TILE)/in/job.yaml
-	@cd $$(realpath $(EQUIV_TILE)) && taskset -c $(TILE_CPUS) $(EQUIV_CMD) in/job.yaml > equivalence.log 2>&1 \
-	  || (tail -30 equivalence.log; exit 1)
-	@tail -3 $(EQUIV_TILE)/equivalence.log
-	@touch $@
-
-$(TILE)/pictures/6_final.png: $(TILE)/6_final.odb flow/picture.tcl
-	$(MAKE) --no-print-directory pictures DESIGN=mocoa_tile STAGE=6_final
-
-$(TILE)/pictures/3_place.png: $(TILE)/3_place.odb flow/picture.tcl
-	$(MAKE) --no-print-directory pictures DESIGN=mocoa_tile STAGE=3_place
-
-$(TILE)/mocoa_tile.lef: $(TILE)/3_place.odb flow/abstract.tcl
-	@$(call flow_run,mocoa_tile,$(CURDIR)/$(@D),$(TILE_CPUS),flow/abstract.tcl)
-
-# TOP
-# The top is built on the tile's hand-off views: its abstract, and a timing view for each
-# corner that the flow loads. TOP_TILE may name a kept copy of the tile's build folder, with
-# its views and GDS.
-TOP_TILE ?= $(TILE)
-TOP_TILE_VIEWS := $(TOP_TILE)/views/mocoa_tile.lef $(foreach corner,$(TILE_CORNERS),$(TOP_TILE)/views/mocoa_tile_$(corner).lib)
-TOP_TILE_LEF := $(CURDIR)/$(TOP_TILE)/views/mocoa_tile.lef
-top_run = FLOW_SLOW_BLOCK_LIBS=$(CURDIR)/$(TOP_TILE)/views/mocoa_tile_slow.lib \
-  FLOW_FAST_BLOCK_LIBS=$(CURDIR)/$(TOP_TILE)/views/mocoa_tile_fast.lib \
-  $(call flow_run,mocoa_fe,$(CURDIR)/$(TOP),$(TOP_CPUS),$(1),$(TOP_TILE_LEF))
-
-floorplan-top: $(TOP)/2_floorplan.odb
-place-top: $(TOP)/3_place.odb $(TOP)/pictures/3_place.png
-
-$(TOP)/stamps/floorplan: FORCE $(TOP)/synth/netlist.v $(TOP_TILE_VIEWS)
-	@scripts/hash_inputs.sh $@ $(TOP)/synth/netlist.v $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/floorplan.tcl constraints/mocoa_fe.sdc $(RAM_LIBS)
-
-$(TOP)/2_floorplan.odb: $(TOP)/stamps/floorplan
-	@mkdir -p $(@D)/logs $(@D)/reports
-	@FLOW_NETLIST=$(CURDIR)/$(TOP)/synth/netlist.v FLOW_FIGURES=$(CURDIR)/$(TOP)/synth/figures.txt \
-	  $(call top_run,flow/floorplan.tcl)
-
-$(TOP)/stamps/scan: FORCE $(TOP)/2_floorplan.odb
-	@scripts/hash_inputs.sh $@ $(TOP)/2_floorplan.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/scan.tcl constraints/mocoa_fe.sdc
-
-$(TOP)/2_1_scan.odb: $(TOP)/stamps/scan
-	@$(call top_run,flow/scan.tcl)
-
-$(TOP)/stamps/place: FORCE $(TOP)/2_1_scan.odb
-	@scripts/hash_inputs.sh $@ $(TOP)/2_1_scan.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/place.tcl constraints/mocoa_fe.sdc
-
-$(TOP)/3_place.odb: $(TOP)/stamps/place
-	@FLOW_PLACE_FROM=2_1_scan $(call top_run,flow/place.tcl)
-
-$(TOP)/pictures/3_place.png: $(TOP)/3_place.odb flow/picture.tcl
-	$(MAKE) --no-print-directory pictures DESIGN=mocoa_fe STAGE=3_place
-
-# TOP BACK END
-# As in the tile, each stage starts from the database of the one before and keeps its own.
-
-cts-top: $(TOP)/4_cts.odb
-route-top: $(TOP)/5_3_eco.odb
-finish-top: $(TOP)/6_final.odb $(TOP)/scan/chains.txt
-
-$(TOP)/stamps/cts: FORCE $(TOP)/3_place.odb
-	@scripts/hash_inputs.sh $@ $(TOP)/3_place.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/cts.tcl constraints/mocoa_fe.sdc
-
-$(TOP)/4_cts.odb: $(TOP)/stamps/cts
-	@$(call top_run,flow/cts.tcl)
-
-$(TOP)/stamps/grt: FORCE $(TOP)/4_cts.odb
-	@scripts/hash_inputs.sh $@ $(TOP)/4_cts.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/global_route.tcl constraints/mocoa_fe.sdc
-
-$(TOP)/5_1_grt.odb: $(TOP)/stamps/grt
-	@$(call top_run,flow/global_route.tcl)
-
-$(TOP)/stamps/route: FORCE $(TOP)/5_1_grt.odb
-	@scripts/hash_inputs.sh $@ $(TOP)/5_1_grt.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/route.tcl constraints/mocoa_fe.sdc
-
-$(TOP)/5_2_route.odb: $(TOP)/stamps/route
-	@$(call top_run,flow/route.tcl)
-
-$(TOP)/stamps/eco: FORCE $(TOP)/5_2_route.odb
-	@scripts/hash_inputs.sh $@ $(TOP)/5_2_route.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) flow/eco.tcl constraints/mocoa_fe.sdc
-
-$(TOP)/5_3_eco.odb: $(TOP)/stamps/eco
-	@$(call top_run,flow/eco.tcl)
-
-$(TOP)/stamps/finish: FORCE $(TOP)/5_3_eco.odb
-	@scripts/hash_inputs.sh $@ $(TOP)/5_3_eco.odb $(TOP_FLOW) $(TOP_TILE_VIEWS) $(TOP_TILE)/6_final.gds flow/finish.tcl constraints/mocoa_fe.sdc
-
-$(TOP)/6_final.odb: $(TOP)/stamps/finish $(TOP_TILE)/6_final.gds
-	@FLOW_TILE_GDS=$(CURDIR)/$(TOP_TILE)/6_final.gds $(call top_run,flow/finish.tcl)
-
-# The chains as the final layout has them, the tiles' taken from the tile's own chain file.
-$(TOP)/scan/chains.txt: $(TOP)/6_final.odb $(TOP_TILE)/scan/chains.txt scripts/trace_chains.tcl
-	@TRACE_TECH_LEF=$(TECH_LEF) TRACE_CELL_LEFS="$(CELL_LEFS)" TRACE_MACRO_LEFS="$(RAM_LEFS) $(TOP_TILE_LEF)" \
-	  TRACE_DEF=$(TOP)/6_final.def TRACE_BLOCK_CHAINS=$(TOP_TILE)/scan/chains.txt TRACE_OUT=$@ \
-	  taskset -c $(TOP_CPUS) openroad -no_splash -exit -threads 4 scripts/trace_chains.tcl > $(TOP)/logs/trace_chains.log 2>&1 \
-	  || (tail -5 $(TOP)/logs/trace_chains.log; exit 1)
-	@echo "scan chains of mocoa_fe: $@, $$(wc -l < $@) chains"
-
-# HAND-OFF VIEWS OF THE TOP
-# As the tile's, with the tiles by their own view of the same corner.
-TOP_VIEWS := $(TOP)/views/mocoa_fe.lef $(foreach corner,$(TILE_CORNERS),$(TOP)/views/mocoa_fe_$(corner).lib)
-views-top: $(TOP_VIEWS)
-
-$(TOP)/views/views.sdc: constraints/mocoa_fe.sdc
-	@mkdir -p $(@D)
-	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $< > $@
-
-$(TOP)/views/mocoa_fe_%.lib: $(TOP)/6_final.odb $(TOP)/views/views.sdc flow/views.tcl $(TOP_TILE_VIEWS)
-	@FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBS="$(call corner_libs,$*) $(CURDIR)/$(TOP_TILE)/views/mocoa_tile_$*.lib" \
-	  FLOW_VIEW_SDC=$(CURDIR)/$(TOP)/views/views.sdc \
-	  $(call flow_run,mocoa_fe,$(CURDIR)/$(TOP),$(TOP_CPUS),flow/views.tcl,$(TOP_TILE_LEF))
-
-$(TOP)/views/mocoa_fe.lef: $(TOP)/6_final.odb flow/views.tcl $(TOP_TILE_VIEWS)
-	@FLOW_VIEW_LAYOUT=1 FLOW_VIEW_CORNER=typical \
-	  FLOW_VIEW_LIBS="$(TYPICAL_LIBS) $(CURDIR)/$(TOP_TILE)/views/mocoa_tile_typical.lib" \
-	  $(call flow_run,mocoa_fe,$(CURDIR)/$(TOP),$(TOP_CPUS),flow/views.tcl,$(TOP_TILE_LEF))
-
-# SIGN-OFF OF THE TOP
-# The whole run needs the tile's own passing run on the same GDS, so the tile goes first. Flat
-# timing and the clock slew then read both levels' final netlists and parasitics as sign-off
-# extracted them, in every mode at every corner.
-SIGNOFF_TOP_OUT := $(BUILD)/signoff/mocoa_fe
-SIGNOFF_TILE_OUT := $(BUILD)/signoff/mocoa_tile
 SIGNOFF_MODES := func shift
 SIGNOFF_CORNERS := SS TT FF
-FLAT_REPORTS := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(TOP)/flat/timing_$(mode)_$(corner).txt))
-SLEW_REPORTS := $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$(TOP)/flat/clock_slew_$(mode)_$(corner).txt))
 
-signoff-top: $(TOP)/6_final.odb $(TOP)/scan/chains.txt libs
-	signoff run signoff/mocoa_fe.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_OUT)
+# TILE SYNTHESIS
+# tile_synthesis BUILD
+define tile_synthesis
+.PHONY: synth-tile$($(1).suffix)
+synth-tile$($(1).suffix): $($(1).tile)/synth/netlist.v
 
-flat-timing-top: $(FLAT_REPORTS)
-	@head -qn1 $^
+$($(1).tile)/stamps/synth: FORCE $(RAM_LIBS) $($(1).sources)
+	@scripts/hash_inputs.sh $$@ $($(1).tile_rtl) $(RAM_LIBS) tools/synth.tcl constraints/mocoa_tile.sdc \
+	  "parameters=$(TILE_PARAMETERS)" "dont_use=$(DONT_USE)" "effort=$(SYNTH_EFFORT)" "hierarchy=kept" $($(1).settings)
 
-clock-slew-top: $(SLEW_REPORTS)
-	@cat $^
+$($(1).tile)/synth/netlist.v: $($(1).tile)/stamps/synth
+	@mkdir -p $$(@D)
+	@echo "synthesis of mocoa_tile$($(1).suffix): $$(@D)/synth.log"
+	@$($(1).env) $$(call synth_env,mocoa_tile,$$(@D),$($(1).tile_rtl),$(TILE_PARAMETERS),,constraints/mocoa_tile.sdc) \
+	  taskset -c $$(TILE_CPUS) $(SYNTH_CMD) > $$(@D)/synth.log 2>&1 || (tail -30 $$(@D)/synth.log; exit 1)
+	@$(PYTHON) scripts/cell_stats.py --netlist $$@ --top mocoa_tile --libs "$(SLOW_LIBS) $(RAM_LIBS)" \
+	  $(addprefix --macro-lef ,$(RAM_LEFS)) --figures $$(@D)/figures.txt --max-slvt-pct 35 | tee $$(@D)/cell_stats.txt
+endef
 
-signoff: signoff-tile signoff-top views-tile views-top
-	@$(MAKE) --no-print-directory flat-timing-top clock-slew-top reset-reach-top drop-top \
-	  check-tile check-top fourstate latency scan-sim
-	@$(MAKE) --no-print-directory signoff-eco
+# TILE LAYOUT
+# tile_layout BUILD: floorplan, scan, placement, tree, global and detailed routing, the ECO
+# round and the finish, each stage from the database of the one before. Scan flops go in after
+# the floorplan and are stitched after a first placement; the placement starts from that database.
+define tile_layout
+.PHONY: floorplan-tile$($(1).suffix) place-tile$($(1).suffix) cts-tile$($(1).suffix) route-tile$($(1).suffix) \
+        finish-tile$($(1).suffix) abstract-tile$($(1).suffix)
+floorplan-tile$($(1).suffix): $($(1).tile)/2_floorplan.odb
+place-tile$($(1).suffix): $($(1).tile)/3_place.odb $($(1).tile)/pictures/3_place.png
+cts-tile$($(1).suffix): $($(1).tile)/4_cts.odb
+route-tile$($(1).suffix): $($(1).tile)/5_3_eco.odb
+finish-tile$($(1).suffix): $($(1).tile)/6_final.odb $($(1).tile)/pictures/6_final.png
+abstract-tile$($(1).suffix): $($(1).tile)/mocoa_tile.lef
+
+$($(1).tile)/stamps/floorplan: FORCE $($(1).tile)/synth/netlist.v $($(1).tile_outline)
+	@scripts/hash_inputs.sh $$@ $($(1).tile)/synth/netlist.v $(TILE_FLOW) flow/floorplan.tcl constraints/mocoa_tile.sdc $(RAM_LIBS) \
+	  $($(1).tile_outline) $($(1).settings)
+
+$($(1).tile)/2_floorplan.odb: $($(1).tile)/stamps/floorplan
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@$($(1).env) FLOW_NETLIST=$(CURDIR)/$($(1).tile)/synth/netlist.v FLOW_FIGURES=$(CURDIR)/$($(1).tile)/synth/figures.txt \
+	  $(if $($(1).tile_outline),FLOW_OUTLINE_DEF=$(CURDIR)/$($(1).tile_outline)) \
+	  $$(call flow_run,mocoa_tile,$(CURDIR)/$$(@D),$$(TILE_CPUS),flow/floorplan.tcl)
+
+$(call tile_stage,$(1),scan,2_floorplan,2_1_scan,flow/scan.tcl)
+$(call tile_stage,$(1),place,2_1_scan,3_place,flow/place.tcl,FLOW_PLACE_FROM=2_1_scan)
+$(call tile_stage,$(1),cts,3_place,4_cts,flow/cts.tcl)
+$(call tile_stage,$(1),grt,4_cts,5_1_grt,flow/global_route.tcl)
+$(call tile_stage,$(1),route,5_1_grt,5_2_route,flow/route.tcl)
+$(call tile_stage,$(1),eco,5_2_route,5_3_eco,flow/eco.tcl)
+$(call tile_stage,$(1),finish,5_3_eco,6_final,flow/finish.tcl)
+
+$($(1).tile)/scan/chains.txt: $($(1).tile)/2_1_scan.odb
+
+$($(1).tile)/mocoa_tile.lef: $($(1).tile)/3_place.odb flow/abstract.tcl
+	@$($(1).env) $$(call flow_run,mocoa_tile,$(CURDIR)/$$(@D),$$(TILE_CPUS),flow/abstract.tcl)
+endef
+
+# tile_stage BUILD STAMP FROM TO SCRIPT [SETTINGS]
+define tile_stage
+$($(1).tile)/stamps/$(2): FORCE $($(1).tile)/$(3).odb
+	@scripts/hash_inputs.sh $$@ $($(1).tile)/$(3).odb $(TILE_FLOW) $(5) constraints/mocoa_tile.sdc $($(1).settings)
+
+$($(1).tile)/$(4).odb: $($(1).tile)/stamps/$(2)
+	@$($(1).env) $(6) $$(call flow_run,mocoa_tile,$(CURDIR)/$$(@D),$$(TILE_CPUS),$(5))
+endef
+
+# TILE HAND-OFF AND CHECKS
+# tile_finished BUILD: the hand-off views, pictures, the equivalence proof and the whole sign-off
+# of a tile build's final layout. Timing views are written one corner a session, from the
+# constraints without port drivers and derates; the abstract and the constraints as sign-off
+# reads them come from one more.
+define tile_finished
+.PHONY: views-tile$($(1).suffix) equiv-tile$($(1).suffix) signoff-tile$($(1).suffix) check-tile$($(1).suffix)
+$(1).tile_views := $($(1).tile)/views/mocoa_tile.lef $(foreach corner,$(TILE_CORNERS),$($(1).tile)/views/mocoa_tile_$(corner).lib)
+views-tile$($(1).suffix): $$($(1).tile_views)
+
+$($(1).tile)/views/views.sdc: constraints/mocoa_tile.sdc
+	@mkdir -p $$(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $$< > $$@
+
+$($(1).tile)/views/mocoa_tile_%.lib: $($(1).tile)/6_final.odb $($(1).tile)/views/views.sdc flow/views.tcl
+	@$($(1).env) FLOW_VIEW_CORNER=$$* FLOW_VIEW_LIBS="$$(call corner_libs,$$*)" FLOW_VIEW_SDC=$(CURDIR)/$($(1).tile)/views/views.sdc \
+	  $$(call flow_run,mocoa_tile,$(CURDIR)/$($(1).tile),$$(TILE_CPUS),flow/views.tcl)
+
+$($(1).tile)/views/mocoa_tile.lef: $($(1).tile)/6_final.odb flow/views.tcl
+	@$($(1).env) FLOW_VIEW_LAYOUT=1 FLOW_VIEW_CORNER=typical FLOW_VIEW_LIBS="$(TYPICAL_LIBS)" \
+	  $$(call flow_run,mocoa_tile,$(CURDIR)/$($(1).tile),$$(TILE_CPUS),flow/views.tcl)
+
+$($(1).tile)/pictures/%.png: $($(1).tile)/%.odb flow/picture.tcl
+	@$$(call draw_pictures,$($(1).tile),$$*,)
+
+# The finish writes the GDS beside the database.
+$($(1).tile)/6_final.gds: $($(1).tile)/6_final.odb
+
+equiv-tile$($(1).suffix): $(call equiv_done,$($(1).tile),6_final)
+$(call equiv_tile,$(1),6_final)
+
+signoff-tile$($(1).suffix): $($(1).tile)/6_final.odb $($(1).tile)/synth/netlist.v $($(1).tile)/scan/chains.txt libs \
+    $($(1).tile_frozen)
+	signoff run $($(1).tile_config) $$(SIGNOFF_FLAGS) $(if $(filter base,$(1)),,--out $($(1).tile_out))
+
+check-tile$($(1).suffix): $($(1).tile)/3_place.odb
+	@$$(call check_env,$($(1).tile),mocoa_tile,) openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
+	  | tee $($(1).tile)/reports/check_floorplan.txt
+	@grep -q ': 0 failed$$$$' $($(1).tile)/reports/check_floorplan.txt
+endef
+
+# EQUIVALENCE OF THE TILE
+# equiv_tile BUILD STAGE: a layout's netlist against the build's RTL, with scan held off and the
+# scan outputs taken off both sides. The checker refuses paths through links and inputs in its
+# own folder, so it runs in the real path of the build folder with its inputs one folder below.
+equiv_done = $(1)/equivalence/$(2)_logic/passed
+
+define equiv_tile
+$(call equiv_done,$($(1).tile),$(2)): $($(1).tile)/$(2).odb $($(1).tile)/synth/netlist.v $($(1).tile_rtl) $(RAM_LIBS) \
+    scripts/drop_ports.py
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	@echo "equivalence of $($(1).tile)/$(2)_logic.v with the RTL: $$(@D)/equivalence.log"
+	@$(PYTHON) scripts/drop_ports.py $($(1).tile)/$(2)_logic.v scan_out > $$(@D)/in/netlist.v
+	@cp -r $($(1).tile)/synth/stages $$(@D)/in/stages
+	@cp $(RAM_LIBS) $$(@D)/in/
+	@$(EQUIV_REF_CMD) --top mocoa_tile $(addprefix --lib ,$(SLOW_LIBS)) $$(addprefix --lib $$(@D)/in/,$(notdir $(RAM_LIBS))) \
+	  --remove-port scan_out -o $$(@D)/in/reference.v $($(1).tile_rtl) > $$(@D)/reference.log 2>&1 \
+	  || (tail -20 $$(@D)/reference.log; exit 1)
+	@$(EQUIV_JOB_CMD) mocoa_tile clk "scan_en test_mode" $(SLOW_LIBS) $(addprefix in/,$(notdir $(RAM_LIBS))) \
+	  > $$(@D)/in/job.yaml
+	@cd $$$$(realpath $$(@D)) && taskset -c $$(TILE_CPUS) $(EQUIV_CMD) in/job.yaml > equivalence.log 2>&1 \
+	  || (tail -30 equivalence.log; exit 1)
+	@tail -3 $$(@D)/equivalence.log
+	@touch $$@
+endef
+# TOP SYNTHESIS
+# top_synthesis BUILD: the top's own logic, with the tile as a box.
+define top_synthesis
+.PHONY: synth-top$($(1).suffix)
+synth-top$($(1).suffix): $($(1).top)/synth/netlist.v
+
+$($(1).top)/stamps/synth: FORCE $(RAM_LIBS) $($(1).sources)
+	@scripts/hash_inputs.sh $$@ $($(1).top_rtl) $(RAM_LIBS) tools/synth.tcl constraints/mocoa_fe.sdc \
+	  "dont_use=$(DONT_USE)" "effort=$(SYNTH_EFFORT)" "hierarchy=kept" $($(1).settings)
+
+$($(1).top)/synth/netlist.v: $($(1).top)/stamps/synth
+	@mkdir -p $$(@D)
+	@echo "synthesis of mocoa_fe$($(1).suffix): $$(@D)/synth.log"
+	@$($(1).env) $$(call synth_env,mocoa_fe,$$(@D),$($(1).top_rtl),,mocoa_tile,constraints/mocoa_fe.sdc) \
+	  taskset -c $$(TOP_CPUS) $(SYNTH_CMD) > $$(@D)/synth.log 2>&1 || (tail -30 $$(@D)/synth.log; exit 1)
+	@$(PYTHON) scripts/cell_stats.py --netlist $$@ --top mocoa_fe --libs "$(SLOW_LIBS) $(RAM_LIBS)" \
+	  $(addprefix --macro-lef ,$(RAM_LEFS)) --block mocoa_tile --figures $$(@D)/figures.txt \
+	  --max-slvt-pct 35 | tee $$(@D)/cell_stats.txt
+endef
+
+# TOP LAYOUT
+# top_layout BUILD: the top's stages, as the tile's, built on the build's tile hand-off views:
+# its abstract, and a timing view for each corner that the flow loads.
+define top_layout
+.PHONY: floorplan-top$($(1).suffix) place-top$($(1).suffix) cts-top$($(1).suffix) route-top$($(1).suffix)
+floorplan-top$($(1).suffix): $($(1).top)/2_floorplan.odb
+place-top$($(1).suffix): $($(1).top)/3_place.odb $($(1).top)/pictures/3_place.png
+cts-top$($(1).suffix): $($(1).top)/4_cts.odb
+route-top$($(1).suffix): $($(1).top)/5_3_eco.odb
+
+$($(1).top)/stamps/floorplan: FORCE $($(1).top)/synth/netlist.v $$($(1).tile_views) $($(1).top_outline)
+	@scripts/hash_inputs.sh $$@ $($(1).top)/synth/netlist.v $(TOP_FLOW) $$($(1).tile_views) flow/floorplan.tcl \
+	  constraints/mocoa_fe.sdc $(RAM_LIBS) $($(1).top_outline) $($(1).settings)
+
+$($(1).top)/2_floorplan.odb: $($(1).top)/stamps/floorplan
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@FLOW_NETLIST=$(CURDIR)/$($(1).top)/synth/netlist.v FLOW_FIGURES=$(CURDIR)/$($(1).top)/synth/figures.txt \
+	  $(if $($(1).top_outline),FLOW_OUTLINE_DEF=$(CURDIR)/$($(1).top_outline)) \
+	  $$(call top_run,$(1),flow/floorplan.tcl)
+
+$(call top_stage,$(1),scan,2_floorplan,2_1_scan,flow/scan.tcl)
+$(call top_stage,$(1),place,2_1_scan,3_place,flow/place.tcl,FLOW_PLACE_FROM=2_1_scan)
+$(call top_stage,$(1),cts,3_place,4_cts,flow/cts.tcl)
+$(call top_stage,$(1),grt,4_cts,5_1_grt,flow/global_route.tcl)
+$(call top_stage,$(1),route,5_1_grt,5_2_route,flow/route.tcl)
+$(call top_stage,$(1),eco,5_2_route,5_3_eco,flow/eco.tcl)
+
+endef
+
+# top_run BUILD SCRIPT: a stage of the top, with the build's tile views.
+top_run = $($(1).env) FLOW_SLOW_BLOCK_LIBS=$(CURDIR)/$($(1).tile)/views/mocoa_tile_slow.lib \
+  FLOW_FAST_BLOCK_LIBS=$(CURDIR)/$($(1).tile)/views/mocoa_tile_fast.lib \
+  $(call flow_run,mocoa_fe,$(CURDIR)/$($(1).top),$(TOP_CPUS),$(2),$(CURDIR)/$($(1).tile)/views/mocoa_tile.lef)
+
+# top_stage BUILD STAMP FROM TO SCRIPT [SETTINGS]
+define top_stage
+$($(1).top)/stamps/$(2): FORCE $($(1).top)/$(3).odb
+	@scripts/hash_inputs.sh $$@ $($(1).top)/$(3).odb $(TOP_FLOW) $$($(1).tile_views) $(5) constraints/mocoa_fe.sdc $($(1).settings)
+
+$($(1).top)/$(4).odb: $($(1).top)/stamps/$(2)
+	@$(6) $$(call top_run,$(1),$(5))
+endef
+
+# TOP FINISH, HAND-OFF AND CHECKS
+# top_finished BUILD: the finish with the build's tile GDS, the scan chains as the final layout
+# has them (the tiles' taken from the tile's own chain file), the hand-off views, the whole
+# sign-off, and the checks that sign-off does not make. The top's sign-off needs the tile's
+# passing run on the same GDS, so the tile goes first. Flat timing and the clock slew read both
+# levels' final netlists and parasitics as sign-off extracted them, in every mode at every corner.
+define top_finished
+.PHONY: finish-top$($(1).suffix) views-top$($(1).suffix) equiv-top$($(1).suffix) signoff-top$($(1).suffix) \
+        flat-timing-top$($(1).suffix) clock-slew-top$($(1).suffix) reset-reach-top$($(1).suffix) drop-top$($(1).suffix) \
+        scan-sim$($(1).suffix) check-top$($(1).suffix)
+finish-top$($(1).suffix): $($(1).top)/6_final.odb $($(1).top)/scan/chains.txt
+
+$($(1).top)/stamps/finish: FORCE $($(1).top)/5_3_eco.odb $$($(1).tile_views) $($(1).tile)/6_final.odb
+	@scripts/hash_inputs.sh $$@ $($(1).top)/5_3_eco.odb $(TOP_FLOW) $$($(1).tile_views) $($(1).tile)/6_final.gds \
+	  flow/finish.tcl constraints/mocoa_fe.sdc $($(1).settings)
+
+$($(1).top)/6_final.odb: $($(1).top)/stamps/finish $($(1).tile)/6_final.gds
+	@FLOW_TILE_GDS=$(CURDIR)/$($(1).tile)/6_final.gds $$(call top_run,$(1),flow/finish.tcl)
+
+$($(1).top)/scan/chains.txt: $($(1).top)/6_final.odb $($(1).tile)/scan/chains.txt scripts/trace_chains.tcl
+	@mkdir -p $$(@D)
+	@$$(call trace_chains,$($(1).top)/6_final.def,$$@,$(RAM_LEFS) $(CURDIR)/$($(1).tile)/views/mocoa_tile.lef,$($(1).tile)/scan/chains.txt,$$(TOP_CPUS),$($(1).top)/logs/trace_chains.log)
+	@echo "scan chains of mocoa_fe$($(1).suffix): $$@, $$$$(wc -l < $$@) chains"
+
+$($(1).top)/pictures/%.png: $($(1).top)/%.odb flow/picture.tcl
+	$$(call draw_pictures,$($(1).top),$$*,$(CURDIR)/$($(1).tile)/views/mocoa_tile.lef)
+
+$(1).top_views := $($(1).top)/views/mocoa_fe.lef $(foreach corner,$(TILE_CORNERS),$($(1).top)/views/mocoa_fe_$(corner).lib)
+views-top$($(1).suffix): $$($(1).top_views)
+
+$($(1).top)/views/views.sdc: constraints/mocoa_fe.sdc
+	@mkdir -p $$(@D)
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $$< > $$@
+
+$($(1).top)/views/mocoa_fe_%.lib: $($(1).top)/6_final.odb $($(1).top)/views/views.sdc flow/views.tcl $$($(1).tile_views)
+	@$($(1).env) FLOW_VIEW_CORNER=$$* FLOW_VIEW_LIBS="$$(call corner_libs,$$*) $(CURDIR)/$($(1).tile)/views/mocoa_tile_$$*.lib" \
+	  FLOW_VIEW_SDC=$(CURDIR)/$($(1).top)/views/views.sdc \
+	  $$(call flow_run,mocoa_fe,$(CURDIR)/$($(1).top),$$(TOP_CPUS),flow/views.tcl,$(CURDIR)/$($(1).tile)/views/mocoa_tile.lef)
+
+$($(1).top)/views/mocoa_fe.lef: $($(1).top)/6_final.odb flow/views.tcl $$($(1).tile_views)
+	@$($(1).env) FLOW_VIEW_LAYOUT=1 FLOW_VIEW_CORNER=typical \
+	  FLOW_VIEW_LIBS="$(TYPICAL_LIBS) $(CURDIR)/$($(1).tile)/views/mocoa_tile_typical.lib" \
+	  $$(call flow_run,mocoa_fe,$(CURDIR)/$($(1).top),$$(TOP_CPUS),flow/views.tcl,$(CURDIR)/$($(1).tile)/views/mocoa_tile.lef)
+
+equiv-top$($(1).suffix): $(call equiv_done,$($(1).top),6_final)
+$(call equiv_top,$(1),6_final)
+
+signoff-top$($(1).suffix): $($(1).top)/6_final.odb $($(1).top)/scan/chains.txt libs $($(1).top_frozen)
+	signoff run $($(1).top_config) $$(SIGNOFF_FLAGS) --out $($(1).top_out)
+
+flat-timing-top$($(1).suffix): $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$($(1).top)/flat/timing_$(mode)_$(corner).txt))
+	@head -qn1 $$^
+
+clock-slew-top$($(1).suffix): $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$($(1).top)/flat/clock_slew_$(mode)_$(corner).txt))
+	@cat $$^
+
+$($(1).top)/flat/timing_%.txt: scripts/flat_timing.tcl scripts/flat_design.tcl $($(1).top_out)/report.json $($(1).tile_out)/report.json
+	@mkdir -p $$(@D)
+	@$($(1).env) $$(call flat_env,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),$$(@:.txt=.rpt)) \
+	  taskset -c $$(TOP_CPUS) $(PNR_CMD) $(CURDIR)/scripts/flat_timing.tcl > $$(@D)/timing_$$*.log 2>&1 \
+	  || (tail -5 $$(@D)/timing_$$*.log; echo "report kept in $$(@:.txt=.rpt)"; exit 1)
+	@cp $$(@:.txt=.rpt) $$@
+
+$($(1).top)/flat/clock_slew_%.txt: scripts/clock_slew.tcl scripts/flat_design.tcl $($(1).top_out)/report.json $($(1).tile_out)/report.json
+	@mkdir -p $$(@D)
+	@$($(1).env) $$(call flat_env,$(1),$$(word 1,$$(subst _, ,$$*)),$$(word 2,$$(subst _, ,$$*)),$$(@:.txt=.rpt)) \
+	  taskset -c $$(TOP_CPUS) sta -no_splash -exit scripts/clock_slew.tcl > $$(@D)/clock_slew_$$*.log 2>&1 \
+	  || (tail -5 $$(@D)/clock_slew_$$*.log; echo "report kept in $$(@:.txt=.rpt)"; exit 1)
+	@cp $$(@:.txt=.rpt) $$@
+
+reset-reach-top$($(1).suffix): $($(1).top)/checks/reset_reach.txt $($(1).top)/checks/reset_reach_free.txt
+drop-top$($(1).suffix): $($(1).top)/checks/drop/drop.txt $($(1).top)/checks/drop_one_pad/drop.txt
+
+$($(1).top)/checks/reset_reach.txt: scripts/reset_reach.py $($(1).top_out)/report.json
+	@mkdir -p $$(@D)
+	$$(call reset_reach,$(1)) --hold test_mode=0 scan_en=0 --report $$@
+
+# With test_mode free the bypass is live, so the ring port's registers must show as reached.
+$($(1).top)/checks/reset_reach_free.txt: scripts/reset_reach.py $($(1).top_out)/report.json
+	@mkdir -p $$(@D)
+	@status=0; $$(call reset_reach,$(1)) --hold scan_en=0 --report $$@.new || status=$$$$?; \
+	  if [ $$$$status -ne 1 ]; then echo "reset reach with test_mode free: exit $$$$status, not 1"; exit 1; fi
+	@mv $$@.new $$@
+	@echo "reset reach with test_mode free fails, as it must: $$$$(tail -1 $$@)"
+
+$($(1).top)/checks/drop/drop.txt: scripts/drop_spread.py scripts/drop_spread.tcl scripts/split_block_pins.py \
+    $($(1).top_out)/report.json $($(1).tile_out)/report.json
+	taskset -c $$(TOP_CPUS) $$(call drop_spread,$(1)) --out $$(@D)
+
+# Fed at one pad per rail in a corner of the die, the grid must be over the limit.
+$($(1).top)/checks/drop_one_pad/drop.txt: scripts/drop_spread.py scripts/drop_spread.tcl scripts/split_block_pins.py \
+    $($(1).top_out)/report.json $($(1).tile_out)/report.json
+	@status=0; taskset -c $$(TOP_CPUS) $$(call drop_spread,$(1)) --kinds spread --nets VDD --sources-limit 5 --out $$(@D).new \
+	  || status=$$$$?; if [ $$$$status -ne 1 ]; then echo "drop at one pad: exit $$$$status, not 1"; exit 1; fi
+	@rm -rf $$(@D) && mv $$(@D).new $$(@D)
+	@echo "drop fed at one pad fails, as it must: $$$$(tail -2 $$@ | head -1)"
+
+scan-sim$($(1).suffix): $($(1).tile)/6_final.odb $($(1).top)/6_final.odb $($(1).tile)/scan/chains.txt $($(1).top)/scan/chains.txt
+	$(PYTHON) scripts/sim/scan_shift.py --top mocoa_tile --netlist $($(1).tile)/6_final_logic.v \
+	  --chains $($(1).tile)/scan/chains.txt $$(scan_models) --out $($(1).scan_sim)/mocoa_tile
+	$(PYTHON) scripts/sim/scan_shift.py --top mocoa_fe --netlist $($(1).top)/6_final_logic.v \
+	  --chains $($(1).top)/scan/chains.txt $$(scan_models) --block mocoa_tile --block-netlist $($(1).tile)/6_final_logic.v \
+	  --block-chains $($(1).tile)/scan/chains.txt --block-chain-base 0 8 16 24 --out $($(1).scan_sim)/mocoa_fe
+endef
+
+# EQUIVALENCE OF THE TOP
+# equiv_top BUILD STAGE: as the tile's, with the tiles as boxes.
+define equiv_top
+$(call equiv_done,$($(1).top),$(2)): $($(1).top)/$(2).odb $($(1).top)/synth/netlist.v $($(1).top_rtl) $(RAM_LIBS) \
+    scripts/drop_ports.py
+	@rm -rf $$(@D) && mkdir -p $$(@D)/in
+	@echo "equivalence of $($(1).top)/$(2)_logic.v with the RTL: $$(@D)/equivalence.log"
+	@$(PYTHON) scripts/drop_ports.py $($(1).top)/$(2)_logic.v scan_out > $$(@D)/in/netlist.v
+	@cp -r $($(1).top)/synth/stages $$(@D)/in/stages
+	@cp $(RAM_LIBS) $$(@D)/in/
+	@$(EQUIV_REF_CMD) --top mocoa_fe --blackbox mocoa_tile \
+	  $(addprefix --lib ,$(SLOW_LIBS)) $$(addprefix --lib $$(@D)/in/,$(notdir $(RAM_LIBS))) \
+	  --remove-port scan_out -o $$(@D)/in/reference.v $($(1).top_rtl) > $$(@D)/reference.log 2>&1 \
+	  || (tail -20 $$(@D)/reference.log; exit 1)
+	@$(EQUIV_JOB_CMD) mocoa_fe "clk ring_clk" "scan_en test_mode" $(SLOW_LIBS) $(addprefix in/,$(notdir $(RAM_LIBS))) \
+	  > $$(@D)/in/job.yaml
+	@cd $$$$(realpath $$(@D)) && taskset -c $$(TOP_CPUS) $(EQUIV_CMD) in/job.yaml > equivalence.log 2>&1 \
+	  || (tail -30 equivalence.log; exit 1)
+	@tail -3 $$(@D)/equivalence.log
+	@touch $$@
+endef
 
 # OWN CHECKS OF THE TOP
 # They stand in where sign-off's crossing search and drop solver can't serve the top (see
 # signoff/pending): the raw resets' reach by the cells' own functions, and the static drop with
 # each tile's current spread over its supply pins. Each also runs on a bad input, which must fail.
-CHECKS_TOP := $(TOP)/checks
-reset_reach = $(PYTHON) scripts/reset_reach.py --netlist $(SIGNOFF_TOP_OUT)/layout/final.v --top mocoa_fe \
-  --libs $(SLOW_LIBS) $(RAM_LIBS) $(TOP_TILE)/views/mocoa_tile_slow.lib --source rst_n ring_rst_n \
+reset_reach = $(PYTHON) scripts/reset_reach.py --netlist $($(1).top_out)/layout/final.v --top mocoa_fe \
+  --libs $(SLOW_LIBS) $(RAM_LIBS) $($(1).tile)/views/mocoa_tile_slow.lib --source rst_n ring_rst_n \
   --allow 'u_rst_sync.stage*' 'u_port_rst_sync.stage*' 'u_ring_rst_sync.stage*'
-drop_spread = $(PYTHON) scripts/drop_spread.py --config signoff/mocoa_fe.toml --limits signoff/mocoa_fe.limits.toml \
-  --power $(SIGNOFF_TOP_OUT)/power/instances.tsv --block-report $(SIGNOFF_TILE_OUT)/report.json \
-  --block mocoa_tile --block-lef $(TOP_TILE)/views/mocoa_tile.lef --def $(SIGNOFF_TOP_OUT)/layout/final.def \
+drop_spread = $(PYTHON) scripts/drop_spread.py --config $($(1).top_config) --limits signoff/mocoa_fe.limits.toml \
+  --power $($(1).top_out)/power/instances.tsv --block-report $($(1).tile_out)/report.json \
+  --block mocoa_tile --block-lef $($(1).tile)/views/mocoa_tile.lef --def $($(1).top_out)/layout/final.def \
   --tech-lef $(TECH_LEF) --lefs $(CELL_LEFS) $(RAM_LEFS) --platform $(PLATFORM_DIR) --volts 0.7 --pitch 5.4
-
-reset-reach-top: $(CHECKS_TOP)/reset_reach.txt $(CHECKS_TOP)/reset_reach_free.txt
-drop-top: $(CHECKS_TOP)/drop/drop.txt $(CHECKS_TOP)/drop_one_pad/drop.txt
-
-$(CHECKS_TOP)/reset_reach.txt: scripts/reset_reach.py $(SIGNOFF_TOP_OUT)/report.json
-	@mkdir -p $(@D)
-	$(reset_reach) --hold test_mode=0 scan_en=0 --report $@
-
-# With test_mode free the bypass is live, so the ring port's registers must show as reached.
-$(CHECKS_TOP)/reset_reach_free.txt: scripts/reset_reach.py $(SIGNOFF_TOP_OUT)/report.json
-	@mkdir -p $(@D)
-	@status=0; $(reset_reach) --hold scan_en=0 --report $@.new || status=$$?; \
-	  if [ $$status -ne 1 ]; then echo "reset reach with test_mode free: exit $$status, not 1"; exit 1; fi
-	@mv $@.new $@
-	@echo "reset reach with test_mode free fails, as it must: $$(tail -1 $@)"
-
-$(CHECKS_TOP)/drop/drop.txt: scripts/drop_spread.py scripts/drop_spread.tcl scripts/split_block_pins.py \
-    $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TILE_OUT)/report.json
-	taskset -c $(TOP_CPUS) $(drop_spread) --out $(@D)
-
-# Fed at one pad per rail in a corner of the die, the grid must be over the limit.
-$(CHECKS_TOP)/drop_one_pad/drop.txt: scripts/drop_spread.py scripts/drop_spread.tcl scripts/split_block_pins.py \
-    $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TILE_OUT)/report.json
-	@status=0; taskset -c $(TOP_CPUS) $(drop_spread) --kinds spread --nets VDD --sources-limit 5 --out $(@D).new \
-	  || status=$$?; if [ $$status -ne 1 ]; then echo "drop at one pad: exit $$status, not 1"; exit 1; fi
-	@rm -rf $(@D) && mv $(@D).new $(@D)
-	@echo "drop fed at one pad fails, as it must: $$(tail -2 $@ | head -1)"
-
-flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=mocoa_fe FLAT_OUT=$(CURDIR)/$(3) \
-  FLAT_LIBS="$(call libs_of,$(2)) $(RAM_LIB_PATHS)" FLAT_SDC=$(CURDIR)/constraints/mocoa_fe.sdc \
-  FLAT_TOP_NETLIST=$(SIGNOFF_TOP_OUT)/layout/final.v FLAT_TOP_SPEF=$(SIGNOFF_TOP_OUT)/parasitics/$(2).spef \
-  FLAT_BLOCK_NETLIST=$(SIGNOFF_TILE_OUT)/layout/final.v FLAT_BLOCK_SPEF=$(SIGNOFF_TILE_OUT)/parasitics/$(2).spef \
+flat_env = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=mocoa_fe FLAT_OUT=$(CURDIR)/$(4) \
+  FLAT_LIBS="$(call libs_of,$(3)) $(RAM_LIB_PATHS)" FLAT_SDC=$(CURDIR)/constraints/mocoa_fe.sdc \
+  FLAT_TOP_NETLIST=$($(1).top_out)/layout/final.v FLAT_TOP_SPEF=$($(1).top_out)/parasitics/$(3).spef \
+  FLAT_BLOCK_NETLIST=$($(1).tile_out)/layout/final.v FLAT_BLOCK_SPEF=$($(1).tile_out)/parasitics/$(3).spef \
   FLAT_BLOCK_INSTANCES="u_tile0 u_tile1 u_tile2 u_tile3"
+scan_models = --libs "$(SLOW_LIBS)" --models models/fakeram_256x128.v models/fakeram_256x64.v
 
-$(TOP)/flat/timing_%.txt: scripts/flat_timing.tcl scripts/flat_design.tcl $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TILE_OUT)/report.json
-	@mkdir -p $(@D)
-	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@:.txt=.rpt)) \
-	  taskset -c $(TOP_CPUS) $(PNR_CMD) $(CURDIR)/scripts/flat_timing.tcl > $(@D)/timing_$*.log 2>&1 \
-	  || (tail -5 $(@D)/timing_$*.log; echo "report kept in $(@:.txt=.rpt)"; exit 1)
-	@cp $(@:.txt=.rpt) $@
+# PICTURES AND FLOORPLAN CHECKS
+# draw_pictures FOLDER STAGE [MACRO_LEF]: the layout and the placement congestion (RUDY) map of
+# one stage, from its DEF.
+draw_pictures = mkdir -p $(1)/pictures $(1)/logs && echo "pictures: $(1)/pictures/$(2)*.png" && \
+  FLOW_DEF=$(CURDIR)/$(1)/$(2).def FLOW_PICTURES=$(CURDIR)/$(1)/pictures/$(2) FLOW_MACRO_LEFS="$(RAM_LEFS) $(3)" \
+  $(PICTURE_CMD) $(CURDIR)/flow/picture.tcl > $(1)/logs/picture_$(2).log 2>&1 \
+  || (tail -20 $(1)/logs/picture_$(2).log; exit 1)
 
-$(TOP)/flat/clock_slew_%.txt: scripts/clock_slew.tcl scripts/flat_design.tcl $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_TILE_OUT)/report.json
-	@mkdir -p $(@D)
-	@$(call flat_env,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(@:.txt=.rpt)) \
-	  taskset -c $(TOP_CPUS) sta -no_splash -exit scripts/clock_slew.tcl > $(@D)/clock_slew_$*.log 2>&1 \
-	  || (tail -5 $(@D)/clock_slew_$*.log; echo "report kept in $(@:.txt=.rpt)"; exit 1)
-	@cp $(@:.txt=.rpt) $@
+# check_env FOLDER DESIGN [MACRO_LEF]
+check_env = CHECK_DESIGN=$(2) CHECK_DEF=$(CURDIR)/$(1)/3_place.def CHECK_FIGURES=$(CURDIR)/$(1)/synth/figures.txt \
+  FLOW_MACRO_LEFS="$(RAM_LEFS) $(3)"
 
-# EQUIVALENCE OF THE TOP
-# The last netlist against the RTL with the tiles as boxes, scan held off and the scan outputs
-# taken off both sides; run like the tile's.
-EQUIV_TOP_NETLIST ?= $(TOP)/6_final_logic.v
-EQUIV_TOP := $(TOP)/equivalence/$(basename $(notdir $(EQUIV_TOP_NETLIST)))
-equiv-top: $(EQUIV_TOP)/passed
+define top_floorplan_check
+check-top$($(1).suffix): $($(1).top)/3_place.odb
+	@$$(call check_env,$($(1).top),mocoa_fe,$(CURDIR)/$($(1).tile)/views/mocoa_tile.lef) openroad -no_splash -exit -threads 4 \
+	  scripts/check_floorplan.tcl | tee $($(1).top)/reports/check_floorplan.txt
+	@grep -q ': 0 failed$$$$' $($(1).top)/reports/check_floorplan.txt
+endef
+# THE BUILDS' RULES
+# slvt_share BUILD: the SLVT share of each level's final netlist, held to 35% of the cells.
+define slvt_share
+.PHONY: slvt-share$($(1).suffix)
+slvt-share$($(1).suffix): $($(1).tile)/6_final.odb $($(1).top)/6_final.odb
+	@mkdir -p $($(1).tile)/checks $($(1).top)/checks
+	$(PYTHON) scripts/cell_stats.py --netlist $($(1).tile)/6_final_logic.v --top mocoa_tile --libs "$(SLOW_LIBS) $(RAM_LIBS)" \
+	  $(addprefix --macro-lef ,$(RAM_LEFS)) --max-slvt-pct 35 | tee $($(1).tile)/checks/slvt_share.txt
+	$(PYTHON) scripts/cell_stats.py --netlist $($(1).top)/6_final_logic.v --top mocoa_fe --libs "$(SLOW_LIBS) $(RAM_LIBS)" \
+	  $(addprefix --macro-lef ,$(RAM_LEFS)) --block mocoa_tile --max-slvt-pct 35 | tee $($(1).top)/checks/slvt_share.txt
+endef
 
-$(EQUIV_TOP)/passed: $(EQUIV_TOP_NETLIST) $(TOP_RTL) $(RAM_LIBS) scripts/drop_ports.py
-	@rm -rf $(EQUIV_TOP) && mkdir -p $(EQUIV_TOP)/in
-	@echo "equivalence of $(EQUIV_TOP_NETLIST) with the RTL: $(EQUIV_TOP)/equivalence.log"
-	@$(PYTHON) scripts/drop_ports.py $(EQUIV_TOP_NETLIST) scan_out > $(EQUIV_TOP)/in/netlist.v
-	@cp -r $(TOP)/synth/stages $(EQUIV_TOP)/in/stages
-	@cp $(RAM_LIBS) $(EQUIV_TOP)/in/
-	@$(EQUIV_REF_CMD) --top mocoa_fe --blackbox mocoa_tile \
-	  $(addprefix --lib ,$(SLOW_LIBS) $(addprefix $(EQUIV_TOP)/in/,$(notdir $(RAM_LIBS)))) \
-	  --remove-port scan_out -o $(EQUIV_TOP)/in/reference.v $(TOP_RTL) > $(EQUIV_TOP)/reference.log 2>&1 \
-	  || (tail -20 $(EQUIV_TOP)/reference.log; exit 1)
-	@$(EQUIV_JOB_CMD) mocoa_fe "clk ring_clk" "scan_en test_mode" $(SLOW_LIBS) $(addprefix in/,$(notdir $(RAM_LIBS))) \
-	  > $(EQUIV_TOP)/in/job.yaml
-	@cd $$(realpath $(EQUIV_TOP)) && taskset -c $(TOP_CPUS) $(EQUIV_CMD) in/job.yaml > equivalence.log 2>&1 \
-	  || (tail -30 equivalence.log; exit 1)
-	@tail -3 $(EQUIV_TOP)/equivalence.log
-	@touch $@
+$(eval $(call tile_synthesis,base))
+$(eval $(call tile_layout,base))
+$(eval $(call tile_finished,base))
+$(eval $(call top_synthesis,base))
+$(eval $(call top_layout,base))
+$(eval $(call top_finished,base))
+$(eval $(call top_floorplan_check,base))
+$(eval $(call equiv_tile,base,5_3_eco))
+$(eval $(call equiv_top,base,5_3_eco))
 
-# PICTURES
-# The layout and the placement congestion (RUDY) map of one stage, from its DEF.
+$(eval $(call tile_synthesis,eco))
+$(eval $(call tile_finished,eco))
+$(eval $(call top_finished,eco))
+
+$(eval $(call tile_synthesis,fast))
+$(eval $(call tile_layout,fast))
+$(eval $(call tile_finished,fast))
+$(eval $(call top_synthesis,fast))
+$(eval $(call top_layout,fast))
+$(eval $(call top_finished,fast))
+$(eval $(call top_floorplan_check,fast))
+$(eval $(call slvt_share,base))
+$(eval $(call slvt_share,fast))
+
+# Drawn on request: make pictures DESIGN=mocoa_tile STAGE=5_1_grt (base build).
 pictures:
-	@mkdir -p $(BUILD)/$(DESIGN)/pictures
-	@echo "pictures of $(DESIGN): $(BUILD)/$(DESIGN)/pictures/$(STAGE)*.png"
-	@FLOW_DEF=$(CURDIR)/$(BUILD)/$(DESIGN)/$(STAGE).def FLOW_PICTURES=$(CURDIR)/$(BUILD)/$(DESIGN)/pictures/$(STAGE) \
-	  FLOW_MACRO_LEFS="$(RAM_LEFS) $(if $(filter mocoa_fe,$(DESIGN)),$(TOP_TILE_LEF))" \
-	  $(PICTURE_CMD) $(CURDIR)/flow/picture.tcl > $(BUILD)/$(DESIGN)/logs/picture_$(STAGE).log 2>&1 \
-	  || (tail -20 $(BUILD)/$(DESIGN)/logs/picture_$(STAGE).log; exit 1)
+	@$(call draw_pictures,$(BUILD)/$(DESIGN),$(STAGE),$(if $(filter mocoa_fe,$(DESIGN)),$(CURDIR)/$(base.tile)/views/mocoa_tile.lef))
 
-# CHECKS
-check_env = CHECK_DESIGN=$(1) CHECK_DEF=$(CURDIR)/$(BUILD)/$(1)/3_place.def CHECK_FIGURES=$(CURDIR)/$(BUILD)/$(1)/synth/figures.txt \
-  FLOW_MACRO_LEFS="$(RAM_LEFS) $(2)"
+# SIGN-OFF OF RELEASE 1.0
+# The tile's run is followed by the paths that the late change lengthens: each group of them must
+# keep 60 ps of setup slack at SS on the final layout.
+reserve-tile: $(TILE)/6_final.odb
+	@grep 'worst setup slack' $(TILE)/reports/6_final_reserve.txt
+	@awk '/worst setup slack/ { if ($$(NF-3) + 0 < 60.0) short = 1 } END { exit short }' $(TILE)/reports/6_final_reserve.txt
 
-check-tile: $(TILE)/3_place.odb
-	@$(call check_env,mocoa_tile,) openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
-	  | tee $(TILE)/reports/check_floorplan.txt
-	@grep -q ': 0 failed$$' $(TILE)/reports/check_floorplan.txt
-
-check-top: $(TOP)/3_place.odb
-	@$(call check_env,mocoa_fe,$(TOP_TILE_LEF)) openroad -no_splash -exit -threads 4 scripts/check_floorplan.tcl \
-	  | tee $(TOP)/reports/check_floorplan.txt
-	@grep -q ': 0 failed$$' $(TOP)/reports/check_floorplan.txt
-
-# The routed tile against what CI holds it to, on the last database that CI builds.
-ci-route-tile: $(TILE)/5_3_eco.odb
-	@FLOW_MACRO_LEFS="$(RAM_LEFS)" FLOW_MACRO_LIBS="$(RAM_LIB_PATHS)" CHECK_DESIGN=mocoa_tile \
-	  CHECK_DEF=$(CURDIR)/$(TILE)/5_3_eco.def CHECK_SPEF=$(CURDIR)/$(TILE)/5_3_eco.spef \
-	  CHECK_SDC=$(CURDIR)/constraints/mocoa_tile.sdc CHECK_DRC_REPORT=$(CURDIR)/$(TILE)/reports/5_3_eco_drc.rpt \
-	  CHECK_PENDING=$(CURDIR)/signoff/pending \
-	  taskset -c $(TILE_CPUS) openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_route.tcl \
-	  | grep -E '^(pass|FAIL|      |route check)' | tee $(TILE)/reports/check_route.txt
-	@grep -q ': 0 failed$$' $(TILE)/reports/check_route.txt
-
-ci-equiv-tile: $(TILE)/5_3_eco.odb
-	@$(MAKE) --no-print-directory equiv-tile EQUIV_TILE_NETLIST=$(TILE)/5_3_eco_logic.v
-
-# The routed top against the same rules, timed with the tile's views at each corner, in the
-# functional mode as sign-off reads it: the flow's own timing bounds scan_en by a setting that the
-# constraints lack. Shift is left to sign-off, since OpenSTA passes no clock through a clock gate
-# whose test enable is held at 1.
-ci-route-top: $(TOP)/5_3_eco.odb
-	@CHECK_MODE=func FLOW_MACRO_LEFS="$(RAM_LEFS) $(TOP_TILE_LEF)" FLOW_MACRO_LIBS="$(RAM_LIB_PATHS)" CHECK_DESIGN=mocoa_fe \
-	  FLOW_SLOW_LIBS="$(SLOW_LIBS) $(CURDIR)/$(TOP_TILE)/views/mocoa_tile_slow.lib" \
-	  FLOW_FAST_LIBS="$(FAST_LIBS) $(CURDIR)/$(TOP_TILE)/views/mocoa_tile_fast.lib" \
-	  CHECK_DEF=$(CURDIR)/$(TOP)/5_3_eco.def CHECK_SPEF=$(CURDIR)/$(TOP)/5_3_eco.spef \
-	  CHECK_SDC=$(CURDIR)/constraints/mocoa_fe.sdc CHECK_DRC_REPORT=$(CURDIR)/$(TOP)/reports/5_3_eco_drc.rpt \
-	  CHECK_PENDING=$(CURDIR)/signoff/pending \
-	  taskset -c $(TOP_CPUS) openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_route.tcl \
-	  | grep -E '^(pass|FAIL|      |route check)' | tee $(TOP)/reports/check_route.txt
-	@grep -q ': 0 failed$$' $(TOP)/reports/check_route.txt
-
-ci-equiv-top: $(TOP)/5_3_eco.odb
-	@$(MAKE) --no-print-directory equiv-top EQUIV_TOP_NETLIST=$(TOP)/5_3_eco_logic.v
-
-early-tile: $(TILE)/3_place.odb
-	signoff run signoff/mocoa_tile.toml --early $(TILE)/3_place.def
-
-early-top: $(TOP)/3_place.odb
-	signoff run signoff/mocoa_fe.toml --early $(TOP)/3_place.def
+signoff: signoff-tile reserve-tile signoff-top views-tile views-top
+	@$(MAKE) --no-print-directory flat-timing-top clock-slew-top reset-reach-top drop-top \
+	  check-tile check-top fourstate latency scan-sim
+	@$(MAKE) --no-print-directory signoff-eco
 
 # LATE CHANGE
 # The late-change revision is the base tile's routed database with a patch applied by script.
 # Its RTL, model and tests are the base's with eco/rtl.patch and eco/tests.patch applied to a
 # copy in build/eco/src; the base files and their build stay as they are. The revision's top is
 # the base top's routed database, finished again with the changed tile's views and GDS.
-ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_TILE := $(ECO)/mocoa_tile
-ECO_TOP := $(ECO)/mocoa_fe
 ECO_PATCHES := eco/rtl.patch eco/tests.patch
 ECO_COPIED := rtl model models tb tests
-ECO_TILE_RTL := $(addprefix $(ECO_SRC)/,$(TILE_RTL))
-ECO_TILE_VIEWS := $(ECO_TILE)/views/mocoa_tile.lef $(foreach corner,$(TILE_CORNERS),$(ECO_TILE)/views/mocoa_tile_$(corner).lib)
-ECO_TILE_LEF := $(CURDIR)/$(ECO_TILE)/views/mocoa_tile.lef
-SIGNOFF_TILE_ECO_OUT := $(BUILD)/signoff/mocoa_tile_eco
-SIGNOFF_TOP_ECO_OUT := $(BUILD)/signoff/mocoa_fe_eco
-.PHONY: eco-src synth-tile-eco late-change-tile views-tile-eco equiv-tile-eco signoff-tile-eco \
-        finish-top-eco views-top-eco signoff-top-eco signoff-eco
+.PHONY: late-change-tile finish-top-eco
 
 eco-src: $(ECO)/stamps/src
 
@@ -548,23 +600,7 @@ $(ECO)/stamps/src: FORCE
 	  mv $@.inputs $@ && echo "late-change sources: $(ECO_SRC)"; \
 	else rm $@.inputs; fi
 
-$(ECO_TILE_RTL): $(ECO)/stamps/src
-
-# The changed RTL is synthesized as the base is; its netlist is what sign-off and the
-# equivalence proof compare the patched layout with.
-synth-tile-eco: $(ECO_TILE)/synth/netlist.v
-
-$(ECO_TILE)/stamps/synth: FORCE $(RAM_LIBS) $(ECO)/stamps/src
-	@scripts/hash_inputs.sh $@ $(ECO_TILE_RTL) $(RAM_LIBS) tools/synth.tcl constraints/mocoa_tile.sdc \
-	  "parameters=$(TILE_PARAMETERS)" "dont_use=$(DONT_USE)" "effort=$(SYNTH_EFFORT)" "hierarchy=kept"
-
-$(ECO_TILE)/synth/netlist.v: $(ECO_TILE)/stamps/synth
-	@mkdir -p $(@D)
-	@echo "synthesis of the late-change tile: $(@D)/synth.log"
-	@$(call synth_env,mocoa_tile,$(@D),$(ECO_TILE_RTL),$(TILE_PARAMETERS),,constraints/mocoa_tile.sdc,1) \
-	  taskset -c $(TILE_CPUS) $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
-	@$(PYTHON) scripts/cell_stats.py --netlist $@ --top mocoa_tile --libs "$(SLOW_LIBS) $(RAM_LIBS)" \
-	  $(addprefix --macro-lef ,$(RAM_LEFS)) --figures $(@D)/figures.txt --max-slvt-pct 35 > $(@D)/cell_stats.txt
+$(eco.tile_rtl) $(eco.top_rtl): $(ECO)/stamps/src
 
 # The patch on the signed-off routed tile, written as a tile build folder's 6_final.
 late-change-tile: $(ECO_TILE)/6_final.odb $(ECO_TILE)/scan/chains.txt
@@ -578,33 +614,8 @@ $(ECO_TILE)/6_final.odb: $(ECO_TILE)/stamps/late
 
 $(ECO_TILE)/scan/chains.txt: $(ECO_TILE)/6_final.odb scripts/trace_chains.tcl
 	@mkdir -p $(@D)
-	@TRACE_TECH_LEF=$(TECH_LEF) TRACE_CELL_LEFS="$(CELL_LEFS)" TRACE_MACRO_LEFS="$(RAM_LEFS)" \
-	  TRACE_DEF=$(ECO_TILE)/6_final.def TRACE_OUT=$@ \
-	  taskset -c $(TILE_CPUS) openroad -no_splash -exit -threads 4 scripts/trace_chains.tcl > $(ECO_TILE)/logs/trace_chains.log 2>&1 \
-	  || (tail -5 $(ECO_TILE)/logs/trace_chains.log; exit 1)
+	@$(call trace_chains,$(ECO_TILE)/6_final.def,$@,$(RAM_LEFS),,$(TILE_CPUS),$(ECO_TILE)/logs/trace_chains.log)
 	@echo "scan chains of the late-change tile: $@, $$(wc -l < $@) chains"
-
-views-tile-eco: $(ECO_TILE_VIEWS)
-
-$(ECO_TILE)/views/views.sdc: constraints/mocoa_tile.sdc
-	@mkdir -p $(@D)
-	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate/d' $< > $@
-
-$(ECO_TILE)/views/mocoa_tile_%.lib: $(ECO_TILE)/6_final.odb $(ECO_TILE)/views/views.sdc flow/views.tcl
-	@FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBS="$(call corner_libs,$*)" FLOW_VIEW_SDC=$(CURDIR)/$(ECO_TILE)/views/views.sdc \
-	  $(call flow_run,mocoa_tile,$(CURDIR)/$(ECO_TILE),$(TILE_CPUS),flow/views.tcl)
-
-$(ECO_TILE)/views/mocoa_tile.lef: $(ECO_TILE)/6_final.odb flow/views.tcl
-	@FLOW_VIEW_LAYOUT=1 FLOW_VIEW_CORNER=typical FLOW_VIEW_LIBS="$(TYPICAL_LIBS)" \
-	  $(call flow_run,mocoa_tile,$(CURDIR)/$(ECO_TILE),$(TILE_CPUS),flow/views.tcl)
-
-# The patched netlist against the changed RTL, run as the base's proof is.
-equiv-tile-eco: $(ECO_TILE)/6_final.odb $(ECO_TILE)/synth/netlist.v
-	@$(MAKE) --no-print-directory equiv-tile TILE_RTL="$(ECO_TILE_RTL)" EQUIV_TILE_STAGES=$(ECO_TILE)/synth/stages \
-	  EQUIV_TILE_NETLIST=$(ECO_TILE)/6_final_logic.v
-
-signoff-tile-eco: $(ECO_TILE)/6_final.odb $(ECO_TILE)/synth/netlist.v $(ECO_TILE)/scan/chains.txt libs
-	signoff run signoff/mocoa_tile_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TILE_ECO_OUT)
 
 # The revision's top: the base top's routed database, filled and streamed again with the
 # changed tile's GDS and timed with its views.
@@ -617,59 +628,28 @@ $(ECO_TOP)/5_3_eco.odb: $(TOP)/5_3_eco.odb flow/export_def.tcl
 	  taskset -c $(TOP_CPUS) $(PNR_CMD) -log $(@D)/logs/export_def.log $(CURDIR)/flow/export_def.tcl > /dev/null \
 	  || (tail -5 $(@D)/logs/export_def.log; exit 1)
 
-$(ECO_TOP)/stamps/finish: FORCE $(ECO_TOP)/5_3_eco.odb $(ECO_TILE_VIEWS) $(ECO_TILE)/6_final.odb
-	@scripts/hash_inputs.sh $@ $(ECO_TOP)/5_3_eco.odb $(TOP_FLOW) $(ECO_TILE_VIEWS) $(ECO_TILE)/6_final.gds flow/finish.tcl constraints/mocoa_fe.sdc
-
-$(ECO_TOP)/6_final.odb: $(ECO_TOP)/stamps/finish
-	@FLOW_TILE_GDS=$(CURDIR)/$(ECO_TILE)/6_final.gds FLOW_SLOW_BLOCK_LIBS=$(CURDIR)/$(ECO_TILE)/views/mocoa_tile_slow.lib \
-	  FLOW_FAST_BLOCK_LIBS=$(CURDIR)/$(ECO_TILE)/views/mocoa_tile_fast.lib \
-	  $(call flow_run,mocoa_fe,$(CURDIR)/$(ECO_TOP),$(TOP_CPUS),flow/finish.tcl,$(ECO_TILE_LEF))
-
-$(ECO_TOP)/scan/chains.txt: $(ECO_TOP)/6_final.odb $(ECO_TILE)/scan/chains.txt scripts/trace_chains.tcl
-	@mkdir -p $(@D)
-	@TRACE_TECH_LEF=$(TECH_LEF) TRACE_CELL_LEFS="$(CELL_LEFS)" TRACE_MACRO_LEFS="$(RAM_LEFS) $(ECO_TILE_LEF)" \
-	  TRACE_DEF=$(ECO_TOP)/6_final.def TRACE_BLOCK_CHAINS=$(ECO_TILE)/scan/chains.txt TRACE_OUT=$@ \
-	  taskset -c $(TOP_CPUS) openroad -no_splash -exit -threads 4 scripts/trace_chains.tcl > $(ECO_TOP)/logs/trace_chains.log 2>&1 \
-	  || (tail -5 $(ECO_TOP)/logs/trace_chains.log; exit 1)
-	@echo "scan chains of the late-change top: $@, $$(wc -l < $@) chains"
-
-views-top-eco: $(ECO_TOP)/6_final.odb $(ECO_TILE_VIEWS)
-	@$(MAKE) --no-print-directory views-top TOP=$(ECO_TOP) TOP_TILE=$(ECO_TILE) -o $(ECO_TOP)/6_final.odb
-
-signoff-top-eco: $(ECO_TOP)/6_final.odb $(ECO_TOP)/scan/chains.txt libs
-	signoff run signoff/mocoa_fe_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_TOP_ECO_OUT)
-
-# Every own check of the base, on the late-change revision's layouts and sign-off results.
-eco_checks = TILE=$(ECO_TILE) TOP=$(ECO_TOP) TOP_TILE=$(ECO_TILE) SIGNOFF_TILE_OUT=$(SIGNOFF_TILE_ECO_OUT) \
-  SIGNOFF_TOP_OUT=$(SIGNOFF_TOP_ECO_OUT) -o $(ECO_TILE)/6_final.odb -o $(ECO_TOP)/6_final.odb \
-  -o $(ECO_TILE)/scan/chains.txt -o $(ECO_TOP)/scan/chains.txt
-
+# The revision's sign-off, hand-off views, the proof of the patched tile against the changed RTL,
+# and every own check of the base on the revision's layouts and sign-off results.
 signoff-eco: signoff-tile-eco signoff-top-eco views-tile-eco views-top-eco equiv-tile-eco
-	@$(MAKE) --no-print-directory flat-timing-top clock-slew-top reset-reach-top drop-top scan-sim $(eco_checks) \
-	  SCAN_SIM_OUT=$(ECO)/scan_sim
+	@$(MAKE) --no-print-directory flat-timing-top-eco clock-slew-top-eco reset-reach-top-eco drop-top-eco scan-sim-eco
 	@$(MAKE) --no-print-directory fourstate latency FOURSTATE_RTL=$(ECO_SRC) FOURSTATE_SUFFIX=_eco LATENCY_RTL=$(ECO_SRC) \
 	  FOURSTATE_PLUSARGS="+revision=1 +cases=$(ECO_SRC)/tests/cases/revision1" LATENCY_SUFFIX=_eco \
 	  LATENCY_PLUSARGS="+revision=1 +cases=$(ECO_SRC)/tests/cases/revision1"
 
+# SIGN-OFF OF THE 1.5 GHZ GRADE
+# Both levels of the grade to GDS, their whole sign-off runs, hand-off views and proofs of the
+# final netlists, and every own check on the grade. The RTL is the base revision's, so the
+# four-state simulation and the latency check are the base's.
+signoff-fast: signoff-tile-fast signoff-top-fast views-tile-fast views-top-fast equiv-tile-fast equiv-top-fast
+	@$(MAKE) --no-print-directory flat-timing-top-fast clock-slew-top-fast reset-reach-top-fast drop-top-fast \
+	  check-tile-fast check-top-fast slvt-share-fast scan-sim-fast fourstate latency
+
 # VERIFICATION SCRIPTS
 # Checks that sign-off does not make: the four-state simulation from X (FOURSTATE_RTL may name a
-# folder that holds a copy of rtl/), the scan shift through every chain of the final netlists,
-# and the six-cycle force-word latency.
-.PHONY: fourstate scan-sim latency
-SCAN_TILE_CHAINS ?= $(TILE)/scan/chains.txt
-SCAN_TOP_CHAINS ?= $(TOP)/scan/chains.txt
-SCAN_SIM_OUT ?= $(BUILD)/scan_sim
-scan_models = --libs "$(SLOW_LIBS)" --models models/fakeram_256x128.v models/fakeram_256x64.v
-
+# folder that holds a copy of rtl/) and the six-cycle force-word latency. The scan shift
+# simulation is a build's own check above.
 fourstate:
 	$(FOURSTATE_CMD) $(FOURSTATE_RTL)
-
-scan-sim: $(TILE)/6_final.odb $(TOP)/6_final.odb
-	$(PYTHON) scripts/sim/scan_shift.py --top mocoa_tile --netlist $(TILE)/6_final_logic.v \
-	  --chains $(SCAN_TILE_CHAINS) $(scan_models) --out $(SCAN_SIM_OUT)/mocoa_tile
-	$(PYTHON) scripts/sim/scan_shift.py --top mocoa_fe --netlist $(TOP)/6_final_logic.v \
-	  --chains $(SCAN_TOP_CHAINS) $(scan_models) --block mocoa_tile --block-netlist $(TOP_TILE)/6_final_logic.v \
-	  --block-chains $(TOP_TILE)/scan/chains.txt --block-chain-base 0 8 16 24 --out $(SCAN_SIM_OUT)/mocoa_fe
 
 latency:
 	scripts/sim/latency.sh $(LATENCY_RTL)
@@ -693,6 +673,41 @@ ci-late-change: eco-src libs
 	cd $(ECO_SRC)/model && $(PYTHON) -m unittest discover -s .
 	signoff run signoff/mocoa_tile_eco.toml --only design,bench -j 6 --out $(BUILD)/signoff/mocoa_tile_eco.bench
 
+# The routed tile against what CI holds it to, on the last database that CI builds.
+ci-route-tile: $(TILE)/5_3_eco.odb
+	@FLOW_MACRO_LEFS="$(RAM_LEFS)" FLOW_MACRO_LIBS="$(RAM_LIB_PATHS)" CHECK_DESIGN=mocoa_tile \
+	  CHECK_DEF=$(CURDIR)/$(TILE)/5_3_eco.def CHECK_SPEF=$(CURDIR)/$(TILE)/5_3_eco.spef \
+	  CHECK_SDC=$(CURDIR)/constraints/mocoa_tile.sdc CHECK_DRC_REPORT=$(CURDIR)/$(TILE)/reports/5_3_eco_drc.rpt \
+	  CHECK_PENDING=$(CURDIR)/signoff/pending \
+	  taskset -c $(TILE_CPUS) openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_route.tcl \
+	  | grep -E '^(pass|FAIL|      |route check)' | tee $(TILE)/reports/check_route.txt
+	@grep -q ': 0 failed$$' $(TILE)/reports/check_route.txt
+
+ci-equiv-tile: $(call equiv_done,$(TILE),5_3_eco)
+
+# The routed top against the same rules, timed with the tile's views at each corner, in the
+# functional mode as sign-off reads it: the flow's own timing bounds scan_en by a setting that the
+# constraints lack. Shift is left to sign-off, since OpenSTA passes no clock through a clock gate
+# whose test enable is held at 1.
+ci-route-top: $(TOP)/5_3_eco.odb
+	@CHECK_MODE=func FLOW_MACRO_LEFS="$(RAM_LEFS) $(CURDIR)/$(TILE)/views/mocoa_tile.lef" FLOW_MACRO_LIBS="$(RAM_LIB_PATHS)" \
+	  CHECK_DESIGN=mocoa_fe FLOW_SLOW_LIBS="$(SLOW_LIBS) $(CURDIR)/$(TILE)/views/mocoa_tile_slow.lib" \
+	  FLOW_FAST_LIBS="$(FAST_LIBS) $(CURDIR)/$(TILE)/views/mocoa_tile_fast.lib" \
+	  CHECK_DEF=$(CURDIR)/$(TOP)/5_3_eco.def CHECK_SPEF=$(CURDIR)/$(TOP)/5_3_eco.spef \
+	  CHECK_SDC=$(CURDIR)/constraints/mocoa_fe.sdc CHECK_DRC_REPORT=$(CURDIR)/$(TOP)/reports/5_3_eco_drc.rpt \
+	  CHECK_PENDING=$(CURDIR)/signoff/pending \
+	  taskset -c $(TOP_CPUS) openroad -no_splash -exit -threads $(FLOW_THREADS) scripts/check_route.tcl \
+	  | grep -E '^(pass|FAIL|      |route check)' | tee $(TOP)/reports/check_route.txt
+	@grep -q ': 0 failed$$' $(TOP)/reports/check_route.txt
+
+ci-equiv-top: $(call equiv_done,$(TOP),5_3_eco)
+
+early-tile: $(TILE)/3_place.odb
+	signoff run signoff/mocoa_tile.toml --early $(TILE)/3_place.def
+
+early-top: $(TOP)/3_place.odb
+	signoff run signoff/mocoa_fe.toml --early $(TOP)/3_place.def
+
 tool-versions:
 	@$(TOOL_VERSIONS)
 
@@ -700,6 +715,6 @@ tool-check:
 	@$(TOOL_CHECK)
 
 clean:
-	rm -rf $(TILE) $(TOP) $(BUILD)/lib
+	rm -rf $(TILE) $(TOP) $(ECO) $(FAST) $(BUILD)/lib
 
 FORCE:

@@ -6,11 +6,16 @@ if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 if {[info exists ::SIGNOFF_MODE]} { set mode $::SIGNOFF_MODE }
 
 # CLOCKS
-# ASAP7 times are in ps and loads in fF.
+# ASAP7 times are in ps and loads in fF. The functional clk period is 740.7 ps (1.35 GHz); a
+# speed grade names its own in MOCOA_PERIOD_PS, which the layout flow takes from the environment
+# and sign-off from the mode's variables (666.7 ps for the 1.5 GHz grade).
+set func_period 740.7
+if {[info exists ::env(MOCOA_PERIOD_PS)]} { set func_period $::env(MOCOA_PERIOD_PS) }
+if {[info exists ::MOCOA_PERIOD_PS]} { set func_period $::MOCOA_PERIOD_PS }
 if {$mode eq "shift"} {
     set clk_period 5000.0
 } else {
-    set clk_period 740.7
+    set clk_period $func_period
 }
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 22.0 [all_clocks]
@@ -18,8 +23,10 @@ set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # CLOCK TRANSITION
 # Every pin of the clock network, tree buffers and gates included, is held to a tenth of the
-# functional clk period at every corner (derived in the plan).
-set_max_transition -clock_path 74.0 [all_clocks]
+# functional clk period, in whole ps, at every corner (derived in the plan): 74 ps at 1.35 GHz
+# and 66 ps at 1.5 GHz.
+set clock_path_transition [expr {floor($func_period / 10.0)}]
+set_max_transition -clock_path $clock_path_transition [all_clocks]
 
 # MODES
 if {$mode eq "func"} {

@@ -86,6 +86,19 @@ foreach pin $held {
     }
     set parent [[[$best getInst] findITerm A] getNet]
     set master [[$best getInst] getMaster]
+
+    # Where the leaf's own driver stands far off, the SRAM hangs on the leaf net instead, driven
+    # by the leaf buffer beside it, so that no long branch wire ends at its buffer's input
+    # (sram_clock_leaf_um, a grade's setting).
+    if {[info exists sram_clock_leaf_um]} {
+        foreach iterm [$parent getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [iterm_centre $iterm] driver_x driver_y
+            if {[microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $sram_clock_leaf_um} {
+                set parent [$best getNet]
+            }
+        }
+    }
     if {[info exists sram_clock_buffer]} { set master [[ord::get_db] findMaster $sram_clock_buffer] }
 
     # The buffer stands outside the pin edge, clear of the halo.

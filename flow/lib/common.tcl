@@ -175,18 +175,10 @@ proc report_hold_to {name} {
     puts "$name: $summary"
 }
 
-# The limit is the constraints' set_max_transition -clock_path, read from their text.
+# The limit is the constraints' clock_path_transition (set_max_transition -clock_path).
 proc clock_slew_limit {} {
-    set limit ""
-    set handle [open [flow_var FLOW_SDC]]
-    foreach line [split [read $handle] "\n"] {
-        if {[regexp {^\s*set_max_transition\s+(?:.*\s)?-clock_path\s} "$line "] && [regexp {\s([0-9.]+)\s} " $line " -> value]} {
-            set limit $value
-        }
-    }
-    close $handle
-    if {$limit eq ""} { error "clock_slew_limit: the constraints set no clock-path transition" }
-    return $limit
+    if {![info exists ::clock_path_transition]} { error "clock_slew_limit: the constraints set no clock_path_transition" }
+    return $::clock_path_transition
 }
 
 proc report_clock_slew_to {name} {
@@ -241,4 +233,80 @@ proc size_clock_drivers {buffers aim} {
         }
     }
     return $resized
+}
+
+# RELEASED OUTLINE
+# A speed grade keeps the released layout's outline and pins, read from that layout's DEF
+# (FLOW_OUTLINE_DEF): the die and the placed origin of each named component in microns, and
+# each signal pin's layer and box in the DEF's units.
+proc read_released_outline {path} {
+    set handle [open $path]
+    set outline [dict create components {} pins {}]
+    set units 1000.0
+    set section ""
+    set pin ""
+    while {[gets $handle line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            UNITS { set units [expr {double([lindex $words 3])}] }
+            DIEAREA {
+                dict set outline die [lmap index {2 3 6 7} { expr {[lindex $words $index] / $units} }]
+            }
+            COMPONENTS { set section components }
+            PINS { set section pins }
+            END {
+                if {[lindex $words 1] eq "PINS"} break
+                set section ""
+            }
+        }
+        if {$section eq "components" && [lindex $words 0] eq "-"} {
+            set at [lsearch -exact $words PLACED]
+            if {$at < 0} { set at [lsearch -exact $words FIXED] }
+            if {$at >= 0} {
+                dict set outline components [lindex $words 1] \
+                    [list [expr {[lindex $words $at+2] / $units}] [expr {[lindex $words $at+3] / $units}]]
+            }
+        } elseif {$section eq "pins"} {
+            if {[lindex $words 0] eq "-"} {
+                set pin [lindex $words 1]
+                set special [expr {[lsearch -exact $words SPECIAL] >= 0}]
+            } elseif {[lrange $words 0 1] eq {+ LAYER}} {
+                set layer [lindex $words 2]
+                set box [lmap index {4 5 8 9} { lindex $words $index }]
+            } elseif {[lindex $words 0] eq "+" && [lindex $words 1] in {PLACED FIXED} && !$special} {
+                if {[lindex $words end-1] ne "N"} { error "$path: pin $pin is not placed N" }
+                lassign $box x0 y0 x1 y1
+                set x [lindex $words 3]
+                set y [lindex $words 4]
+                dict set outline pins $pin [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+            }
+        }
+    }
+    close $handle
+    if {![dict exists $outline die]} { error "$path has no DIEAREA" }
+    dict set outline units $units
+    return $outline
+}
+
+# Gives every signal pin the released layout's shape, after place_pins.
+proc place_released_pins {outline} {
+    set tech [[ord::get_db] getTech]
+    set scale [expr {[$tech getDbUnitsPerMicron] / [dict get $outline units]}]
+    set count 0
+    foreach term [[block] getBTerms] {
+        if {[$term getSigType] ni {SIGNAL CLOCK}} continue
+        set name [$term getName]
+        if {![dict exists $outline pins $name]} { error "the released layout has no pin $name" }
+        lassign [dict get $outline pins $name] layer x0 y0 x1 y1
+        foreach bpin [$term getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $term]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $scale)}] [expr {round($y0 * $scale)}] \
+            [expr {round($x1 * $scale)}] [expr {round($y1 * $scale)}]
+        $bpin setPlacementStatus PLACED
+        incr count
+    }
+    if {$count != [dict size [dict get $outline pins]]} {
+        error "$count pins placed, the released layout has [dict size [dict get $outline pins]]"
+    }
+    puts "pins: $count placed as in the released layout"
 }

@@ -45,6 +45,14 @@ puts [format "strips: west %.2f um (%.0f um2 of cells), east %.2f um (%.0f um2),
 # OUTLINE
 set rows [expr {int(ceil($column_height / $row_height))}]
 set sites [expr {int(ceil(($west_width + $tile_width + $east_width) / $site_width))}]
+# A speed grade takes the released outline and tile column, whatever its own cells' area.
+if {[flow_var FLOW_OUTLINE_DEF] ne ""} {
+    set released [read_released_outline [flow_var FLOW_OUTLINE_DEF]]
+    lassign [dict get $released die] die_left die_bottom die_right die_top
+    set rows [expr {round(($die_top - $die_bottom - 2 * $core_margin) / $row_height)}]
+    set sites [expr {round(($die_right - $die_left - 2 * $core_margin) / $site_width)}]
+    set west_width [expr {[lindex [dict get $released components u_tile0] 0] - $die_left - $core_margin}]
+}
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $::flow_platform/openRoad/make_tracks.tcl
 set core [[block] getCoreArea]
@@ -136,6 +144,7 @@ foreach name $east_scan {
 set_io_pin_constraint -pin_names $west_south -region [format "bottom:%.2f-%.2f" $core_left $tile_x]
 set_io_pin_constraint -pin_names $east_scan -region [format "bottom:%.2f-%.2f" $tile_right $core_right]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+if {[info exists released]} { place_released_pins $released }
 
 # TAPS AND KEEP-OUTS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -90,6 +90,14 @@ set clock_sizing_buffers [concat $cts_buffers BUFx24_ASAP7_75t_L]
 # extraction read under 67 ps (run 109), so the top's drivers are sized to eight tenths.
 set clock_sizing_aim 0.8
 
+# The SRAM buffer of the east strip hung at the end of a 134 um branch net from a BUFx24 and
+# passed the 74 ps clock-path limit by 0.3 ps (run 110). The 1.5 GHz grade's limit is 66 ps, so
+# there an SRAM buffer whose branch driver stands more than 60 um off takes its clock from the
+# leaf buffer beside it.
+if {[flow_var MOCOA_GRADE base] eq "fast"} {
+    set sram_clock_leaf_um 60.0
+}
+
 # REPAIR MARGINS
 # Sign-off read the scan inputs' paths 16 ps slower than the flow (-2.2 ps against +13.5 ps at
 # SS), after hold repair at the tree stage had padded them with 400 ps of buffers that the

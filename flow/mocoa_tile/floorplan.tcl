@@ -9,6 +9,13 @@ set row_height [microns [$site_master getHeight]]
 set rows [expr {2 * int(ceil(sqrt($core_area * $aspect) / $row_height / 2))}]
 set core_height [expr {$rows * $row_height}]
 set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
+# A speed grade takes the released outline, whatever its own cells' area.
+if {[flow_var FLOW_OUTLINE_DEF] ne ""} {
+    set released [read_released_outline [flow_var FLOW_OUTLINE_DEF]]
+    lassign [dict get $released die] die_left die_bottom die_right die_top
+    set rows [expr {round(($die_top - $die_bottom - 2 * $core_margin) / $row_height)}]
+    set sites [expr {round(($die_right - $die_left - 2 * $core_margin) / $site_width)}]
+}
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $::flow_platform/openRoad/make_tracks.tcl
 
@@ -83,6 +90,7 @@ set drain_low [expr {($core_bottom + $core_top - $drain_span) / 2}]
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $drain_low [expr {$drain_low + $drain_span}]]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
+if {[info exists released]} { place_released_pins $released }
 
 # ROOM FOR THE LATE CHANGE
 # Free sites beside the local threshold registers, the species registers and tile_cfg's inner

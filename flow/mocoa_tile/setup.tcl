@@ -43,28 +43,33 @@ set scan_end_refused {*stage1*}   ;# first stages of synchronizers, which no cha
 unset_dont_use [get_lib_cells {SDFHx1_ASAP7_75t_L SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}]
 
 # LATE CHANGE
-# Paths into the coefficient tables and the local thresholds keep 60 ps of setup slack more than
-# the rest, because the late change puts a mux in front of the local inner threshold. The flow
-# times them with the constraints' 22 ps of uncertainty plus that reserve. Sign-off reads the
-# constraints as they are.
-set reserve_uncertainty 82.0
-set reserve_cells {g_pipe\[*\].u_pipe.u_coef.u_ram g_pipe\[*\].u_pipe.inner_c* g_pipe\[*\].u_pipe.cutoff_c*}
-set_clock_uncertainty -setup $reserve_uncertainty \
-    [get_pins -of_objects [get_cells $reserve_cells] -filter "name == clk || name == CLK"]
+# The 1.5 GHz grade (MOCOA_GRADE fast) is of the base revision only, so it keeps neither the
+# late change's reserve nor its room.
+set grade [flow_var MOCOA_GRADE base]
+if {$grade ne "fast"} {
+    # Paths into the coefficient tables and the local thresholds keep 60 ps of setup slack more than
+    # the rest, because the late change puts a mux in front of the local inner threshold. The flow
+    # times them with the constraints' 22 ps of uncertainty plus that reserve. Sign-off reads the
+    # constraints as they are.
+    set reserve_uncertainty 82.0
+    set reserve_cells {g_pipe\[*\].u_pipe.u_coef.u_ram g_pipe\[*\].u_pipe.inner_c* g_pipe\[*\].u_pipe.cutoff_c*}
+    set_clock_uncertainty -setup $reserve_uncertainty \
+        [get_pins -of_objects [get_cells $reserve_cells] -filter "name == clk || name == CLK"]
 
-# The change also adds an XOR behind the species registers, the mux bits in front of each
-# local inner threshold and a second threshold register beside the first in tile_cfg. Padding
-# keeps free sites on both sides of the registers it meets, so its cells go in beside them
-# without moving neighbours. Ten sites hold one AO22 or XOR2, and 26 one scan flop. Padding lasts for
-# a session only, so every stage sets it here.
-set eco_room {
-    {g_pipe\[*\].u_pipe.inner_c*}       10
-    {g_pipe\[*\].u_pipe.i_species_q2*}  10
-    {g_pipe\[*\].u_pipe.j_species_q2*}  10
-    {u_cfg.inner_q*}                    26
-}
-foreach {pattern sites} $eco_room {
-    set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+    # The change also adds an XOR behind the species registers, the mux bits in front of each
+    # local inner threshold and a second threshold register beside the first in tile_cfg. Padding
+    # keeps free sites on both sides of the registers it meets, so its cells go in beside them
+    # without moving neighbours. Ten sites hold one AO22 or XOR2, and 26 one scan flop. Padding lasts for
+    # a session only, so every stage sets it here.
+    set eco_room {
+        {g_pipe\[*\].u_pipe.inner_c*}       10
+        {g_pipe\[*\].u_pipe.i_species_q2*}  10
+        {g_pipe\[*\].u_pipe.j_species_q2*}  10
+        {u_cfg.inner_q*}                    26
+    }
+    foreach {pattern sites} $eco_room {
+        set_placement_padding -instances [get_cells $pattern] -left $sites -right $sites
+    }
 }
 
 # CLOCK TREE
