@@ -135,6 +135,50 @@ clock tree takes the tile clock pins as sinks whose latency comes from the tile 
 port-budget and port-skew checks and the flat timing of both levels count from the same reference. A
 mean taken over the tile registers as well would move the reference earlier.
 
+Clock arrival at the tile registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's tree clocks all its registers from one balanced set of leaves, with the same tree in both
+revisions. The late change adds ten registers, the INNER_AB flops, which hang on the cfg leaf that
+feeds INNER's clock gate. They are therefore clocked one gate level ahead of the balanced sinks, and
+they set the tile's skew in that revision. The figures below are from the sign-off reports of
+run 301 (``build/signoff/mocoa_tile/report.json``, ``build/signoff/mocoa_tile_eco/report.json`` and
+the register clock arrivals in the ``timing/func`` folder beside each), in the functional mode.
+
+===================================== ================== ==================
+figure                                base               late change
+===================================== ================== ==================
+registers                             12,963             12,973
+mean clock arrival, SS                356.1 ps           356.2 ps
+mean clock arrival, TT                269.5 ps           269.6 ps
+mean clock arrival, FF                220.2 ps           220.2 ps
+skew over all registers, SS           31.0 ps            64.5 ps
+earliest and latest register, SS      347.6 and 378.6 ps 314.1 and 378.6 ps
+port registers about the mean, SS     17.7 ps            17.7 ps
+===================================== ================== ==================
+
+The INNER_AB flops arrive ahead of the mean at every corner:
+
+====== ================= =================
+corner INNER_AB arrival  ahead of the mean
+====== ================= =================
+SS     314.1 to 315.4 ps 40.8 to 42.1 ps
+TT     236.5 to 237.8 ps 31.7 to 33.0 ps
+FF     192.3 to 193.6 ps 26.7 to 28.0 ps
+====== ================= =================
+
+Without them the late-change tile's registers span the same 347.6 to 378.6 ps at SS as the base's,
+so the rise in skew is theirs alone. INNER's own ten flops, behind the gate on the same leaf,
+arrive at 360.8 to 370.0 ps at SS against 360.5 to 360.9 ps in the base, still inside that span.
+The paths that the INNER_AB flops start and end stay inside the tile and are signed off with it
+(setup +36.9 ps, hold +10.1 ps at worst, run 301). The scan path out of them passes two BUFx2 to
+keep hold in shift.
+
+The 418 tile port registers are not affected. They lie within 17.7 ps of the mean at SS, 13.3 ps at
+TT and 10.7 ps at FF in the base, and 17.7, 13.3 and 10.6 ps in the late change, and the mean moves
+by 0.1 ps at most. The tile views of both revisions therefore give the top the same clock latency
+to within 0.1 ps, and the top's tree and port budgets need no change for the late change.
+
 Clocks and resets
 -----------------
 
@@ -197,6 +241,27 @@ strip chains, which stand under the east strip. No chain crosses the tile column
 the PDK has only an inverted output, so each flop inverts what it shifts, and a chain inverts the
 pattern when it passes an odd number of inversions. The build writes the length, polarity, clock and
 ports of each chain to ``scan/chains.txt`` in each of the four build folders.
+
+Release 1.0 (run 301) has these chain lengths, in flops. The top's chain file counts each tile
+chain with the length from the tile's own file.
+
+========= ================== ======== ============== ==============================
+chains    flops of           clock    base revision  late change
+========= ================== ======== ============== ==============================
+0 to 7    ``u_tile0``        clk      1,620 to 1,621 chain 2: 1,631, the rest same
+8 to 15   ``u_tile1``        clk      1,620 to 1,621 chain 10: 1,631, the rest same
+16 to 23  ``u_tile2``        clk      1,620 to 1,621 chain 18: 1,631, the rest same
+24 to 31  ``u_tile3``        clk      1,620 to 1,621 chain 26: 1,631, the rest same
+32        west strip         clk      2,478          same
+33        east strip         clk      4,096          same
+34        east strip         clk      4,095          same
+35        east strip         clk      4,095          same
+36        ring interface     ring_clk 123            same
+========= ================== ======== ============== ==============================
+
+Shift time is set by the longest chain, 4,096 flops, which is about 2.5 times a tile chain. The
+1.5 GHz grade spreads the top's flops over its clk chains, and its lengths will be given beside
+these.
 
 The reset synchronizer flops have asynchronous resets and no scan twin, so they stay off the chains.
 No chain ends on the first stage of a clock-crossing synchronizer.

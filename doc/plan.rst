@@ -272,3 +272,86 @@ a read-back input: about 70 to 90 cells per tile at ``PAIR_PIPES`` = 4, within t
 C's comparator and its r2 path stay as they are. The species bits of i and j are registers in the
 stage that loads the local threshold and in stage C, tile_cfg's read mux has a spare input, and the
 placement leaves free rows beside each lane's classifier.
+
+Instance counts
+---------------
+
+We count the final instances of each level by kind with ``scripts/instance_breakdown.tcl``, which
+reads the level's ``6_final.def`` and its synthesized netlist. A cell that keeps its synthesized name
+is a function cell, scan flops and resized cells included. The cells that the flow adds are told
+apart by their name prefixes (``clkbuf_``, ``hold``, ``rebuffer``, ``remap``, ``load_slew``,
+``max_length``, ``wire``, ``port_buffer``, ``scan_en_tree``) or by the clock net that they drive,
+and clock gates, ties, taps, fill and macros by their cells. An instance that matches no kind fails
+the script. Placed cells are counted as sign-off counts them, without taps, macros and fill.
+
+::
+
+    BREAKDOWN_TECH_LEF=... BREAKDOWN_CELL_LEFS=... BREAKDOWN_MACRO_LEFS=... \
+    BREAKDOWN_DEF=build/mocoa_tile/6_final.def BREAKDOWN_SYNTH=build/mocoa_tile/synth/netlist.v \
+    BREAKDOWN_OUT=build/breakdown/mocoa_tile.txt \
+    openroad -no_splash -exit -threads 2 scripts/instance_breakdown.tcl
+
+The LEF variables take the Makefile's TECH_LEF, CELL_LEFS and RAM_LEFS, and at the top also the tile
+abstract ``build/mocoa_tile/views/mocoa_tile.lef``. The figures below are from the final layouts of
+run 301.
+
+Tile:
+
+================================== ===================== =============
+kind                               release 1.0 (run 301) 1.5 GHz grade
+================================== ===================== =============
+function cells                     60,346                to come
+of which scan flops                12,963                to come
+clock gates                        493                   to come
+tie cells                          844                   to come
+clock tree buffers                 1,487                 to come
+repair buffers and remapped gates  3,557                 to come
+hold buffers                       11,617                to come
+placed cells                       78,344                to come
+tap and end cells                  4,647                 to come
+macros                             8                     to come
+fill cells, not counted            271,494               to come
+synthesized cells                  61,492                to come
+================================== ===================== =============
+
+From synthesis to the routed tile, timing repair took out 644 synthesized cells (407 of them
+inverters) where it rebuffered paths or rebuilt their logic, in placement, after the tree and after
+global routing. The flow added 835 tie cells, so that no tie
+drives too many pins or too much wire, 1,487 tree buffers, 3,557 repair cells (2,727 rebuffers,
+784 remapped gates and 46 slew buffers) and 11,617 hold buffers, which gives
+61,492 - 644 + 17,496 = 78,344. The scan swap keeps each flop's name, so it changes no count.
+
+The late-change tile has 78,456 placed cells, counted against the base tile's synthesized netlist,
+since the patch is made on the base layout. They are the base's plus the 112 cells of the patch,
+which are 110 function cells and the two hold buffers on the changed scan path.
+
+Top, its own cells only:
+
+================================== ===================== =============
+kind                               release 1.0 (run 301) 1.5 GHz grade
+================================== ===================== =============
+function cells                     31,346                to come
+of which scan flops                14,887                to come
+clock gates                        1,796                 to come
+tie cells                          203                   to come
+clock tree buffers                 2,347                 to come
+repair buffers and remapped gates  10,135                to come
+hold buffers                       18,336                to come
+placed cells                       64,163                to come
+tap and end cells                  12,329                to come
+macros (7 SRAMs, 4 tiles)          11                    to come
+fill cells, not counted            894,562               to come
+synthesized cells                  33,397                to come
+================================== ===================== =============
+
+The scan stage took out 4 of the 6 synthesized ties, and timing repair 249 synthesized function
+cells in placement, after the tree and after global routing. The flow added
+201 ties, 2,347 tree buffers, 10,135 repair cells and 18,336 hold buffers, which gives
+33,397 - 253 + 31,019 = 64,163. The repair cells are 5,350 slew buffers, 2,496 rebuffers,
+1,365 buffers of the scan-enable tree, 399 port buffers, 360 remapped gates and 165 buffers on long
+wires. The late-change top has the same counts, since its layout is the base top's.
+
+The top's own logic came to 33,397 synthesized cells, 11% over the 30,000 of the estimate, and
+33,142 of them stand in the layout as function cells and clock gates. The placed count of 64,163 is
+more than twice the estimate because the estimate counted synthesized logic only: hold buffers add
+18,336 (29% of the placed cells), and repair, the clock tree and ties another 12,683.
