@@ -28,3 +28,6 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 301,mocoa_fe,signoff,13.9,0.0,10.3,0,0,10657,fd6d883,"same invocation: SIGNOFF OPEN on the drop row only ('tool:', 3.40%); own checks pass"
 301,mocoa_tile_eco,signoff,36.9,0.0,10.1,0,0,,fd6d883,"same invocation: SIGNOFF PASS; 112 cells added, 0 moved; patched tile proved equal to the changed RTL"
 301,mocoa_fe_eco,signoff,13.9,0.0,10.3,0,0,10657,fd6d883,"same invocation, first single whole run of this top: SIGNOFF OPEN on the drop row only; own checks pass"
+302,mocoa_tile,triage,-37.4,-7943.3,,,,,3e2f92a,"release 1.0's final tile timed alone at 666.7 ps (func, SS, sign-off parasitics): 706 failing endpoints in 6 classes, worst in the squares of stage Q2"
+302,mocoa_fe,triage,-60.1,-12764.3,,,,,3e2f92a,"release 1.0's final top alone at 666.7 ps with the tiles' slow views: 620 failing endpoints in 7 classes, worst the density request from the merge lanes"
+302,mocoa_fe,triage,-60.1,-48846.6,5.0,,,,3e2f92a,"both levels flat at 666.7 ps: 3,618 failing endpoints in 12 classes; hold +5.0 ps at FF, as in run 301"
