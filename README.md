@@ -37,11 +37,11 @@ pictures are in `doc/pictures/`.
 | tile size | about 70,000 instances | 61,492 synthesized, 78,344 placed | 112 cells added, 0 moved (goals 150 and 300) | 301 |
 | top's own logic | about 30,000 instances | 33,397 synthesized, 64,163 placed | unchanged (frozen, 0 changes) | 301 |
 | outlines | tile 31,200 um2, top 180,400 um2 | 31,158.6 and 180,359.3 um2 | unchanged | 301 |
-| channels between tiles | <= 12 um | 10.8 um | unchanged | 002 |
-| SLVT share | <= 35% | tile 4.9%, top 4.9% | layout: the base cells and 112 LVT cells; the changed RTL synthesized alone 5.8% | synthesis |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.20%; top 3.40% by sign-off's solver (open, 'tool:'); 0.51% VDD and 0.37% VSS with the tiles' current spread | tile 0.20%; top 3.40% by sign-off (open, 'tool:'); spread 0.51% VDD and 0.37% VSS | 301, `make drop-top` |
-| force word latency | <= 6 cycles | 5 cycles (96 words) | 5 cycles (96 words) | `make latency` |
-| stage C and local thresholds | >= 60 ps reserve | table pins +124.8 ps, local thresholds +386 ps | used by the late change: setup +30.4 ps in the flow | 005, 200 |
+| channels between tiles | <= 12 um | 10.76 to 10.82 um | unchanged | 301 |
+| SLVT share | <= 35% | tile 4.9%, top 4.9% (synthesized netlists) | layout: the base cells and 112 LVT cells; the changed RTL synthesized alone 5.8% | 301 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.20%; top 3.40% by sign-off's solver (open, 'tool:'); 0.51% VDD and 0.37% VSS with the tiles' current spread | tile 0.20%; top 3.40% by sign-off (open, 'tool:'); spread 0.51% VDD and 0.37% VSS | 301 (`make drop-top`) |
+| force word latency | <= 6 cycles | 5 cycles (96 words) | 5 cycles (96 words) | 301 (`make latency`) |
+| stage C and local thresholds | >= 60 ps reserve | table address and enable +108.7 ps, local inner threshold +372.7 ps, local cutoff threshold +405.8 ps (tile's final layout at SS, `reports/6_final_reserve.txt`) | used by the late change: setup +36.9 ps at sign-off | 301 |
 | equivalence | proved | tile and top, final netlists against the RTL | patched tile against the changed RTL | 301 |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | as specified | unchanged | 301 |
 | power | (no limit) | tile 73.0 mW; engine 325.0 mW | tile 73.0 mW; engine 324.9 mW | 301 |
