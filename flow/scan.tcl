@@ -119,11 +119,12 @@ global_placement -density $place_density
 # the span along the port edge, in um, that its flops lie in.
 if {![info exists scan_port_edge]} { set scan_port_edge west }
 
-proc centre {inst} {
+proc centre {inst {edge ""}} {
+    if {$edge eq ""} { set edge $::scan_port_edge }
     set box [$inst getBBox]
     set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {$::scan_port_edge eq "south"} { return [list $y $x] }
+    if {$edge eq "south"} { return [list $y $x] }
     return [list $x $y]
 }
 
@@ -147,8 +148,26 @@ proc snake {flops eastward} {
     return $path
 }
 
-set chained 0
-set chain_lines {}
+proc out_and_back {band} {
+    set band [lsort -real -decreasing -index 2 $band]
+    set half [expr {[llength $band] / 2}]
+    return [concat [snake [lrange $band 0 [expr {$half - 1}]] 1] [snake [lrange $band $half end] 0]]
+}
+
+# Hangs a path of flops on a net and returns the net of its last flop.
+proc link_path {net path} {
+    foreach inst $path {
+        join_pin $inst SI $net
+        set net [[pin_of $inst QN] getNet]
+    }
+    return $net
+}
+
+proc box_centre {box} {
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set group_flops {}
 foreach group $scan_chains {
     lassign $group clock first count span
     set flops {}
@@ -159,6 +178,208 @@ foreach group $scan_chains {
         if {$span ne "" && ([lindex $entry 2] < [lindex $span 0] || [lindex $entry 2] >= [lindex $span 1])} continue
         lappend flops $entry
     }
+    lappend group_flops $flops
+}
+
+set chained 0
+set chain_lines {}
+
+# SEGMENTS AHEAD OF BLOCK CHAINS
+# A level can put a segment of its own flops ahead of chains of a hardened block
+# (scan_segment_chains names the chains, scan_block_chains the block's chain file), so that the
+# flops of that clock spread evenly over the block's chains and the level's own. Each group above
+# keeps a share per chain and gives the rest of its flops to the segments. The block nearest its
+# ports is served first. It takes the free flops on the side of its scan pins first, nearest the
+# pins, and then those beyond the block column that lie level with it, from the channel nearest
+# its pins outward. A segment with flops beyond the column crosses it twice, out and back.
+if {[info exists scan_segment_chains]} {
+    set block_chains [dict create]
+    set handle [open $scan_block_chains]
+    foreach line [split [read $handle] "\n"] {
+        if {[llength $line] < 12} continue
+        set fields [dict create {*}[lrange $line 0 11]]
+        regexp {\[(\d+)\]} [dict get $fields scan_in] -> bit
+        dict set block_chains $bit [list [dict get $fields length] [dict get $fields inverted] [dict get $fields clock]]
+    }
+    close $handle
+
+    set segments {}
+    foreach index $scan_segment_chains {
+        set pin ""
+        foreach iterm [[port_net "$scan_in_port\[$index\]"] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set pin $iterm }
+        }
+        if {$pin eq ""} { error "scan: $scan_in_port\[$index\] reaches no block pin" }
+        regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> bit
+        if {![dict exists $block_chains $bit]} { error "scan: $scan_block_chains has no chain $bit" }
+        lappend segments [list $index $pin {*}[dict get $block_chains $bit]]
+    }
+    set clock [lindex $segments 0 4]
+    if {[llength [lsort -unique [lmap segment $segments { lindex $segment 4 }]]] != 1} {
+        error "scan: the block chains of scan_segment_chains run on more than one clock"
+    }
+
+    # Shares
+    set total 0
+    set chain_count [llength $segments]
+    foreach segment $segments { incr total [lindex $segment 2] }
+    foreach group $scan_chains flops $group_flops {
+        if {[lindex $group 0] ne $clock} continue
+        incr total [llength $flops]
+        incr chain_count [lindex $group 2]
+    }
+    set share [expr {$total / $chain_count}]
+    set extra [expr {$total % $chain_count}]
+    set wanted [dict create]
+    foreach segment $segments {
+        set length [expr {$share + ([dict size $wanted] < $extra) - [lindex $segment 2]}]
+        if {$length < 0} { error "scan: chain [lindex $segment 0] is longer than the share of $share flops" }
+        dict set wanted [lindex $segment 0] $length
+    }
+    set surplus [expr {max(0, $extra - [llength $segments])}]
+    set budgets {}
+    foreach group $scan_chains flops $group_flops {
+        lassign $group group_clock first count
+        if {$group_clock ne $clock} {
+            lappend budgets 0
+            continue
+        }
+        set budget [expr {[llength $flops] - $count * $share - $surplus}]
+        if {$budget < 0} { error "scan: chains $first to [expr {$first + $count - 1}] have fewer flops than their share" }
+        lappend budgets $budget
+        set surplus 0
+    }
+    puts [format "2_scan: %d flops on %d chains of %s, %d or %d a chain" $total $chain_count $clock $share [expr {$share + 1}]]
+
+    # Block column and its channels
+    set block_master [[[[lindex $segments 0 1] getInst] getMaster] getName]
+    set column {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne $block_master} continue
+        set box [$inst getBBox]
+        lappend column [list [microns [$box yMin]] [microns [$box yMax]] [microns [$box xMin]] [microns [$box xMax]]]
+    }
+    set column [lsort -real -index 0 $column]
+    set channels {}
+    foreach lower [lrange $column 0 end-1] upper [lrange $column 1 end] {
+        lappend channels [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+    }
+    if {![llength $channels]} { error "scan: no channel between the instances of $block_master" }
+    set column_west [tcl::mathfunc::min {*}[lmap box $column { lindex $box 2 }]]
+    set column_east [tcl::mathfunc::max {*}[lmap box $column { lindex $box 3 }]]
+    set die [[block] getDieArea]
+    set beyond [microns [expr {[$die xMax] - [$die xMin] + [$die yMax] - [$die yMin]}]]
+
+    set candidates {}
+    set group 0
+    foreach flops $group_flops budget $budgets {
+        if {$budget > 0} {
+            foreach entry $flops {
+                set inst [lindex $entry 0]
+                lappend candidates [list $inst {*}[centre $inst west] $group]
+            }
+        }
+        incr group
+    }
+
+    # Blocks, nearest their ports first
+    set by_block [dict create]
+    foreach segment $segments {
+        lassign $segment index pin
+        dict lappend by_block [$pin getInst] $segment
+    }
+    set blocks {}
+    dict for {inst members} $by_block {
+        lassign [lindex $members 0] index pin
+        lassign [box_centre [$pin getBBox]] pin_x pin_y
+        set port_box [[lindex [[[block] findBTerm "$scan_in_port\[$index\]"] getBPins] 0] getBBox]
+        lassign [box_centre $port_box] port_x port_y
+        lappend blocks [list $inst [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]]
+    }
+
+    set taken [dict create]
+    set crossing 0
+    foreach item [lsort -real -index 1 $blocks] {
+        set inst [lindex $item 0]
+        set members [dict get $by_block $inst]
+        lassign [box_centre [[lindex $members 0 1] getBBox]] pin_x pin_y
+        set pins_west [expr {2 * $pin_x < $column_west + $column_east}]
+        set channel [lindex $channels 0]
+        foreach y $channels {
+            if {abs($y - $pin_y) < abs($channel - $pin_y)} { set channel $y }
+        }
+        set box [$inst getBBox]
+        set north [expr {[microns [expr {[$box yMin] + [$box yMax]}]] > 2 * $channel}]
+
+        # Flops beyond the column rank after all those on the pins' side, and those across the
+        # channel from the block after all those level with it.
+        set ranked {}
+        foreach candidate $candidates {
+            lassign $candidate flop x y group
+            if {[dict exists $taken $flop]} continue
+            if {$pins_west ? $x < $column_west : $x > $column_east} {
+                set cost [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            } else {
+                set cost [expr {$beyond + abs($y - $channel) + (($y > $channel) != $north) * $beyond}]
+            }
+            lappend ranked [list $flop $x $y $group $cost]
+        }
+        set demand 0
+        foreach segment $members { incr demand [dict get $wanted [lindex $segment 0]] }
+        set chosen {}
+        foreach entry [lsort -real -index 4 $ranked] {
+            if {[llength $chosen] == $demand} break
+            set group [lindex $entry 3]
+            if {[lindex $budgets $group] == 0} continue
+            lset budgets $group [expr {[lindex $budgets $group] - 1}]
+            dict set taken [lindex $entry 0] 1
+            lappend chosen $entry
+        }
+        if {[llength $chosen] < $demand} {
+            error "scan: [$inst getName] needs $demand flops for its segments, [llength $chosen] are free"
+        }
+
+        # Each chain of the block takes the next flops in rank, those on the pins' side first.
+        set start 0
+        foreach segment $members {
+            lassign $segment index pin block_length block_inverted block_clock
+            set length [dict get $wanted $index]
+            set near {}
+            set far {}
+            foreach entry [lrange $chosen $start [expr {$start + $length - 1}]] {
+                set x [lindex $entry 1]
+                if {$pins_west ? $x < $column_west : $x > $column_east} {
+                    lappend near [lrange $entry 0 2]
+                } else {
+                    lappend far [lrange $entry 0 2]
+                }
+            }
+            incr start $length
+            if {[llength $far]} { incr crossing }
+            set last [link_path [port_net "$scan_in_port\[$index\]"] [concat [out_and_back $near] [out_and_back $far]]]
+            join_pin [$pin getInst] [[$pin getMTerm] getName] $last
+
+            # SDFH has only QN, so the segment inverts once per flop ahead of the block chain.
+            incr chained $length
+            set inverted [expr {($length + $block_inverted) % 2}]
+            set line "chain $index length [expr {$length + $block_length}] inverted $inverted clock $block_clock"
+            append line " scan_in $scan_in_port\[$index\] scan_out $scan_out_port\[$index\] segment $length"
+            lappend chain_lines [list $index $line]
+            puts [format "2_scan: chain %d on %s, %d flops ahead of %d in %s (%d beyond the column)" \
+                $index $block_clock $length $block_length [$inst getName] [llength $far]]
+        }
+    }
+    puts "2_scan: $crossing segments cross the block column and back"
+    set group_flops [lmap flops $group_flops {
+        lmap entry $flops {
+            if {[dict exists $taken [lindex $entry 0]]} continue
+            set entry
+        }
+    }]
+}
+
+foreach group $scan_chains flops $group_flops {
+    lassign $group clock first count span
     set flops [lsort -real -decreasing -index 2 $flops]
     set total [llength $flops]
 
@@ -180,9 +401,7 @@ foreach group $scan_chains {
 
     for {set chain 0} {$chain < $count} {incr chain} {
         set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-        set band [lsort -real -decreasing -index 2 $band]
-        set half [expr {[llength $band] / 2}]
-        set path [concat [snake [lrange $band 0 [expr {$half - 1}]] 1] [snake [lrange $band $half end] 0]]
+        set path [out_and_back $band]
 
         # A chain that would end on a synchronizer's first stage moves that flop to its start.
         # Several such flops can stand at the end, so each try moves one, at most once each.
@@ -198,11 +417,7 @@ foreach group $scan_chains {
         set index [lindex $ports $chain 0]
         set in_port "$scan_in_port\[$index\]"
         set out_port "$scan_out_port\[$index\]"
-        set previous [port_net $in_port]
-        foreach inst $path {
-            join_pin $inst SI $previous
-            set previous [[pin_of $inst QN] getNet]
-        }
+        set previous [link_path [port_net $in_port] $path]
 
         # The scan output keeps the buffer that drives its port, now fed by the last flop.
         set out_net [port_net $out_port]

@@ -1,5 +1,7 @@
 # One line a chain: chain N length L inverted P clock CLK scan_in PORT scan_out PORT. A hardened
 # block's chains are taken from its own chain file, by the bit of its scan_in and scan_out pins.
+# A chain whose own flops stand ahead of a block chain ends with segment S, their number, and its
+# length counts both.
 proc env_value {name} {
     if {![info exists ::env($name)]} { error "trace_chains: $name is not set" }
     return $::env($name)
@@ -82,6 +84,8 @@ foreach term [$block getBTerms] {
     set length 0
     set inverted 0
     set clocks {}
+    set segment 0
+    set blocks 0
     set net [$term getNet]
     while 1 {
         lassign [next_stop $net] kind object parity
@@ -96,6 +100,7 @@ foreach term [$block getBTerms] {
             set net [[$object findITerm QN] getNet]
         } else {
             regexp {\[(\d+)\]} [[$object getMTerm] getName] -> bit
+            if {[incr blocks] == 1} { set segment $length }
             if {![dict exists $block_chains $bit]} { error "trace_chains: no chain $bit in the block's chain file" }
             lassign [dict get $block_chains $bit] block_length block_inverted block_clock
             incr length $block_length
@@ -106,7 +111,9 @@ foreach term [$block getBTerms] {
     }
     set clocks [lsort -unique $clocks]
     if {[llength $clocks] != 1} { error "trace_chains: chain $number runs on clocks $clocks" }
-    lappend lines [list $number "chain $number length $length inverted $inverted clock $clocks scan_in [$term getName] scan_out $out_port"]
+    set line "chain $number length $length inverted $inverted clock $clocks scan_in [$term getName] scan_out $out_port"
+    if {$segment > 0} { append line " segment $segment" }
+    lappend lines [list $number $line]
 }
 
 set handle [open [env_value TRACE_OUT] w]

@@ -8,7 +8,8 @@ from pathlib import Path
 
 SHIFT_PERIOD_NS = 5.0
 EXTRA_CYCLES = 256
-CHAIN_LINE = re.compile(r"chain (\d+) length (\d+) inverted ([01]) clock (\S+) scan_in (\S+) scan_out (\S+)$")
+CHAIN_LINE = re.compile(r"chain (\d+) length (\d+) inverted ([01]) clock (\S+) scan_in (\S+) scan_out (\S+)"
+                        r"(?: segment (\d+))?$")
 PORT_BIT = re.compile(r"(\w+)\[(\d+)\]$")
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+\\?\S+\s*\(", re.MULTILINE)
 DECLARATION = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.MULTILINE)
@@ -16,13 +17,14 @@ KEYWORDS = {"module", "input", "output", "wire", "assign", "endmodule", "inout",
 
 
 class Chain:
-    def __init__(self, number, length, inverted, clock, scan_in, scan_out):
+    def __init__(self, number, length, inverted, clock, scan_in, scan_out, segment=0):
         self.number = number
         self.length = length
         self.inverted = inverted
         self.clock = clock
         self.scan_in = scan_in
         self.scan_out = scan_out
+        self.segment = segment  # flops of the level ahead of a block chain, counted in length
 
 
 def read_chains(path):
@@ -34,11 +36,11 @@ def read_chains(path):
         match = CHAIN_LINE.match(line)
         if not match:
             raise SystemExit("%s: cannot read line: %s" % (path, line))
-        number, length, inverted, clock, scan_in, scan_out = match.groups()
+        number, length, inverted, clock, scan_in, scan_out, segment = match.groups()
         for port in (scan_in, scan_out):
             if not PORT_BIT.match(port):
                 raise SystemExit("%s: port %s is not a bit of a bus" % (path, port))
-        chains.append(Chain(int(number), int(length), int(inverted), clock, scan_in, scan_out))
+        chains.append(Chain(int(number), int(length), int(inverted), clock, scan_in, scan_out, int(segment or 0)))
     if not chains:
         raise SystemExit("%s holds no chain" % path)
     return chains
@@ -308,10 +310,17 @@ def main():
                 through = Chain(number, chain.length, chain.inverted, chain.clock,
                                 "%s[%d]" % (bus_in, number), "%s[%d]" % (bus_out, base + int(bit_out)))
                 # The top's chains file may list the chains through the block already; it must
-                # then state the block's length and polarity.
+                # then state the block's length and polarity. A chain with a segment of the top's
+                # flops ahead of the block chain is as long as both together, and the simulation
+                # checks its polarity.
                 listed = [c for c in chains if c.number == number]
                 if listed:
-                    if (listed[0].length, listed[0].inverted) != (through.length, through.inverted):
+                    if listed[0].segment:
+                        if listed[0].length != listed[0].segment + through.length:
+                            raise SystemExit("chain %d: the top's file gives length %d with a segment of %d; "
+                                             "the block's chain has %d" % (number, listed[0].length,
+                                                                           listed[0].segment, through.length))
+                    elif (listed[0].length, listed[0].inverted) != (through.length, through.inverted):
                         raise SystemExit("chain %d: the top's file gives length %d, inverted %d; the block's %d, %d"
                                          % (number, listed[0].length, listed[0].inverted,
                                             through.length, through.inverted))
