@@ -25,6 +25,7 @@ foreach master $clock_macros {
 set_wire_rc -clock -layer M5
 set cts_options [list -buf_list $cts_buffers -root_buf $cts_root_buffer -max_slew $cts_max_slew -max_skew $cts_max_skew]
 if {[info exists cts_cap_derate]} { lappend cts_options -sink_buffer_max_cap_derate $cts_cap_derate }
+run_hook cts_options
 clock_tree_synthesis {*}$cts_options
 
 # A leaf of the register tree: a net that a buffer drives, with register clock pins on it and no
@@ -87,18 +88,6 @@ foreach pin $held {
     set parent [[[$best getInst] findITerm A] getNet]
     set master [[$best getInst] getMaster]
 
-    # Where the leaf's own driver stands far off, the SRAM hangs on the leaf net instead, driven
-    # by the leaf buffer beside it, so that no long branch wire ends at its buffer's input
-    # (sram_clock_leaf_um, a grade's setting).
-    if {[info exists sram_clock_leaf_um]} {
-        foreach iterm [$parent getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            lassign [iterm_centre $iterm] driver_x driver_y
-            if {[microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $sram_clock_leaf_um} {
-                set parent [$best getNet]
-            }
-        }
-    }
     if {[info exists sram_clock_buffer]} { set master [[ord::get_db] findMaster $sram_clock_buffer] }
 
     # The buffer stands outside the pin edge, clear of the halo.
@@ -114,6 +103,31 @@ foreach pin $held {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $pin connect $net
+
+    # Where the branch net's driver stands far off, a repeater halfway along takes the SRAM
+    # buffer off the branch, so that no long branch wire ends at its input (sram_clock_repeat_um,
+    # a grade's setting).
+    set driver_far 0
+    if {[info exists sram_clock_repeat_um]} {
+        foreach iterm [$parent getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            lassign [iterm_centre $iterm] driver_x driver_y
+            set driver_far [expr {[microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $sram_clock_repeat_um}]
+        }
+    }
+    if {$driver_far} {
+        set repeater_name "clkbuf_sram_repeat_$index"
+        place_inst -name $repeater_name -cell [$master getName] \
+            -location [list [microns [expr {($driver_x + $x) / 2}]] [microns [expr {($driver_y + $y) / 2}]]]
+        set repeater [[block] findInst $repeater_name]
+        set repeated [odb::dbNet_create [block] "clknet_sram_repeat_$index"]
+        $repeated setSigType CLOCK
+        [$repeater findITerm A] connect $parent
+        [$repeater findITerm Y] connect $repeated
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $repeated
+        puts [format "4_cts: %s repeated halfway from its branch driver by %s" $name $repeater_name]
+    }
     puts [format "4_cts: %s clocked by %s from %s, beside leaf %s" [$ram getName] $name [$parent getName] \
         [[$best getInst] getName]]
     incr index

@@ -92,10 +92,20 @@ set clock_sizing_aim 0.8
 
 # The SRAM buffer of the east strip hung at the end of a 134 um branch net from a BUFx24 and
 # passed the 74 ps clock-path limit by 0.3 ps (run 110). The 1.5 GHz grade's limit is 66 ps, so
-# there an SRAM buffer whose branch driver stands more than 60 um off takes its clock from the
-# leaf buffer beside it.
+# there an SRAM buffer whose branch driver stands more than 60 um off is fed by a repeater
+# halfway along the branch.
 if {[flow_var MOCOA_GRADE base] eq "fast"} {
-    set sram_clock_leaf_um 60.0
+    set sram_clock_repeat_um 60.0
+}
+
+# In the grade the RTL's own clock gates take enables from across the die (the distributor's gate
+# from the merge lanes' result counters, 431 um) while the tree clocks them about 200 ps ahead of
+# their registers, so that they missed by up to 86 ps at global route (run 303). The tree builder
+# may copy such gates down to their registers' leaves, and may spend up to 40 ps of skew, within
+# the port window of 33 ps about the mean, on the data paths.
+if {[flow_var MOCOA_GRADE base] eq "fast"} {
+    set cts_gate_copies 1
+    set cts_useful_skew 40.0
 }
 
 # REPAIR MARGINS
@@ -122,3 +132,14 @@ set gds_cells [list $::flow_platform/gds/asap7sc7p5t_28_L_220121a.gds $::flow_pl
 set gds_empty_cells {fakeram_256x.*}   ;# the kit ships no layout of its SRAMs
 # The tiles' layout is merged in from the tile's own final GDS, which make names.
 if {[flow_var FLOW_TILE_GDS] ne ""} { lappend gds_cells [flow_var FLOW_TILE_GDS] }
+
+# SCAN OF THE 1.5 GHZ GRADE
+# Every tile chain gets a segment of the top's clk flops ahead of it, so that the 36 clk chains
+# hold 1,850 or 1,851 flops each instead of up to 4,096. Chains 32 to 35 keep their strips, with
+# 1,850 flops each, and every port keeps its place. The tile's chain file is read from the tile's
+# build folder, beside the views that make passes in.
+if {[flow_var MOCOA_GRADE base] eq "fast"} {
+    set scan_segment_chains {}
+    for {set chain 0} {$chain < 32} {incr chain} { lappend scan_segment_chains $chain }
+    set scan_block_chains [file join [file dirname [file dirname [flow_var FLOW_SLOW_BLOCK_LIBS]]] scan chains.txt]
+}
