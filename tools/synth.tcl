@@ -43,12 +43,15 @@ if {[env_list SYNTH_KEEP_HIERARCHY] ne ""} {
 # CLOCK GATES
 # Gates instantiated in the RTL stay; enables of eight bits or more get a gate of the same kind.
 # SYNTH_CLOCK_GATE_MAX_BITS caps the registers behind one inferred gate, so that the layout
-# needs no tree behind it and the gate is clocked at its registers' leaf level.
+# needs no tree behind it and the gate is clocked at its registers' leaf level, and
+# SYNTH_CLOCK_GATE_EXCEPT names registers that keep their enable multiplexer.
 set gate [env_list SYNTH_CLOCK_GATE]
 if {$gate ne ""} {
     set gating [list -cells $gate -min_bits 8]
     set most [env_list SYNTH_CLOCK_GATE_MAX_BITS]
     if {$most ne ""} { lappend gating -max_bits $most }
+    set ungated [env_list SYNTH_CLOCK_GATE_EXCEPT]
+    if {$ungated ne ""} { lappend gating -except $ungated }
     set_clock_gating {*}$gating
 }
 
