@@ -119,6 +119,11 @@ fast.tile_out := $(BUILD)/signoff/mocoa_tile_fast
 fast.top_out := $(BUILD)/signoff/mocoa_fe_fast
 fast.env := MOCOA_PERIOD_PS=$(FAST_PERIOD_PS) MOCOA_GRADE=fast
 fast.settings := "grade=fast" "period=$(FAST_PERIOD_PS)"
+# The top's inferred clock gates drive at most 16 registers each, so that each is clocked at its
+# registers' leaf level and its enable keeps most of the shorter cycle (run 302). The force
+# stream's output and skid registers keep their multiplexers, since their enable comes from
+# force_ready with 370 ps of the cycle gone (run 303).
+fast.top_synth := SYNTH_CLOCK_GATE_MAX_BITS=16 SYNTH_CLOCK_GATE_EXCEPT="u_force_merge/out_data* u_force_merge/skid_data*"
 fast.tile_outline := $(base.tile)/2_floorplan.def
 fast.top_outline := $(base.top)/2_floorplan.def
 fast.tile_frozen := $(base.tile)/6_final.odb
@@ -311,12 +316,12 @@ synth-top$($(1).suffix): $($(1).top)/synth/netlist.v
 
 $($(1).top)/stamps/synth: FORCE $(RAM_LIBS) $($(1).sources)
 	@scripts/hash_inputs.sh $$@ $($(1).top_rtl) $(RAM_LIBS) tools/synth.tcl constraints/mocoa_fe.sdc \
-	  "dont_use=$(DONT_USE)" "effort=$(SYNTH_EFFORT)" "hierarchy=kept" $($(1).settings)
+	  "dont_use=$(DONT_USE)" "effort=$(SYNTH_EFFORT)" "hierarchy=kept" $($(1).settings) $(if $($(1).top_synth),'$($(1).top_synth)')
 
 $($(1).top)/synth/netlist.v: $($(1).top)/stamps/synth
 	@mkdir -p $$(@D)
 	@echo "synthesis of mocoa_fe$($(1).suffix): $$(@D)/synth.log"
-	@$($(1).env) $$(call synth_env,mocoa_fe,$$(@D),$($(1).top_rtl),,mocoa_tile,constraints/mocoa_fe.sdc) \
+	@$($(1).env) $($(1).top_synth) $$(call synth_env,mocoa_fe,$$(@D),$($(1).top_rtl),,mocoa_tile,constraints/mocoa_fe.sdc) \
 	  taskset -c $$(TOP_CPUS) $(SYNTH_CMD) > $$(@D)/synth.log 2>&1 || (tail -30 $$(@D)/synth.log; exit 1)
 	@$(PYTHON) scripts/cell_stats.py --netlist $$@ --top mocoa_fe --libs "$(SLOW_LIBS) $(RAM_LIBS)" \
 	  $(addprefix --macro-lef ,$(RAM_LEFS)) --block mocoa_tile --figures $$(@D)/figures.txt \

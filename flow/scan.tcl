@@ -299,6 +299,7 @@ if {[info exists scan_segment_chains]} {
 
     set taken [dict create]
     set crossing 0
+    set heads 0
     foreach item [lsort -real -index 1 $blocks] {
         set inst [lindex $item 0]
         set members [dict get $by_block $inst]
@@ -355,8 +356,34 @@ if {[info exists scan_segment_chains]} {
                 }
             }
             incr start $length
+
+            # A segment that starts beyond the column would leave its port's short input budget
+            # a wire across the die. It starts instead on the free flop nearest its port on the
+            # pins' side, and gives back one flop beyond the column to the chains of its group.
+            set head {}
+            if {[llength $far] && ![llength $near]} {
+                lassign [box_centre [[lindex [[[block] findBTerm "$scan_in_port\[$index\]"] getBPins] 0] getBBox]] port_x port_y
+                set best ""
+                set best_distance 1e30
+                foreach candidate $candidates {
+                    lassign $candidate flop x y
+                    if {[dict exists $taken $flop] || ($pins_west ? $x >= $column_west : $x <= $column_east)} continue
+                    set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+                    if {$distance < $best_distance} {
+                        set best $flop
+                        set best_distance $distance
+                    }
+                }
+                if {$best ne ""} {
+                    dict set taken $best 1
+                    dict unset taken [lindex $far end 0]
+                    set far [lrange $far 0 end-1]
+                    set head [list $best]
+                    incr heads
+                }
+            }
             if {[llength $far]} { incr crossing }
-            set last [link_path [port_net "$scan_in_port\[$index\]"] [concat [out_and_back $near] [out_and_back $far]]]
+            set last [link_path [port_net "$scan_in_port\[$index\]"] [concat $head [out_and_back $near] [out_and_back $far]]]
             join_pin [$pin getInst] [[$pin getMTerm] getName] $last
 
             # SDFH has only QN, so the segment inverts once per flop ahead of the block chain.
@@ -369,7 +396,7 @@ if {[info exists scan_segment_chains]} {
                 $index $block_clock $length $block_length [$inst getName] [llength $far]]
         }
     }
-    puts "2_scan: $crossing segments cross the block column and back"
+    puts "2_scan: $crossing segments cross the block column and back, $heads of them from a flop beside their port"
     set group_flops [lmap flops $group_flops {
         lmap entry $flops {
             if {[dict exists $taken [lindex $entry 0]]} continue

@@ -98,14 +98,11 @@ if {[flow_var MOCOA_GRADE base] eq "fast"} {
     set sram_clock_repeat_um 60.0
 }
 
-# In the grade the RTL's own clock gates take enables from across the die (the distributor's gate
-# from the merge lanes' result counters, 431 um) while the tree clocks them about 200 ps ahead of
-# their registers, so that they missed by up to 86 ps at global route (run 303). The tree builder
-# may copy such gates down to their registers' leaves, and may spend up to 40 ps of skew, within
-# the port window of 33 ps about the mean, on the data paths.
+# In the grade, clock gates that the tree clocks about 120 to 200 ps ahead of their registers
+# missed their enables by up to 86 ps at global route (run 303). The tree builder may copy such
+# gates down to their registers' leaves.
 if {[flow_var MOCOA_GRADE base] eq "fast"} {
     set cts_gate_copies 1
-    set cts_useful_skew 40.0
 }
 
 # REPAIR MARGINS
