@@ -27,6 +27,7 @@ import sys
 import tomllib
 
 HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
 
 
 class Fatal(Exception):
@@ -63,6 +64,29 @@ def kit_resistances(platform, tech_lef, upper_ohms):
     return ohms
 
 
+def power_sources(config_file):
+    sources = {}
+    pending = [config_file]
+    seen = set()
+    while pending:
+        path = pending.pop(0)
+        if os.path.abspath(path) in seen:
+            continue
+        seen.add(os.path.abspath(path))
+        config = tomllib.load(open(path, "rb"))
+        for net, points in config.get("power", {}).get("sources", {}).items():
+            if net in sources:
+                raise Fatal(f"{path}: the sources of {net} are given twice")
+            sources[net] = points
+        included = config.get("include", [])
+        if isinstance(included, str):
+            included = [included]
+        pending += [os.path.join(ROOT, name) for name in included]
+    if not sources:
+        raise Fatal(f"no [power] sources in {config_file} or its includes")
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--config", required=True, help="the top's sign-off configuration")
@@ -89,13 +113,12 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     try:
-        config = tomllib.load(open(args.config, "rb"))
         limits = tomllib.load(open(args.limits, "rb"))
         limit = args.limit_pct if args.limit_pct is not None else limits["limits"]["ir_drop_pct"]
         macro_mw = dict(limits.get("power", {}).get("macro_mw", {}))
         block = json.load(open(args.block_report))
         macro_mw[args.block] = float(block["figures"]["power_mw"])
-        sources = config["power"]["sources"]
+        sources = power_sources(args.config)
 
         powers = os.path.join(args.out, "power.txt")
         count = 0
