@@ -81,6 +81,7 @@ base.top_rtl := $(TOP_RTL)
 base.sources :=
 base.tile_config := signoff/mocoa_tile.toml
 base.top_config := signoff/mocoa_fe.toml
+base.top_limits := signoff/mocoa_fe.limits.toml
 base.tile_out := $(BUILD)/signoff/mocoa_tile
 base.top_out := $(BUILD)/signoff/mocoa_fe
 base.env :=
@@ -97,6 +98,7 @@ eco.top_rtl := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
 eco.sources := $(ECO)/stamps/src
 eco.tile_config := signoff/mocoa_tile_eco.toml
 eco.top_config := signoff/mocoa_fe_eco.toml
+eco.top_limits := signoff/mocoa_fe.limits.toml
 eco.tile_out := $(BUILD)/signoff/mocoa_tile_eco
 eco.top_out := $(BUILD)/signoff/mocoa_fe_eco
 eco.env :=
@@ -115,15 +117,11 @@ fast.top_rtl := $(TOP_RTL)
 fast.sources :=
 fast.tile_config := signoff/mocoa_tile_fast.toml
 fast.top_config := signoff/mocoa_fe_fast.toml
+fast.top_limits := signoff/mocoa_fe_fast.limits.toml
 fast.tile_out := $(BUILD)/signoff/mocoa_tile_fast
 fast.top_out := $(BUILD)/signoff/mocoa_fe_fast
 fast.env := MOCOA_PERIOD_PS=$(FAST_PERIOD_PS) MOCOA_GRADE=fast
 fast.settings := "grade=fast" "period=$(FAST_PERIOD_PS)"
-# The top's inferred clock gates drive at most 16 registers each, so that each is clocked at its
-# registers' leaf level and its enable keeps most of the shorter cycle (run 302). The force
-# stream's output and skid registers keep their multiplexers, since their enable comes from
-# force_ready with 370 ps of the cycle gone (run 303).
-fast.top_synth := SYNTH_CLOCK_GATE_MAX_BITS=16 SYNTH_CLOCK_GATE_EXCEPT="u_force_merge/out_data* u_force_merge/skid_data*"
 fast.tile_outline := $(base.tile)/2_floorplan.def
 fast.top_outline := $(base.top)/2_floorplan.def
 fast.tile_frozen := $(base.tile)/6_final.odb
@@ -457,12 +455,12 @@ $($(1).top)/checks/reset_reach_free.txt: scripts/reset_reach.py $($(1).top_out)/
 	@echo "reset reach with test_mode free fails, as it must: $$$$(tail -1 $$@)"
 
 $($(1).top)/checks/drop/drop.txt: scripts/drop_spread.py scripts/drop_spread.tcl scripts/split_block_pins.py \
-    $($(1).top_out)/report.json $($(1).tile_out)/report.json
+    $($(1).top_config) signoff/mocoa_fe.power.toml $($(1).top_out)/report.json $($(1).tile_out)/report.json
 	taskset -c $$(TOP_CPUS) $$(call drop_spread,$(1)) --out $$(@D)
 
 # Fed at one pad per rail in a corner of the die, the grid must be over the limit.
 $($(1).top)/checks/drop_one_pad/drop.txt: scripts/drop_spread.py scripts/drop_spread.tcl scripts/split_block_pins.py \
-    $($(1).top_out)/report.json $($(1).tile_out)/report.json
+    $($(1).top_config) signoff/mocoa_fe.power.toml $($(1).top_out)/report.json $($(1).tile_out)/report.json
 	@status=0; taskset -c $$(TOP_CPUS) $$(call drop_spread,$(1)) --kinds spread --nets VDD --sources-limit 5 --out $$(@D).new \
 	  || status=$$$$?; if [ $$$$status -ne 1 ]; then echo "drop at one pad: exit $$$$status, not 1"; exit 1; fi
 	@rm -rf $$(@D) && mv $$(@D).new $$(@D)
@@ -505,7 +503,7 @@ endef
 reset_reach = $(PYTHON) scripts/reset_reach.py --netlist $($(1).top_out)/layout/final.v --top mocoa_fe \
   --libs $(SLOW_LIBS) $(RAM_LIBS) $($(1).tile)/views/mocoa_tile_slow.lib --source rst_n ring_rst_n \
   --allow 'u_rst_sync.stage*' 'u_port_rst_sync.stage*' 'u_ring_rst_sync.stage*'
-drop_spread = $(PYTHON) scripts/drop_spread.py --config $($(1).top_config) --limits signoff/mocoa_fe.limits.toml \
+drop_spread = $(PYTHON) scripts/drop_spread.py --config $($(1).top_config) --limits $($(1).top_limits) \
   --power $($(1).top_out)/power/instances.tsv --block-report $($(1).tile_out)/report.json \
   --block mocoa_tile --block-lef $($(1).tile)/views/mocoa_tile.lef --def $($(1).top_out)/layout/final.def \
   --tech-lef $(TECH_LEF) --lefs $(CELL_LEFS) $(RAM_LEFS) --platform $(PLATFORM_DIR) --volts 0.7 --pitch 5.4
