@@ -228,6 +228,10 @@ $(call tile_stage,$(1),finish,5_3_eco,6_final,flow/finish.tcl)
 
 $($(1).tile)/scan/chains.txt: $($(1).tile)/2_1_scan.odb
 
+# Each stage writes its DEF beside its database.
+$($(1).tile)/2_floorplan.def: $($(1).tile)/2_floorplan.odb
+$($(1).tile)/6_final.def: $($(1).tile)/6_final.odb
+
 $($(1).tile)/mocoa_tile.lef: $($(1).tile)/3_place.odb flow/abstract.tcl
 	@$($(1).env) $$(call flow_run,mocoa_tile,$(CURDIR)/$$(@D),$$(TILE_CPUS),flow/abstract.tcl)
 endef
@@ -353,6 +357,9 @@ $(call top_stage,$(1),grt,4_cts,5_1_grt,flow/global_route.tcl)
 $(call top_stage,$(1),route,5_1_grt,5_2_route,flow/route.tcl)
 $(call top_stage,$(1),eco,5_2_route,5_3_eco,flow/eco.tcl)
 
+# Each stage writes its DEF beside its database.
+$($(1).top)/2_floorplan.def: $($(1).top)/2_floorplan.odb
+
 endef
 
 # top_run BUILD SCRIPT: a stage of the top, with the build's tile views.
@@ -384,6 +391,8 @@ finish-top$($(1).suffix): $($(1).top)/6_final.odb $($(1).top)/scan/chains.txt
 $($(1).top)/stamps/finish: FORCE $($(1).top)/5_3_eco.odb $$($(1).tile_views) $($(1).tile)/6_final.odb
 	@scripts/hash_inputs.sh $$@ $($(1).top)/5_3_eco.odb $(TOP_FLOW) $$($(1).tile_views) $($(1).tile)/6_final.gds \
 	  flow/finish.tcl constraints/mocoa_fe.sdc $($(1).settings)
+
+$($(1).top)/6_final.def: $($(1).top)/6_final.odb
 
 $($(1).top)/6_final.odb: $($(1).top)/stamps/finish $($(1).tile)/6_final.gds
 	@FLOW_TILE_GDS=$(CURDIR)/$($(1).tile)/6_final.gds $$(call top_run,$(1),flow/finish.tcl)
@@ -591,7 +600,7 @@ signoff: signoff-tile reserve-tile signoff-top views-tile views-top
 # the base top's routed database, finished again with the changed tile's views and GDS.
 ECO_PATCHES := eco/rtl.patch eco/tests.patch
 ECO_COPIED := rtl model models tb tests
-.PHONY: late-change-tile finish-top-eco
+.PHONY: late-change-tile finish-top-eco ci-configs-fast early-tile-fast
 
 eco-src: $(ECO)/stamps/src
 
@@ -658,9 +667,26 @@ latency:
 	scripts/sim/latency.sh $(LATENCY_RTL)
 
 # CI
-# Each part runs even where an earlier one failed (make -k), and CI fails if any did.
-ci: tool-check model-test ci-bench-tile ci-bench-top ci-late-change place-tile place-top early-tile early-top check-tile \
-    check-top route-tile ci-route-tile ci-equiv-tile route-top ci-route-top ci-equiv-top
+# Two chains run side by side, each in its own order and each on past a failed part (make -k):
+# the model tests and benches, and the layouts of release 1.0 followed by the grade's tile to
+# placement. Each writes its own log, and CI fails if any part of either failed.
+CI_CHECKS := tool-check model-test ci-bench-tile ci-bench-top ci-late-change ci-configs-fast
+CI_FLOWS := place-tile place-top early-tile early-top check-tile check-top route-tile ci-route-tile ci-equiv-tile \
+            route-top ci-route-top ci-equiv-top place-tile-fast early-tile-fast
+ci:
+	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory -j1 -k $(CI_CHECKS) > $(BUILD)/ci/checks.log 2>&1 & checks=$$!; \
+	  $(MAKE) --no-print-directory -j1 -k $(CI_FLOWS) > $(BUILD)/ci/flows.log 2>&1; flows=$$?; \
+	  wait $$checks; checks=$$?; cat $(BUILD)/ci/checks.log $(BUILD)/ci/flows.log; \
+	  echo "CI: checks exit $$checks, layouts exit $$flows"; [ $$checks -eq 0 ] && [ $$flows -eq 0 ]
+
+# The grade's sign-off configurations must read.
+ci-configs-fast:
+	signoff validate signoff/mocoa_tile_fast.toml
+	signoff validate signoff/mocoa_fe_fast.toml
+
+early-tile-fast: $(fast.tile)/3_place.odb
+	signoff run signoff/mocoa_tile_fast.toml --early $(fast.tile)/3_place.def --out $(BUILD)/signoff/mocoa_tile_fast.early
 
 model-test:
 	$(PYTHON) -m unittest discover -s model
