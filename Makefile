@@ -553,6 +553,29 @@ slvt-share$($(1).suffix): $($(1).tile)/6_final.odb $($(1).top)/6_final.odb
 	  $(addprefix --macro-lef ,$(RAM_LEFS)) --block mocoa_tile --max-slvt-pct 35 | tee $($(1).top)/checks/slvt_share.txt
 endef
 
+# breakdown BUILD: each level's final instances by kind (scripts/instance_breakdown.tcl).
+define breakdown
+.PHONY: breakdown$($(1).suffix)
+breakdown$($(1).suffix): $($(1).tile)/checks/breakdown.txt $($(1).top)/checks/breakdown.txt
+
+$($(1).tile)/checks/breakdown.txt: $($(1).tile)/6_final.odb $($(1).tile)/synth/netlist.v scripts/instance_breakdown.tcl
+	@mkdir -p $$(@D)
+	@BREAKDOWN_TECH_LEF=$(TECH_LEF) BREAKDOWN_CELL_LEFS="$(CELL_LEFS)" BREAKDOWN_MACRO_LEFS="$(RAM_LEFS)" \
+	  BREAKDOWN_DEF=$($(1).tile)/6_final.def BREAKDOWN_SYNTH=$($(1).tile)/synth/netlist.v BREAKDOWN_OUT=$$@ \
+	  openroad -no_splash -exit -threads 2 scripts/instance_breakdown.tcl > $$(@D)/breakdown.log 2>&1 \
+	  || (tail -5 $$(@D)/breakdown.log; exit 1)
+	@cat $$@
+
+$($(1).top)/checks/breakdown.txt: $($(1).top)/6_final.odb $($(1).top)/synth/netlist.v scripts/instance_breakdown.tcl
+	@mkdir -p $$(@D)
+	@BREAKDOWN_TECH_LEF=$(TECH_LEF) BREAKDOWN_CELL_LEFS="$(CELL_LEFS)" \
+	  BREAKDOWN_MACRO_LEFS="$(RAM_LEFS) $($(1).tile)/views/mocoa_tile.lef" \
+	  BREAKDOWN_DEF=$($(1).top)/6_final.def BREAKDOWN_SYNTH=$($(1).top)/synth/netlist.v BREAKDOWN_OUT=$$@ \
+	  openroad -no_splash -exit -threads 2 scripts/instance_breakdown.tcl > $$(@D)/breakdown.log 2>&1 \
+	  || (tail -5 $$(@D)/breakdown.log; exit 1)
+	@cat $$@
+endef
+
 $(eval $(call tile_synthesis,base))
 $(eval $(call tile_layout,base))
 $(eval $(call tile_finished,base))
@@ -576,6 +599,8 @@ $(eval $(call top_finished,fast))
 $(eval $(call top_floorplan_check,fast))
 $(eval $(call slvt_share,base))
 $(eval $(call slvt_share,fast))
+$(eval $(call breakdown,base))
+$(eval $(call breakdown,fast))
 
 # Drawn on request: make pictures DESIGN=mocoa_tile STAGE=5_1_grt (base build).
 pictures:
@@ -654,7 +679,7 @@ signoff-eco: signoff-tile-eco signoff-top-eco views-tile-eco views-top-eco equiv
 # four-state simulation and the latency check are the base's.
 signoff-fast: signoff-tile-fast signoff-top-fast views-tile-fast views-top-fast equiv-tile-fast equiv-top-fast
 	@$(MAKE) --no-print-directory flat-timing-top-fast clock-slew-top-fast reset-reach-top-fast drop-top-fast \
-	  check-tile-fast check-top-fast slvt-share-fast scan-sim-fast fourstate latency
+	  check-tile-fast check-top-fast slvt-share-fast breakdown-fast scan-sim-fast fourstate latency
 
 # VERIFICATION SCRIPTS
 # Checks that sign-off does not make: the four-state simulation from X (FOURSTATE_RTL may name a
