@@ -22,16 +22,23 @@ Hand-off views
 
 Each level and revision has a build folder of its own. Paths are relative to the checkout.
 
-====== =========== ======================== =========================
-level  revision    folder                   make target
-====== =========== ======================== =========================
-tile   base        ``build/mocoa_tile``     ``make views-tile``
-top    base        ``build/mocoa_fe``       ``make views-top``
-tile   late change ``build/eco/mocoa_tile`` ``make views-tile-eco``
-top    late change ``build/eco/mocoa_fe``   ``make views-top-eco``
-====== =========== ======================== =========================
+===== =========== ========================= ========================
+level revision    folder                    make target
+===== =========== ========================= ========================
+tile  base        ``build/mocoa_tile``      ``make views-tile``
+top   base        ``build/mocoa_fe``        ``make views-top``
+tile  late change ``build/eco/mocoa_tile``  ``make views-tile-eco``
+top   late change ``build/eco/mocoa_fe``    ``make views-top-eco``
+tile  1.5 GHz     ``build/fast/mocoa_tile`` ``make views-tile-fast``
+top   1.5 GHz     ``build/fast/mocoa_fe``   ``make views-top-fast``
+===== =========== ========================= ========================
 
-The file names are the same in all four folders, with DESIGN standing for ``mocoa_tile`` or
+The 1.5 GHz grade is the base revision closed at a 666.7 ps clk period (release 1.1). Its views
+have the same outlines, pins, pin order and port budgets as the base revision's, so it replaces
+them without a change around the engine; its timing views are written at the grade's period.
+The late change is delivered at 1.35 GHz only.
+
+The file names are the same in all six folders, with DESIGN standing for ``mocoa_tile`` or
 ``mocoa_fe``.
 
 ======= ==================================================================================
@@ -60,7 +67,7 @@ Notes on the views:
 - The SPEF is the extraction that the timing views were written from. Sign-off writes its own
   netlist to ``build/signoff/NAME/layout/final.v`` and its parasitics for each corner to
   ``build/signoff/NAME/parasitics/{SS,TT,FF}.spef``, where NAME is ``mocoa_tile``, ``mocoa_fe``,
-  ``mocoa_tile_eco`` or ``mocoa_fe_eco``.
+  ``mocoa_tile_eco``, ``mocoa_fe_eco``, ``mocoa_tile_fast`` or ``mocoa_fe_fast``.
 - The SDC view holds the constraints as sign-off reads them, with the port budgets set against the
   built clock tree. The file ``views/views.sdc`` beside it is what the timing views were written
   from. It has the same constraints without the port drivers, which the model would otherwise
@@ -87,7 +94,12 @@ Sign-off
   current spread over its pins, the floorplan checks, the four-state simulation, the force-word
   latency and the scan shift simulation
 
-It ends by calling ``make signoff-eco``, which is the late-change part alone. That target signs off
+``make signoff-fast`` does the same for the 1.5 GHz grade: it builds 1.0's base layouts that the
+grade's outline and pins come from, both levels of the grade to GDS, their sign-off runs, views
+and equivalence proofs, and the same checks on the grade, with the SLVT share of both final
+netlists. ``make signoff`` stays release 1.0's and does not build the grade.
+
+``make signoff`` ends by calling ``make signoff-eco``, which is the late-change part alone. That target signs off
 the late-change tile and top, writes their views and proves the patched tile netlist equivalent to
 the changed RTL. It then runs the same checks on the new layouts, except the floorplan checks, and
 runs the four-state simulation and the latency check on the late-change sources and cases.
@@ -237,31 +249,39 @@ chains   clock    flops
 Flops are stitched by location. Each chain takes a band of equal flop count and runs out from its
 ports and back, so it starts and ends beside them. The tile scan ports are on its west edge. The
 chain ports of the top are on the south edge under the west strip, except those of the three east
-strip chains, which stand under the east strip. No chain crosses the tile column. The scan flop of
+strip chains, which stand under the east strip. In release 1.0 no chain crosses the tile column. The scan flop of
 the PDK has only an inverted output, so each flop inverts what it shifts, and a chain inverts the
 pattern when it passes an odd number of inversions. The build writes the length, polarity, clock and
-ports of each chain to ``scan/chains.txt`` in each of the four build folders.
+ports of each chain to ``scan/chains.txt`` in each build folder.
 
-Release 1.0 (run 301) has these chain lengths, in flops. The top's chain file counts each tile
-chain with the length from the tile's own file.
+In the 1.5 GHz grade the same ports carry chains of nearly equal length. Each tile chain has a
+segment of 229 to 231 of the top's clk flops ahead of it, from the port to the tile's scan_in pin,
+and chains 32 to 35 keep what is left of their strips. The west strip's spare flops go to the
+chains of ``u_tile3``, nearest the ports, and the rest of the segments are slices of the east
+strip level with their tile, so 30 segments cross the tile column through the channels between
+the tiles and come back. Such a segment starts on the free west-strip flop nearest its port, so
+that no scan input has to cross the die within its port budget. The top's chain file gives each
+chain's whole length and, for chains 0 to 31, the segment's length (``segment N``).
 
-========= ================== ======== ============== ==============================
-chains    flops of           clock    base revision  late change
-========= ================== ======== ============== ==============================
-0 to 7    ``u_tile0``        clk      1,620 to 1,621 chain 2: 1,631, the rest same
-8 to 15   ``u_tile1``        clk      1,620 to 1,621 chain 10: 1,631, the rest same
-16 to 23  ``u_tile2``        clk      1,620 to 1,621 chain 18: 1,631, the rest same
-24 to 31  ``u_tile3``        clk      1,620 to 1,621 chain 26: 1,631, the rest same
-32        west strip         clk      2,478          same
-33        east strip         clk      4,096          same
-34        east strip         clk      4,095          same
-35        east strip         clk      4,095          same
-36        ring interface     ring_clk 123            same
-========= ================== ======== ============== ==============================
+These are the chain lengths in flops of release 1.0 (run 301) and of the grade (``LENGTHS_RUN``).
+The top's chain file counts each tile chain with the length from the tile's own file.
 
-Shift time is set by the longest chain, 4,096 flops, which is about 2.5 times a tile chain. The
-1.5 GHz grade spreads the top's flops over its clk chains, and its lengths will be given beside
-these.
+========= ================== ======== ============== ============================== ==================
+chains    flops of           clock    base revision  late change                    1.5 GHz grade
+========= ================== ======== ============== ============================== ==================
+0 to 7    ``u_tile0``        clk      1,620 to 1,621 chain 2: 1,631, the rest same  LENGTHS_0
+8 to 15   ``u_tile1``        clk      1,620 to 1,621 chain 10: 1,631, the rest same LENGTHS_1
+16 to 23  ``u_tile2``        clk      1,620 to 1,621 chain 18: 1,631, the rest same LENGTHS_2
+24 to 31  ``u_tile3``        clk      1,620 to 1,621 chain 26: 1,631, the rest same LENGTHS_3
+32        west strip         clk      2,478          same                           LENGTHS_32
+33        east strip         clk      4,096          same                           LENGTHS_33
+34        east strip         clk      4,095          same                           LENGTHS_34
+35        east strip         clk      4,095          same                           LENGTHS_35
+36        ring interface     ring_clk 123            same                           LENGTHS_36
+========= ================== ======== ============== ============================== ==================
+
+Shift time is set by the longest chain. In release 1.0 that is 4,096 flops, about 2.5 times a
+tile chain, and in the grade LENGTHS_MAX flops.
 
 The reset synchronizer flops have asynchronous resets and no scan twin, so they stay off the chains.
 No chain ends on the first stage of a clock-crossing synchronizer.

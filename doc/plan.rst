@@ -273,6 +273,75 @@ C's comparator and its r2 path stay as they are. The species bits of i and j are
 stage that loads the local threshold and in stage C, tile_cfg's read mux has a spare input, and the
 placement leaves free rows beside each lane's classifier.
 
+1.5 GHz grade
+-------------
+
+The grade is the base revision's RTL closed at a clk period of 666.7 ps, as a drop-in for release
+1.0: the same function and latencies in cycles, the same outlines, ports, pin shapes and pin order
+at both levels, and the same port budgets in ns. Its builds stand in ``build/fast/`` and are made
+by the same scripts as 1.0's, with ``MOCOA_GRADE=fast`` and ``MOCOA_PERIOD_PS=666.7`` in the
+environment of every synthesis, layout and timing run (``make signoff-fast``). The floorplans
+read 1.0's outline, tile column and pin boxes from 1.0's floorplan DEFs, and sign-off holds each
+level to 1.0's final DEF ([frozen] in ``signoff/mocoa_tile_fast.toml`` and
+``signoff/mocoa_fe_fast.toml``). Run 302 timed 1.0's final layouts at the new period: -37.4 ps in
+the tile, -60.1 ps at the top and flat, in the classes listed there.
+
+Clock-path transition. A tenth of 666.7 ps, in whole ps, is 66 ps, held at every pin of the clock
+network in every mode and corner (the constraints derive it from the period). That is below the
+69 ps at SS that the 60 ps limit at TT on register clock pins stands for, so the 66 ps binds
+everywhere. The tile's tree, aimed at 40 ps on its register pins, reads 49.9 ps at worst routed
+(run 303). At the top the branch drivers are sized to eight tenths of the limit (52.8 ps), and an
+SRAM clock buffer whose branch driver stands more than 60 um off is fed by a repeater halfway
+along the branch, since 1.0's east SRAM buffer read 73.7 ps at the end of a 134 um branch.
+
+Insertion and skew. 1.0's tree has 356 ps of insertion in the tile and 521 ps at the top at SS.
+With 5% derate late and early, a path pays about a tenth of the part of its launch and capture
+clock paths that they do not share. In the tile the worst paths part late in the tree (34 to
+242 ps uncommon) and pay 4 to 23 ps; at the top the paths between the strips and the port paths
+part near the root (360 to 510 ps uncommon) and pay 35 to 47 ps (run 302). We keep the tile's
+tree as in 1.0: about 355 ps at SS with 25 ps of skew, since the tile closes with it (run 303).
+The top's insertion is set by the tiles' 356 ps, so the top keeps 1.0's targets (skew within
+25 ps, port registers within the port window of 5% of the period, 33.3 ps, about the mean
+arrival) and gives the cross-strip and port paths no more than 1.0 did; it is there that the
+grade misses (below).
+
+Vt by unit and level. Flops, latches, clock gates and tree buffers stay LVT at both levels.
+Synthesis maps logic for the period from LVT and SLVT together and repair may swap either way,
+with a ceiling of 35% SLVT measured on each level's final netlist (``make slvt-share-fast``). The
+tile's SLVT goes to the squares, multiplies and accumulators of the pipelines, whose worst paths
+in run 302 were almost all SLVT already, and the top's to the merge lanes and the embedding unit.
+The tile synthesized at 666.7 ps is 8.4% SLVT (1.0: 4.9%), the top 6.1% (1.0: 4.9%).
+
+Port registers. The budgets stay in ns, so the cycle left after them shrinks by 74 ps:
+
+=========================== ======== =====================================================
+port group                  budget   left of the 666.7 ps after the budget and 22 ps
+=========================== ======== =====================================================
+position link (pos\_)       330 ps   314.7 ps from the pin to the first register's setup
+force stream (force\_)      370 ps   274.7 ps from the last register's clock to the pin
+register ring (ring\_)      4 ns     of ring_clk's 10 ns, unchanged
+tile ports                  150 ps   494.7 ps on the top's side of each tile port
+scan ports, functional mode 150 ps   494.7 ps
+=========================== ======== =====================================================
+
+Every port still meets a register beside its pin, within 33.3 ps of the mean clock arrival at
+every corner. At the top the 5% derate on a tree of about 550 ps takes about 55 ps more from each
+port path, so the force stream keeps about 220 ps for its register's clock-to-output, one gate
+and the wire to the east edge.
+
+Scan. With the same 37 ports, the grade spreads the top's clk flops over the 36 clk chains: each
+tile chain gets a segment of 229 to 231 of the top's flops ahead of it, and chains 32 to 35 keep
+about 1,850 each, so that every clk chain holds 1,850 or 1,851 flops against 4,096 in 1.0
+(``doc/integration.rst``).
+
+Where the grade stands. The tile closes by synthesis at the new period alone (run 303). The top
+does not: six attempts at global route (run 304) kept missing by 50 to 90 ps on three kinds of
+path that cross the die or the port budgets, namely the enables of the RTL's own clock gates,
+which the tree clocks 170 to 225 ps before their registers, the force stream's and reset's port
+paths, and force_ready's fanout to the output stage. Run 304 names the RTL changes that would
+close them. The grade's top is routed and signed off as it stands, and its misses are listed in
+``signoff/pending`` and ``doc/closure_fast.rst``.
+
 Instance counts
 ---------------
 
@@ -293,25 +362,25 @@ the script. Placed cells are counted as sign-off counts them, without taps, macr
 
 The LEF variables take the Makefile's TECH_LEF, CELL_LEFS and RAM_LEFS, and at the top also the tile
 abstract ``build/mocoa_tile/views/mocoa_tile.lef``. The figures below are from the final layouts of
-run 301.
+run 301 and, for the 1.5 GHz grade, of run 306.
 
 Tile:
 
 ================================== ===================== =============
 kind                               release 1.0 (run 301) 1.5 GHz grade
 ================================== ===================== =============
-function cells                     60,346                to come
-of which scan flops                12,963                to come
-clock gates                        493                   to come
-tie cells                          844                   to come
-clock tree buffers                 1,487                 to come
-repair buffers and remapped gates  3,557                 to come
-hold buffers                       11,617                to come
-placed cells                       78,344                to come
-tap and end cells                  4,647                 to come
-macros                             8                     to come
-fill cells, not counted            271,494               to come
-synthesized cells                  61,492                to come
+function cells                     60,346                61,113
+of which scan flops                12,963                12,963
+clock gates                        493                   493
+tie cells                          844                   844
+clock tree buffers                 1,487                 1,463
+repair buffers and remapped gates  3,557                 3,549
+hold buffers                       11,617                10,093
+placed cells                       78,344                77,555
+tap and end cells                  4,647                 4,647
+macros                             8                     8
+fill cells, not counted            271,494               270,286
+synthesized cells                  61,492                62,476
 ================================== ===================== =============
 
 From synthesis to the routed tile, timing repair took out 644 synthesized cells (407 of them
@@ -330,18 +399,18 @@ Top, its own cells only:
 ================================== ===================== =============
 kind                               release 1.0 (run 301) 1.5 GHz grade
 ================================== ===================== =============
-function cells                     31,346                to come
-of which scan flops                14,887                to come
-clock gates                        1,796                 to come
-tie cells                          203                   to come
-clock tree buffers                 2,347                 to come
-repair buffers and remapped gates  10,135                to come
-hold buffers                       18,336                to come
-placed cells                       64,163                to come
-tap and end cells                  12,329                to come
-macros (7 SRAMs, 4 tiles)          11                    to come
-fill cells, not counted            894,562               to come
-synthesized cells                  33,397                to come
+function cells                     31,346                31,628
+of which scan flops                14,887                14,887
+clock gates                        1,796                 1,796
+tie cells                          203                   203
+clock tree buffers                 2,347                 2,410
+repair buffers and remapped gates  10,135                10,755
+hold buffers                       18,336                17,659
+placed cells                       64,163                64,451
+tap and end cells                  12,329                12,329
+macros (7 SRAMs, 4 tiles)          11                    11
+fill cells, not counted            894,562               893,375
+synthesized cells                  33,397                33,884
 ================================== ===================== =============
 
 The scan stage took out 4 of the 6 synthesized ties, and timing repair 249 synthesized function
@@ -355,3 +424,9 @@ The top's own logic came to 33,397 synthesized cells, 11% over the 30,000 of the
 33,142 of them stand in the layout as function cells and clock gates. The placed count of 64,163 is
 more than twice the estimate because the estimate counted synthesized logic only: hold buffers add
 18,336 (29% of the placed cells), and repair, the clock tree and ties another 12,683.
+
+In the 1.5 GHz grade the tile synthesized to 62,476 cells for the shorter period, and its layout
+came to 62,476 - 861 + 15,940 = 77,555 placed cells, with 1,524 fewer hold buffers than 1.0's.
+The grade's top synthesized to 33,884 cells and came to 33,884 - 458 + 31,025 = 64,451, of which
+17,659 are hold buffers and 1,365 the scan-enable tree; its own logic stays about 12% over the
+30,000 of the estimate.
