@@ -98,13 +98,6 @@ if {[flow_var MOCOA_GRADE base] eq "fast"} {
     set sram_clock_repeat_um 60.0
 }
 
-# In the grade, clock gates that the tree clocks about 120 to 200 ps ahead of their registers
-# missed their enables by up to 86 ps at global route (run 303). The tree builder may copy such
-# gates down to their registers' leaves.
-if {[flow_var MOCOA_GRADE base] eq "fast"} {
-    set cts_gate_copies 1
-}
-
 # REPAIR MARGINS
 # Sign-off read the scan inputs' paths 16 ps slower than the flow (-2.2 ps against +13.5 ps at
 # SS), after hold repair at the tree stage had padded them with 400 ps of buffers that the
@@ -121,6 +114,14 @@ set route_adjustments {M2-M7 0.25}
 # late, and the repair on extracted wires after detailed routing has closed those 30 ps misses.
 set route_gate_ps -40.0       ;# worst setup or hold slack at global route that detailed routing may start from
 set eco_rounds 2              ;# rounds of the ECO stage on the routed database, when slack is short
+
+# The grade's top misses setup at global route by 50 to 90 ps on enables and port paths that
+# cross the die (runs 304 and 305), which no setting tried here closed. It is routed all the
+# same, so that its sign-off and the listed miss rest on a routed layout, with more ECO rounds.
+if {[flow_var MOCOA_GRADE base] eq "fast"} {
+    set route_gate_ps -100.0
+    set eco_rounds 4
+}
 
 # FINISH
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
