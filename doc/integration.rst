@@ -33,10 +33,12 @@ tile  1.5 GHz     ``build/fast/mocoa_tile`` ``make views-tile-fast``
 top   1.5 GHz     ``build/fast/mocoa_fe``   ``make views-top-fast``
 ===== =========== ========================= ========================
 
-The 1.5 GHz grade is the base revision closed at a 666.7 ps clk period (release 1.1). Its views
+The 1.5 GHz grade is the base revision built for a 666.7 ps clk period (release 1.1). Its views
 have the same outlines, pins, pin order and port budgets as the base revision's, so it replaces
-them without a change around the engine; its timing views are written at the grade's period.
-The late change is delivered at 1.35 GHz only.
+them without a change around the engine, and its timing views are written at the grade's period.
+Its tile is signed off at 1.5 GHz, but its top misses setup at SS by a few tens of ps (listed in
+``signoff/pending`` and ``doc/closure_fast.rst``), so the grade as a whole is not signed off. The
+late change is delivered at 1.35 GHz only.
 
 The file names are the same in all six folders, with DESIGN standing for ``mocoa_tile`` or
 ``mocoa_fe``.
