@@ -184,8 +184,8 @@ foreach group $scan_chains {
 set chained 0
 set chain_lines {}
 
-# SEGMENTS AHEAD OF BLOCK CHAINS
-# A level can put a segment of its own flops ahead of chains of a hardened block
+# SEGMENTS BEHIND BLOCK CHAINS
+# A level can put a segment of its own flops behind chains of a hardened block
 # (scan_segment_chains names the chains, scan_block_chains the block's chain file), so that the
 # flops of that clock spread evenly over the block's chains and the level's own. Each group above
 # keeps a share per chain and gives the rest of its flops to the segments. The block nearest its
@@ -299,7 +299,7 @@ if {[info exists scan_segment_chains]} {
 
     set taken [dict create]
     set crossing 0
-    set heads 0
+    set tails 0
     foreach item [lsort -real -index 1 $blocks] {
         set inst [lindex $item 0]
         set members [dict get $by_block $inst]
@@ -357,12 +357,14 @@ if {[info exists scan_segment_chains]} {
             }
             incr start $length
 
-            # A segment that starts beyond the column would leave its port's short input budget
-            # a wire across the die. It starts instead on the free flop nearest its port on the
-            # pins' side, and gives back one flop beyond the column to the chains of its group.
-            set head {}
+            # The segment follows the block chain, from the block's scan output to the port, so
+            # that the block's scan inputs stay on their ports as synthesis left them. A segment
+            # that would end beyond the column would leave its port's short output budget a wire
+            # across the die. It ends instead on the free flop nearest its port on the pins'
+            # side, and gives back one flop beyond the column to the chains of its group.
+            set tail {}
             if {[llength $far] && ![llength $near]} {
-                lassign [box_centre [[lindex [[[block] findBTerm "$scan_in_port\[$index\]"] getBPins] 0] getBBox]] port_x port_y
+                lassign [box_centre [[lindex [[[block] findBTerm "$scan_out_port\[$index\]"] getBPins] 0] getBBox]] port_x port_y
                 set best ""
                 set best_distance 1e30
                 foreach candidate $candidates {
@@ -378,25 +380,38 @@ if {[info exists scan_segment_chains]} {
                     dict set taken $best 1
                     dict unset taken [lindex $far end 0]
                     set far [lrange $far 0 end-1]
-                    set head [list $best]
-                    incr heads
+                    set tail [list $best]
+                    incr tails
                 }
             }
             if {[llength $far]} { incr crossing }
-            set last [link_path [port_net "$scan_in_port\[$index\]"] [concat $head [out_and_back $near] [out_and_back $far]]]
-            join_pin [$pin getInst] [[$pin getMTerm] getName] $last
+            regexp {\[(\d+)\]} [[$pin getMTerm] getName] -> bit
+            set block_out [[$pin getInst] findITerm "scan_out\[$bit\]"]
+            if {$block_out eq "NULL"} { error "scan: [[$pin getInst] getName] has no scan_out\[$bit\]" }
+            set out_term [[block] findBTerm "$scan_out_port\[$index\]"]
+            set old_net [$block_out getNet]
+            if {$old_net eq "NULL" || [$out_term getNet] ne $old_net} {
+                error "scan: $scan_out_port\[$index\] is not driven by [[$pin getInst] getName]/scan_out\[$bit\]"
+            }
+            set start_net [odb::dbNet_create [block] "scan_segment_$index"]
+            $block_out disconnect
+            $block_out connect $start_net
+            set last [link_path $start_net [concat [out_and_back $far] [out_and_back $near] $tail]]
+            $out_term disconnect
+            $out_term connect $last
+            if {![llength [$old_net getITerms]] && ![llength [$old_net getBTerms]]} { odb::dbNet_destroy $old_net }
 
-            # SDFH has only QN, so the segment inverts once per flop ahead of the block chain.
+            # SDFH has only QN, so the segment inverts once per flop.
             incr chained $length
             set inverted [expr {($length + $block_inverted) % 2}]
             set line "chain $index length [expr {$length + $block_length}] inverted $inverted clock $block_clock"
             append line " scan_in $scan_in_port\[$index\] scan_out $scan_out_port\[$index\] segment $length"
             lappend chain_lines [list $index $line]
-            puts [format "2_scan: chain %d on %s, %d flops ahead of %d in %s (%d beyond the column)" \
+            puts [format "2_scan: chain %d on %s, %d flops behind %d in %s (%d beyond the column)" \
                 $index $block_clock $length $block_length [$inst getName] [llength $far]]
         }
     }
-    puts "2_scan: $crossing segments cross the block column and back, $heads of them from a flop beside their port"
+    puts "2_scan: $crossing segments cross the block column and back, $tails of them to a flop beside their port"
     set group_flops [lmap flops $group_flops {
         lmap entry $flops {
             if {[dict exists $taken [lindex $entry 0]]} continue

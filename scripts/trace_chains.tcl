@@ -1,7 +1,7 @@
 # One line a chain: chain N length L inverted P clock CLK scan_in PORT scan_out PORT. A hardened
 # block's chains are taken from its own chain file, by the bit of its scan_in and scan_out pins.
-# A chain whose own flops stand ahead of a block chain ends with segment S, their number, and its
-# length counts both.
+# A chain that joins flops of this level to a block chain ends with segment S, the number of this
+# level's flops on it, and its length counts both.
 proc env_value {name} {
     if {![info exists ::env($name)]} { error "trace_chains: $name is not set" }
     return $::env($name)
@@ -84,8 +84,8 @@ foreach term [$block getBTerms] {
     set length 0
     set inverted 0
     set clocks {}
-    set segment 0
     set blocks 0
+    set block_total 0
     set net [$term getNet]
     while 1 {
         lassign [next_stop $net] kind object parity
@@ -100,10 +100,11 @@ foreach term [$block getBTerms] {
             set net [[$object findITerm QN] getNet]
         } else {
             regexp {\[(\d+)\]} [[$object getMTerm] getName] -> bit
-            if {[incr blocks] == 1} { set segment $length }
+            incr blocks
             if {![dict exists $block_chains $bit]} { error "trace_chains: no chain $bit in the block's chain file" }
             lassign [dict get $block_chains $bit] block_length block_inverted block_clock
             incr length $block_length
+            incr block_total $block_length
             set inverted [expr {$inverted ^ $block_inverted}]
             lappend clocks [clock_of [[$object getInst] findITerm $block_clock]]
             set net [[[$object getInst] findITerm "scan_out\[$bit\]"] getNet]
@@ -112,7 +113,8 @@ foreach term [$block getBTerms] {
     set clocks [lsort -unique $clocks]
     if {[llength $clocks] != 1} { error "trace_chains: chain $number runs on clocks $clocks" }
     set line "chain $number length $length inverted $inverted clock $clocks scan_in [$term getName] scan_out $out_port"
-    if {$segment > 0} { append line " segment $segment" }
+    set segment [expr {$length - $block_total}]
+    if {$blocks > 0 && $segment > 0} { append line " segment $segment" }
     lappend lines [list $number $line]
 }
 

@@ -132,7 +132,7 @@ set gds_empty_cells {fakeram_256x.*}   ;# the kit ships no layout of its SRAMs
 if {[flow_var FLOW_TILE_GDS] ne ""} { lappend gds_cells [flow_var FLOW_TILE_GDS] }
 
 # SCAN OF THE 1.5 GHZ GRADE
-# Every tile chain gets a segment of the top's clk flops ahead of it, so that the 36 clk chains
+# Every tile chain gets a segment of the top's clk flops behind it, so that the 36 clk chains
 # hold 1,850 or 1,851 flops each instead of up to 4,096. Chains 32 to 35 keep their strips, with
 # 1,850 flops each, and every port keeps its place. The tile's chain file is read from the tile's
 # build folder, beside the views that make passes in.

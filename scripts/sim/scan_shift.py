@@ -24,7 +24,7 @@ class Chain:
         self.clock = clock
         self.scan_in = scan_in
         self.scan_out = scan_out
-        self.segment = segment  # flops of the level ahead of a block chain, counted in length
+        self.segment = segment  # flops of the level joined to a block chain, counted in length
 
 
 def read_chains(path):
@@ -311,7 +311,7 @@ def main():
                                 "%s[%d]" % (bus_in, number), "%s[%d]" % (bus_out, base + int(bit_out)))
                 # The top's chains file may list the chains through the block already; it must
                 # then state the block's length and polarity. A chain with a segment of the top's
-                # flops ahead of the block chain is as long as both together, and the simulation
+                # flops joined to the block chain is as long as both together, and the simulation
                 # checks its polarity.
                 listed = [c for c in chains if c.number == number]
                 if listed:
