@@ -256,14 +256,15 @@ the PDK has only an inverted output, so each flop inverts what it shifts, and a 
 pattern when it passes an odd number of inversions. The build writes the length, polarity, clock and
 ports of each chain to ``scan/chains.txt`` in each build folder.
 
-In the 1.5 GHz grade the same ports carry chains of nearly equal length. Each tile chain has a
-segment of 229 to 231 of the top's clk flops ahead of it, from the port to the tile's scan_in pin,
-and chains 32 to 35 keep what is left of their strips. The west strip's spare flops go to the
-chains of ``u_tile3``, nearest the ports, and the rest of the segments are slices of the east
-strip level with their tile, so 30 segments cross the tile column through the channels between
-the tiles and come back. Such a segment starts on the free west-strip flop nearest its port, so
-that no scan input has to cross the die within its port budget. The top's chain file gives each
-chain's whole length and, for chains 0 to 31, the segment's length (``segment N``).
+In the 1.5 GHz grade the same ports carry chains of nearly equal length. Each tile chain is
+followed by a segment of 229 to 231 of the top's clk flops, from the tile's scan_out pin to the
+chain's scan_out port, and chains 32 to 35 keep what is left of their strips. The tiles' scan_in
+pins stay on their ports. The west strip's spare flops go to the chains of ``u_tile3``, nearest
+the ports, and the rest of the segments are slices of the east strip level with their tile, so 30
+segments cross the tile column through the channels between the tiles and come back. Such a
+segment ends on the free west-strip flop nearest its port, so that no scan output has to cross
+the die within its port budget. The top's chain file gives each chain's whole length and, for
+chains 0 to 31, the number of the top's flops on it (``segment N``).
 
 These are the chain lengths in flops of release 1.0 (run 301) and of the grade (``LENGTHS_RUN``).
 The top's chain file counts each tile chain with the length from the tile's own file.

@@ -330,9 +330,11 @@ port path, so the force stream keeps about 220 ps for its register's clock-to-ou
 and the wire to the east edge.
 
 Scan. With the same 37 ports, the grade spreads the top's clk flops over the 36 clk chains: each
-tile chain gets a segment of 229 to 231 of the top's flops ahead of it, and chains 32 to 35 keep
-about 1,850 each, so that every clk chain holds 1,850 or 1,851 flops against 4,096 in 1.0
-(``doc/integration.rst``).
+tile chain gets a segment of 229 to 231 of the top's flops behind it, between the tile's scan
+output and the chain's port, and chains 32 to 35 keep what is left of their strips, so that
+every clk chain holds 1,821 to 1,860 flops against 4,096 in 1.0 (``doc/integration.rst``). The
+tiles' scan inputs stay on their ports, as synthesis left them, since sign-off's equivalence
+check compares a block's inputs (run 306).
 
 Where the grade stands. The tile closes by synthesis at the new period alone (run 303). The top
 does not: six attempts at global route (run 304) kept missing by 50 to 90 ps on three kinds of
@@ -362,7 +364,7 @@ the script. Placed cells are counted as sign-off counts them, without taps, macr
 
 The LEF variables take the Makefile's TECH_LEF, CELL_LEFS and RAM_LEFS, and at the top also the tile
 abstract ``build/mocoa_tile/views/mocoa_tile.lef``. The figures below are from the final layouts of
-run 301 and, for the 1.5 GHz grade, of run 306.
+run 301 and, for the 1.5 GHz grade, of run 308.
 
 Tile:
 

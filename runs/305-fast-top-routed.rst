@@ -47,4 +47,18 @@ Two of these have a cause in the layout rather than the RTL, and neither was men
 
 The others are the RTL classes of run 304.
 
-Sign-off's own reading of this layout follows below.
+Sign-off's timing, clock, electrical and frozen checks on this layout
+(``signoff run signoff/mocoa_fe_fast.toml --only slack,clocks,electrical,frozen``)::
+
+    PASS  frozen       4 of 4 items passed, 323 s
+    PASS  electrical   13 of 13 items passed, 636 s
+    FAIL  slack        38 of 39 items passed, 638 s
+            fail setup/func/SS: -0.035628 ns (at least 0), force_ready to u_force_merge.clockgate$_14/ENA;
+            165 of 33486 endpoints miss, by 1.892 ns in all
+    PASS  clocks       16 of 16 items passed, 1321 s
+    figures: period_ns=0.6667 setup_slack_ns=-0.035628 hold_slack_ns=0.010016
+
+Only setup at SS in the functional mode fails: hold, scan shift, the TT and FF corners, the port
+windows and clock slews all pass, and the outline and pins equal 1.0's. The worst paths are the
+flow's, 5 to 6 ps worse (force_ready's gate -35.6 ps, the distributor's gate -23.8 ps, the link
+inputs -19.2 ps). That item went into ``signoff/pending`` as a missed target.
