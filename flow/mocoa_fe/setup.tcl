@@ -132,11 +132,13 @@ set gds_empty_cells {fakeram_256x.*}   ;# the kit ships no layout of its SRAMs
 if {[flow_var FLOW_TILE_GDS] ne ""} { lappend gds_cells [flow_var FLOW_TILE_GDS] }
 
 # SCAN OF THE 1.5 GHZ GRADE
-# Every tile chain gets a segment of the top's clk flops behind it, so that the 36 clk chains
-# hold 1,850 or 1,851 flops each instead of up to 4,096. Chains 32 to 35 keep their strips, with
-# 1,850 flops each, and every port keeps its place. The tile's chain file is read from the tile's
-# build folder, beside the views that make passes in.
-if {[flow_var MOCOA_GRADE base] eq "fast"} {
+# With MOCOA_SCAN_SEGMENTS=1 in the environment, every tile chain gets a segment of the top's clk
+# flops behind it, so that the 36 clk chains hold 1,821 to 1,860 flops instead of up to 4,096;
+# every port keeps its place, and the tile's chain file is read from the tile's build folder,
+# beside the views that make passes in. Release 1.1 is built without it: segments ahead of the
+# tile chains failed sign-off's equivalence of the tiles' scan inputs (run 306), and segments
+# behind them left the top's port reset synchronizer 134 ps late at global route (run 308).
+if {[flow_var MOCOA_GRADE base] eq "fast" && [flow_var MOCOA_SCAN_SEGMENTS 0]} {
     set scan_segment_chains {}
     for {set chain 0} {$chain < 32} {incr chain} { lappend scan_segment_chains $chain }
     set scan_block_chains [file join [file dirname [file dirname [flow_var FLOW_SLOW_BLOCK_LIBS]]] scan chains.txt]
