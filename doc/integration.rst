@@ -251,40 +251,38 @@ chains   clock    flops
 Flops are stitched by location. Each chain takes a band of equal flop count and runs out from its
 ports and back, so it starts and ends beside them. The tile scan ports are on its west edge. The
 chain ports of the top are on the south edge under the west strip, except those of the three east
-strip chains, which stand under the east strip. In release 1.0 no chain crosses the tile column. The scan flop of
+strip chains, which stand under the east strip. No chain crosses the tile column. The scan flop of
 the PDK has only an inverted output, so each flop inverts what it shifts, and a chain inverts the
 pattern when it passes an odd number of inversions. The build writes the length, polarity, clock and
 ports of each chain to ``scan/chains.txt`` in each build folder.
 
-In the 1.5 GHz grade the same ports carry chains of nearly equal length. Each tile chain is
-followed by a segment of 229 to 231 of the top's clk flops, from the tile's scan_out pin to the
-chain's scan_out port, and chains 32 to 35 keep what is left of their strips. The tiles' scan_in
-pins stay on their ports. The west strip's spare flops go to the chains of ``u_tile3``, nearest
-the ports, and the rest of the segments are slices of the east strip level with their tile, so 30
-segments cross the tile column through the channels between the tiles and come back. Such a
-segment ends on the free west-strip flop nearest its port, so that no scan output has to cross
-the die within its port budget. The top's chain file gives each chain's whole length and, for
-chains 0 to 31, the number of the top's flops on it (``segment N``).
+The 1.5 GHz grade keeps these chains. With ``MOCOA_SCAN_SEGMENTS=1`` in the environment its
+build instead follows each tile chain with a segment of 229 to 231 of the top's clk flops, from
+the tile's scan_out pin to the chain's port, so that every clk chain holds 1,821 to 1,860 flops;
+the top's chain file then gives, for chains 0 to 31, the number of the top's flops on each chain
+(``segment N``). Release 1.1 is built without it (``doc/plan.rst``, 1.5 GHz grade).
 
-These are the chain lengths in flops of release 1.0 (run 301) and of the grade (``LENGTHS_RUN``).
+These are the chain lengths in flops of release 1.0 (run 301), of the grade as released (run 309)
+and of the grade built with the segments behind the tile chains (run 308, traced on the scan
+stage's layout).
 The top's chain file counts each tile chain with the length from the tile's own file.
 
-========= ================== ======== ============== ============================== ==================
-chains    flops of           clock    base revision  late change                    1.5 GHz grade
-========= ================== ======== ============== ============================== ==================
-0 to 7    ``u_tile0``        clk      1,620 to 1,621 chain 2: 1,631, the rest same  LENGTHS_0
-8 to 15   ``u_tile1``        clk      1,620 to 1,621 chain 10: 1,631, the rest same LENGTHS_1
-16 to 23  ``u_tile2``        clk      1,620 to 1,621 chain 18: 1,631, the rest same LENGTHS_2
-24 to 31  ``u_tile3``        clk      1,620 to 1,621 chain 26: 1,631, the rest same LENGTHS_3
-32        west strip         clk      2,478          same                           LENGTHS_32
-33        east strip         clk      4,096          same                           LENGTHS_33
-34        east strip         clk      4,095          same                           LENGTHS_34
-35        east strip         clk      4,095          same                           LENGTHS_35
-36        ring interface     ring_clk 123            same                           LENGTHS_36
-========= ================== ======== ============== ============================== ==================
+======== ============== ======== ============== ============================== ============= =============
+chains   flops of       clock    base revision  late change                    1.5 GHz grade with segments
+======== ============== ======== ============== ============================== ============= =============
+0 to 7   ``u_tile0``    clk      1,620 to 1,621 chain 2: 1,631, the rest same  as the base   1,851
+8 to 15  ``u_tile1``    clk      1,620 to 1,621 chain 10: 1,631, the rest same as the base   1,851
+16 to 23 ``u_tile2``    clk      1,620 to 1,621 chain 18: 1,631, the rest same as the base   1,850
+24 to 31 ``u_tile3``    clk      1,620 to 1,621 chain 26: 1,631, the rest same as the base   1,850
+32       west strip     clk      2,478          same                           same          1,821
+33       east strip     clk      4,096          same                           same          1,860
+34       east strip     clk      4,095          same                           same          1,860
+35       east strip     clk      4,095          same                           same          1,859
+36       ring interface ring_clk 123            same                           same          123
+======== ============== ======== ============== ============================== ============= =============
 
-Shift time is set by the longest chain. In release 1.0 that is 4,096 flops, about 2.5 times a
-tile chain, and in the grade LENGTHS_MAX flops.
+Shift time is set by the longest chain: 4,096 flops, about 2.5 times a tile chain, in release 1.0
+and in the grade as released, and 1,860 flops with the segments.
 
 The reset synchronizer flops have asynchronous resets and no scan twin, so they stay off the chains.
 No chain ends on the first stage of a clock-crossing synchronizer.

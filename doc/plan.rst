@@ -329,12 +329,14 @@ every corner. At the top the 5% derate on a tree of about 550 ps takes about 55 
 port path, so the force stream keeps about 220 ps for its register's clock-to-output, one gate
 and the wire to the east edge.
 
-Scan. With the same 37 ports, the grade spreads the top's clk flops over the 36 clk chains: each
-tile chain gets a segment of 229 to 231 of the top's flops behind it, between the tile's scan
-output and the chain's port, and chains 32 to 35 keep what is left of their strips, so that
-every clk chain holds 1,821 to 1,860 flops against 4,096 in 1.0 (``doc/integration.rst``). The
-tiles' scan inputs stay on their ports, as synthesis left them, since sign-off's equivalence
-check compares a block's inputs (run 306).
+Scan. The grade keeps 1.0's chains: 32 tile chains of 1,620 or 1,621 flops and the top's own
+chains of up to 4,096, so shift time is still set by the east strip's chains. Spreading the top's
+clk flops over the 36 clk chains, a segment of 229 to 231 of them joined to each tile chain, was
+built and shifts correctly (1,821 to 1,860 flops a chain), but neither placement of the segments
+could be released: ahead of the tile chains they rewire the tiles' scan inputs, which sign-off's
+equivalence check compares (run 306), and behind them the top's port reset synchronizer came out
+134 ps late at global route (run 308). The spreading stays a build option
+(``MOCOA_SCAN_SEGMENTS=1``).
 
 Where the grade stands. The tile closes by synthesis at the new period alone (run 303). The top
 does not: six attempts at global route (run 304) kept missing by 50 to 90 ps on three kinds of
@@ -364,7 +366,7 @@ the script. Placed cells are counted as sign-off counts them, without taps, macr
 
 The LEF variables take the Makefile's TECH_LEF, CELL_LEFS and RAM_LEFS, and at the top also the tile
 abstract ``build/mocoa_tile/views/mocoa_tile.lef``. The figures below are from the final layouts of
-run 301 and, for the 1.5 GHz grade, of run 308.
+run 301 and, for the 1.5 GHz grade, of run 309.
 
 Tile:
 
