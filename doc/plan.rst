@@ -310,7 +310,7 @@ Synthesis maps logic for the period from LVT and SLVT together and repair may sw
 with a ceiling of 35% SLVT measured on each level's final netlist (``make slvt-share-fast``). The
 tile's SLVT goes to the squares, multiplies and accumulators of the pipelines, whose worst paths
 in run 302 were almost all SLVT already, and the top's to the merge lanes and the embedding unit.
-The tile synthesized at 666.7 ps is 8.4% SLVT (1.0: 4.9%), the top 6.1% (1.0: 4.9%).
+The tile synthesized at 666.7 ps is 8.4% SLVT (1.0: 4.9%), the top 4.7% (1.0: 4.9%).
 
 Port registers. The budgets stay in ns, so the cycle left after them shrinks by 74 ps:
 

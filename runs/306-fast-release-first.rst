@@ -71,4 +71,4 @@ chains (commit 8f52e17): each runs from the tile's scan_out pin to the port, so 
 inputs stay on their ports, and the top's chains hold 1,821 to 1,860 flops. On the scan stage's
 netlist the tracer found all 37 chains and the shift simulation passed on all of them.
 
-The release build was then started again from the new commit (run 308).
+The release build was then started again (runs 308 and 309).

@@ -33,6 +33,23 @@ mocoa_fe_eco,setup_slack_ns,0.013946
 mocoa_fe_eco,synth_cells,33397
 mocoa_fe_eco,timed_endpoints,67370
 mocoa_fe_eco,wire_length_um,604965
+mocoa_fe_fast,bench_cycles,41472
+mocoa_fe_fast,bench_pair_pipelines,16
+mocoa_fe_fast,bench_pairs_per_cycle,15.7044
+mocoa_fe_fast,cell_area_um2,10733
+mocoa_fe_fast,core_area_um2,178478
+mocoa_fe_fast,die_area_um2,180359
+mocoa_fe_fast,excepted_endpoints,362
+mocoa_fe_fast,exceptions,14
+mocoa_fe_fast,hold_slack_ns,0.010256
+mocoa_fe_fast,max_delays_ns,15.6667
+mocoa_fe_fast,period_ns,0.6667
+mocoa_fe_fast,pipeline_occupancy,0.981525
+mocoa_fe_fast,power_mw,344.811
+mocoa_fe_fast,setup_slack_ns,-0.025092
+mocoa_fe_fast,synth_cells,33884
+mocoa_fe_fast,timed_endpoints,67370
+mocoa_fe_fast,wire_length_um,599542
 mocoa_tile,bench_cycles,25921
 mocoa_tile,bench_pair_pipelines,4
 mocoa_tile,bench_pairs_per_cycle,3.9195
@@ -63,3 +80,18 @@ mocoa_tile_eco,setup_slack_ns,0.036925
 mocoa_tile_eco,synth_cells,61571
 mocoa_tile_eco,timed_endpoints,53227
 mocoa_tile_eco,wire_length_um,404423
+mocoa_tile_fast,bench_cycles,25921
+mocoa_tile_fast,bench_pair_pipelines,4
+mocoa_tile_fast,bench_pairs_per_cycle,3.9195
+mocoa_tile_fast,cell_area_um2,12039.1
+mocoa_tile_fast,core_area_um2,30356.6
+mocoa_tile_fast,die_area_um2,31158.6
+mocoa_tile_fast,excepted_endpoints,0
+mocoa_tile_fast,exceptions,5
+mocoa_tile_fast,hold_slack_ns,0.010103
+mocoa_tile_fast,period_ns,0.6667
+mocoa_tile_fast,power_mw,77.8049
+mocoa_tile_fast,setup_slack_ns,0.029522
+mocoa_tile_fast,synth_cells,62476
+mocoa_tile_fast,timed_endpoints,53187
+mocoa_tile_fast,wire_length_um,393420
