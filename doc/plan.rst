@@ -403,17 +403,17 @@ Top, its own cells only:
 ================================== ===================== =============
 kind                               release 1.0 (run 301) 1.5 GHz grade
 ================================== ===================== =============
-function cells                     31,346                31,628
+function cells                     31,346                31,756
 of which scan flops                14,887                14,887
 clock gates                        1,796                 1,796
-tie cells                          203                   203
-clock tree buffers                 2,347                 2,410
-repair buffers and remapped gates  10,135                10,755
-hold buffers                       18,336                17,659
-placed cells                       64,163                64,451
+tie cells                          203                   204
+clock tree buffers                 2,347                 2,433
+repair buffers and remapped gates  10,135                10,055
+hold buffers                       18,336                18,372
+placed cells                       64,163                64,616
 tap and end cells                  12,329                12,329
 macros (7 SRAMs, 4 tiles)          11                    11
-fill cells, not counted            894,562               893,375
+fill cells, not counted            894,562               891,849
 synthesized cells                  33,397                33,884
 ================================== ===================== =============
 
@@ -431,6 +431,6 @@ more than twice the estimate because the estimate counted synthesized logic only
 
 In the 1.5 GHz grade the tile synthesized to 62,476 cells for the shorter period, and its layout
 came to 62,476 - 861 + 15,940 = 77,555 placed cells, with 1,524 fewer hold buffers than 1.0's.
-The grade's top synthesized to 33,884 cells and came to 33,884 - 458 + 31,025 = 64,451, of which
-17,659 are hold buffers and 1,365 the scan-enable tree; its own logic stays about 12% over the
+The grade's top synthesized to 33,884 cells and came to 33,884 - 330 + 31,062 = 64,616, of which
+18,372 are hold buffers and 1,365 the scan-enable tree; its own logic stays about 13% over the
 30,000 of the estimate.

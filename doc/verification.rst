@@ -666,6 +666,44 @@ and the spread drop (0.51% VDD and 0.37% VSS; fed at one pad, 82.9%, exit 1) all
 patched tile against the changed RTL passes, and fails on a copy with one threshold mux's inputs
 swapped (run 200).
 
+The 1.5 GHz grade runs release 1.0's benches on the same RTL at 666.7 ps, through its own design
+descriptions (``designs/mocoa_tile_fast.json``, ``designs/mocoa_fe_fast.json``), in the release run
+309. The tile's benches pass with 100% of lines and branches, and its mutants give 29 of 30 (96.7%)
+and 19 of 20 in control, with the survivors ``pair_issue.v:188`` and ``pair_pipe.v:94`` of release
+1.0 (above). At the top, run reset_short with seed 11 fails on a fault of the RTL's ring handshake
+(a ring access across an rst_n pulse of 10 to 14 ns can be performed after the pulse); a sweep of
+that run fails 56 of 200 seeds at 740.7 ps and 51 of 200 at 666.7 ps, so release 1.0's RTL has the
+fault too, and run 301 drew a seed that passes (run 306). The top's coverage and mutant runs need
+every bench run to pass and did not run for the grade. The failing run stays in the bench and in
+``signoff/pending``.
+
+Our checks on the grade, run 309:
+
+================================ ======================================================================
+check                            result
+================================ ======================================================================
+flat timing, func, SS / TT / FF  setup -26.1 / +55.8 / +97.0 ps, hold +27.7 / +16.9 / +10.0 ps; fails at
+                                 SS on the paths of the listed setup miss (TNS -2,136.5 ps)
+flat timing, shift, SS / TT / FF setup +2,870.8 / +3,048.7 / +3,131.7 ps, hold +27.7 / +16.9 / +10.1 ps
+clock-network slew, 90,890 pins  worst 59.6 ps at SS, 53.5 ps at TT, 51.7 ps at FF, in both modes, at
+                                 ``clkbuf_leaf_6_u_distributor__0001_/A`` (limit 66 ps)
+reset reach                      rst_n and ring_rst_n reach only the six synchronizer flops; with
+                                 test_mode free, 344 register pins (exit 1, as it must)
+static drop, tile current spread VDD 0.41%, VSS 0.42% (limit 1.5%); lumped 3.61% and 3.47%; fed at one
+                                 pad, 87.86% (exit 1, as it must)
+floorplan checks                 0 failed at both levels
+SLVT share, final netlists       tile 9.1%, top 8.7% (limit 35%)
+instance breakdown               tile 62,476 - 861 + 15,940 = 77,555 placed; top 33,884 - 330 + 31,062
+                                 = 64,616 placed
+equivalence (eqcheck)            tile and top final netlists EQUIVALENT to the RTL
+scan shift                       the tile's 8 chains and the top's 37 pass on the final netlists
+four-state simulation            4 runs pass
+force-word latency               worst 5 cycles over 96 words (limit 6)
+================================ ======================================================================
+
+The SLVT share check (``scripts/cell_stats.py --max-slvt-pct``) fails, as it must, on the grade's
+final tile netlist held to 5% (9.1%, exit 1).
+
 Running
 -------
 

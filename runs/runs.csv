@@ -31,3 +31,20 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 302,mocoa_tile,triage,-37.4,-7943.3,,,,,3e2f92a,"release 1.0's final tile timed alone at 666.7 ps (func, SS, sign-off parasitics): 706 failing endpoints in 6 classes, worst in the squares of stage Q2"
 302,mocoa_fe,triage,-60.1,-12764.3,,,,,3e2f92a,"release 1.0's final top alone at 666.7 ps with the tiles' slow views: 620 failing endpoints in 7 classes, worst the density request from the merge lanes"
 302,mocoa_fe,triage,-60.1,-48846.6,5.0,,,,3e2f92a,"both levels flat at 666.7 ps: 3,618 failing endpoints in 12 classes; hold +5.0 ps at FF, as in run 301"
+303,mocoa_tile_fast,6_final,22.2,0.0,10.8,,0,,5a4f8b1,"grade's tile synthesized at 666.7 ps in release 1.0's outline and pins; sign-off --only slack,clocks,electrical,frozen pass: setup +29.5 ps, hold +10.1 ps"
+304,mocoa_fe_fast,grt,-31.7,,10.0,,,,5a4f8b1,"attempt A: the grade's synthesis alone, 1.0's chains and clock gates; worst the distributor's clock-gate enable"
+304,mocoa_fe_fast,grt,-85.6,,,,,,6ed8f9a,"attempt B: at most 16 registers behind an inferred clock gate, scan segments ahead of the tile chains"
+304,mocoa_fe_fast,grt,-69.6,,,,,,a33d6b8,"attempt C: clock-gate copies and 40 ps of useful skew (none spent), SRAM clock repeaters"
+304,mocoa_fe_fast,grt,-69.5,,,,,,ea3273c,"attempt D: segments start beside their port, force stream registers ungated"
+304,mocoa_fe_fast,grt,-62.6,-1561.8,3.4,,,,dc90bff,"attempt E: D's segments and repeaters with 1.0's clock gating; the settings that were routed"
+304,mocoa_fe_fast,grt,-86.9,-2050.3,9.0,,,,dc90bff,"attempt F: E with skew limit 80 ps and 60 ps of useful skew (uncommitted trial); the tree builder found nothing to gain"
+305,mocoa_fe_fast,6_final,-29.9,-1349.6,10.7,,0,,dc90bff,"attempt E routed below the gate; sign-off setup -35.6 ps at SS on 165 endpoints, hold, clocks, electrical and frozen pass"
+306,mocoa_tile_fast,signoff,29.5,0.0,10.1,0,0,,2aec5fc,"first release build of the grade: SIGNOFF PASS"
+306,mocoa_fe_fast,signoff,-35.6,,10.0,0,,,2aec5fc,"first release build, stopped: bench reset_short seed 11 fails (RTL ring fault, also in 1.0); equiv fails on the tiles' rewired scan inputs"
+307,mocoa_tile,signoff-only,36.6,,10.1,,,,2aec5fc,"release 1.0 rebuilt with release 1.1's scripts: byte-identical to run 301; --only slack,record pass"
+307,mocoa_fe,signoff-only,13.9,,10.3,,,,2aec5fc,"the same; the drop with the generated bump file reads run 301's 3.4026%/3.2674%"
+307,mocoa_tile_eco,signoff-only,36.9,,10.1,,,,2aec5fc,"late change rebuilt on the rebuilt base: byte-identical; --only slack,record pass"
+307,mocoa_fe_eco,signoff-only,13.9,,10.3,,,,2aec5fc,"the same"
+308,mocoa_fe_fast,grt,-106.0,-1595.4,6.0,,,,8f52e17,"scan segments behind the tile chains: port reset synchronizer 134 ps late; past the grade's gate, left out of the release"
+309,mocoa_tile_fast,signoff,29.5,0.0,10.1,0,0,12039,680f946,"release run of release 1.1: SIGNOFF PASS (28 checks)"
+309,mocoa_fe_fast,signoff,-25.1,-1615.0,10.3,0,0,10733,680f946,"release run: SIGNOFF OPEN on listed rows only (setup at SS, missed; ring-fault bench items; drop 'tool:'); flat -26.1 ps"
