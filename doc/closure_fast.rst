@@ -102,7 +102,7 @@ What stays open
 ---------------
 
 - ``mocoa_fe_fast:slack:setup/func/SS``: the top's setup at SS in the functional mode, a missed
-  target (run 305 on the development build, run 306 on the release build). These RTL changes
+  target (run 305 on the development build, run 309 on the release build). These RTL changes
   would close it, and are not made in this job, whose RTL is release 1.0's: register the merge
   lanes' busy state in the force merge before it leaves the east strip, so that the pass
   scheduler's idle and the distributor's gate enable start from a register in the west strip;

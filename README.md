@@ -1,8 +1,8 @@
 # Mocoa-FE
 
 Mocoa-FE is the embedded-atom force engine of one mesh node of a molecular-dynamics chip, in ASAP7
-at 1.35 GHz, with a 1.5 GHz grade of its base revision. It takes atom records over a 128-bit credit link, runs a density pass and a force
-pass each step, keeps the slow shell terms of every fourth step in a cache, and streams per-atom
+at 1.35 GHz, with a 1.5 GHz grade of its base revision. It takes atom records over a 128-bit credit
+link, runs a density pass and a force pass each step, keeps the slow shell terms of every fourth step in a cache, and streams per-atom
 results on a 128-bit valid/ready force stream. It is four hardened pair tiles (`mocoa_tile`,
 four pair pipelines each, 8 SRAMs) under a top (`mocoa_fe`, 7 SRAMs): 39 macros in all.
 
@@ -12,8 +12,8 @@ four pair pipelines each, 8 SRAMs) under a top (`mocoa_fe`, 7 SRAMs): 39 macros 
 301, 4 h 54 min) rebuilt both revisions at both levels and gave SIGNOFF PASS for the tile and
 the late-change tile, and SIGNOFF OPEN for the top and the late-change top, open only on the
 static drop, a 'tool:' row of `signoff/pending` with our own check standing in; every own check
-of both revisions passed in the same invocation. Later commits change only documents and run
-records; the figures in this README are from run 301, and equal run 300's.
+of both revisions passed in the same invocation. The base and late-change figures in this README
+are from run 301, and equal run 300's.
 
 **Release 1.1 is commit 680f946.** It adds the 1.5 GHz grade of the base revision, a drop-in for
 release 1.0's engine: the same RTL, outlines, pins, pin order and port budgets, built for a
@@ -26,7 +26,7 @@ the top's bench found a fault of the ring handshake across short rst_n pulses th
 RTL has too (below). Both stand in `signoff/pending` with the RTL changes that would close them.
 The late change is delivered at 1.35 GHz only. Release 1.0's figures are unchanged: rebuilt with
 release 1.1's scripts, its layouts equal run 301's byte for byte and its records repeat (run
-307).
+307). Commits after 680f946 change only documents and run records.
 
 The late change (a second inner-shell threshold for unlike pairs) is a scripted ECO on the
 signed-off routed tile: 112 cells added, none moved. Run records are in `runs/`, and the closure
