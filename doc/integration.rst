@@ -193,6 +193,11 @@ TT and 10.7 ps at FF in the base, and 17.7, 13.3 and 10.6 ps in the late change,
 by 0.1 ps at most. The tile views of both revisions therefore give the top the same clock latency
 to within 0.1 ps, and the top's tree and port budgets need no change for the late change.
 
+The 1.5 GHz grade's tile has a tree of its own, built by the same settings on the grade's
+netlist: at SS its registers are clocked 328 ps after the clock pin on average, with 15.5 ps of
+skew, and its port registers lie within 7.1 ps of the mean (run 309). A top that takes the grade
+must balance to that latency, not to 1.0's 356 ps.
+
 Clocks and resets
 -----------------
 
