@@ -84,6 +84,23 @@ four-state simulation            4 runs pass
 force-word latency               worst 5 cycles over 96 words (limit 6)
 ================================ ======================================================================
 
+The 168 failing endpoints of the top's setup at SS, functional mode, grouped by endpoint register
+name from the sign-off timing table of this run (build/signoff/mocoa_fe_fast/timing/func/SS, read
+after the run; bit and lane indices folded):
+
+========= ========== =========================================================================
+endpoints worst (ps) endpoint class (worst start point)
+========= ========== =========================================================================
+1         -25.1      merge lane's word_done (the lane's read pointer)
+16        -23.1      force merge output-stage clock gate (force_ready port)
+1         -21.9      distributor clock gate (a merge lane's write_valid)
+126       -14.6      link receiver word_data (pos_data ports)
+1         -0.9       link receiver word_valid (pos_valid port)
+16        -7.2       merge lanes' input words (a tile's drain valid)
+5         -6.9       embed stage part registers (the embed stage's word)
+2         -4.4       ring read data at the port units (a tile's cfg_ack)
+========= ========== =========================================================================
+
 The grade's tile equals run 303's development build. The top, built without the scan segments,
 reads -29.5 ps in the flow and -25.1 ps at sign-off, against -29.9 ps and -35.6 ps for run 305's
 build with the segments ahead of the tile chains. The shift time of the grade is release 1.0's,
