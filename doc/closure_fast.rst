@@ -108,9 +108,16 @@ What stays open
   scheduler's idle and the distributor's gate enable start from a register in the west strip;
   gate the force merge's output stage from a registered enable and turn its one-entry skid into
   a two-entry output buffer whose force_ready loads only a register; give the east edge its own
-  port reset synchronizer. Two layout causes were found and not mended (run 305): the link
-  inputs carry hold buffers that the FF corner no longer needs, and the port buffer of
-  ``scan_out[0]`` stands 306 um from its port.
+  port reset synchronizer. In the release run the 168 endpoints are 127 link-receiver
+  registers from the pos_ ports (worst -14.6 ps), 16 of the force merge's output-stage clock
+  gates from force_ready (-23.1 ps), 16 merge-lane input words from the tiles' drains (-7.2 ps),
+  five embed-stage registers (-6.9 ps), two ring read-data registers (-4.4 ps), the
+  distributor's clock gate (-21.9 ps) and, worst, lane 1's word_done (-25.1 ps): that flop stands
+  in the west strip beside the pass scheduler that reads it, 263 um from its logic in the east
+  strip, so its input crosses the die through four buffers (the class of the first change
+  above); the table is in run 309's record. Two layout causes were found and not mended
+  (run 305): the link inputs carry hold buffers that the FF corner no longer needs, and the port
+  buffer of ``scan_out[0]`` stands 306 um from its port.
 - Our flat timing check of the grade fails for the same paths (below); it is the same miss.
 - ``mocoa_fe_fast:bench:run/test=reset_short,seed=11`` and the items that its failure stops
   (``coverage:run``, ``mutants:run`` and the two netlist simulations of the same run): a fault
