@@ -138,9 +138,10 @@ two configurations; and the flow of both levels of release 1.0 at full size thro
 routing, `signoff run --early` on each placed design, the floorplan and route checks and the
 equivalence proof of the last netlist at each level, followed by the grade's tile synthesized at
 666.7 ps, placed in release 1.0's outline and checked with `signoff run --early`. CI takes the
-grade no further: its top and its routing are left to `make signoff-fast`. A clean run from a fresh checkout with an empty HOME passed in 2,369 s (39 minutes) at
-b7a3862, run at low priority while the release run of release 1.1 shared the machine; later
-commits change only documents and run records.
+grade no further: its top and its routing are left to `make signoff-fast`. A clean run from a
+fresh checkout with an empty HOME passed in 1,537 s (26 minutes) at 623a85c on an otherwise idle
+machine (2,369 s at b7a3862 at low priority beside the release run of release 1.1); later commits
+change only documents and run records.
 
 `make signoff-fast` builds release 1.0's base tile and top, which the grade's outline, pins and
 sign-off's frozen check read, then both levels of the grade from RTL to GDS, runs the two whole
