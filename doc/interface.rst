@@ -326,19 +326,22 @@ and ring_in_valid is ignored. An access in flight is abandoned without a respons
 or may not take effect. The ring side accepts a request header from the third ring_clk rising edge
 after ring_rst_n rises; an earlier word is ignored.
 
-Ring access across rst_n. The ring side sees the clk side's reset through a synchronised in-reset
-flag. An access that overlaps rst_n, or starts within five ring_clk cycles after it ends, completes
-with status 0 and the true data or with status 1 and data 0. It is never performed twice and never
-completes with status 0 and data other than the register's. The clk side accepts a request only
-after it has seen the request line low since its reset, and its read data and response status
-registers are not reset; they change only when a new request is accepted.
+Ring access across rst_n. The ring side sees the clk side's reset through a synchronized in-reset
+flag. The clk side raises the flag when rst_n falls and keeps it high until the ring side's view of
+it has come back through a second synchronizer, so the ring side sees every reset, however short.
+The clk side takes a request only once its flag has fallen and the returned view has fallen too,
+at most four ring_clk cycles after rst_n rises, and only after it has seen the request line low since
+its reset. An access that overlaps rst_n, or starts within five ring_clk cycles after it ends,
+completes with status 0 and the true data or with status 1 and data 0. It is never performed twice,
+never performed after rst_n has risen if it completes with status 1, and never completes with status 0
+and data other than the register's. A write that completes with status 1 therefore leaves the
+register at its reset value. The read data and response status registers of the clk side are not
+reset; they change only when a new request is accepted.
 
 Shorter rst_n pulses. A pulse of rst_n of 10 ns or more clears the clk domain as a full reset
-does. The ring handshake is what needs the minimum length. A ring access in flight across a pulse is
-never performed after it, because the clk side waits for the request line to fall before it takes
-the next request. Across a pulse of 20 ns (two ring_clk cycles) or more the access completes as one
-across a full reset does, with status 0 and the true data or with status 1 and data 0. A shorter
-pulse can pass unseen by the ring side, and the access may then get no response until ring_rst_n.
+does, and the ring handshake behaves as across a full reset, for every length from 10 ns up. A ring
+access in flight across the pulse completes with status 1 and data 0 and is not performed after it,
+or, if the clk side answered it before the ring side saw the flag, with status 0 and the true data.
 
 Test mode. With test_mode at 1 and scan_en at 0, each synchronized reset follows its port directly.
 Assertion acts at once, as in functional use. Release skips the synchronizer's two edges, so the

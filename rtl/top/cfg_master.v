@@ -5,6 +5,7 @@ module cfg_master (
   input              scan_en,
   input              ready,
   input              request,
+  input              reset_seen,
   input              req_write,
   input      [15:0]  req_addr,
   input      [31:0]  req_wdata,
@@ -43,6 +44,15 @@ module cfg_master (
   reg  [31:0] access_wdata;
   reg  [31:0] scratch;
 
+  // REQUEST GATE
+  // in_reset rises with reset and stays high until the ring side has shown,
+  // through its synchronizer and reset_seen, that it saw the flag; the flag
+  // then falls, and the request line counts again once reset_seen has fallen
+  // too. Each ring_clk edge at which the ring side sees the flag ends the
+  // access in flight there with status 1, so a request that passes the gate
+  // was raised after the ring side saw the reset end (interface, Resets).
+  wire        request_open = request & !in_reset & !reset_seen;
+
   // DECODE
   // The top's INFO read is forwarded to tile 0, whose INFO register holds
   // the tiles' PAIR_PIPES, so the two can never disagree.
@@ -57,7 +67,7 @@ module cfg_master (
   wire [31:0] tile_rdata   = cfg_rdata[32*tile_index +: 32];
   wire [31:0] top_rdata    = (offset == REG_STATUS) ? status_value
                            : (offset == REG_SCRATCH) ? scratch : 32'd0;
-  wire        accept       = (state == S_IDLE) & request & ready;
+  wire        accept       = (state == S_IDLE) & request_open & ready;
 
   // HANDSHAKE
   // After reset a request is taken only once the line has been seen low,
@@ -74,7 +84,7 @@ module cfg_master (
       status_clear <= 4'd0;
       case (state)
         S_ARM: begin
-          if (!request) begin
+          if (!request_open) begin
             state <= S_IDLE;
           end
         end
@@ -108,7 +118,7 @@ module cfg_master (
           end
         end
         default: begin
-          if (!request) begin
+          if (!request_open) begin
             ack   <= 1'b0;
             state <= S_IDLE;
           end
@@ -118,8 +128,10 @@ module cfg_master (
   end
 
   // IN-RESET FLAG
+  // Set by reset and held until the ring side's view of it returns, so that
+  // no pulse of rst_n, however short, passes unseen by the ring side.
   always @(posedge clk) begin
-    in_reset <= !rst_n;
+    in_reset <= !rst_n | (in_reset & !reset_seen);
   end
 
   // ACCESS AND RESPONSE REGISTERS

@@ -29,6 +29,7 @@ module ring_if (
   wire        ack_sync;
   wire        in_reset;
   wire        in_reset_sync;
+  wire        reset_seen;
   wire [1:0]  resp_status;
   wire [31:0] resp_data;
 
@@ -70,6 +71,13 @@ module ring_if (
     .q   (in_reset_sync)
   );
 
+  // The ring side's view of the in-reset flag, returned to the clk side.
+  sync_2ff u_reset_seen_sync (
+    .clk (clk),
+    .d   (in_reset_sync),
+    .q   (reset_seen)
+  );
+
   // CLOCK SIDE
   cfg_master u_cfg_master (
     .clk          (clk),
@@ -77,6 +85,7 @@ module ring_if (
     .scan_en      (scan_en),
     .ready        (ready),
     .request      (request_sync),
+    .reset_seen   (reset_seen),
     .req_write    (req_write),
     .req_addr     (req_addr),
     .req_wdata    (req_wdata),
