@@ -21,6 +21,8 @@ TOOL_HOOKS := $(wildcard tools/laypnr/*.tcl)
 # SIMULATION
 # An optional RTL root (a folder holding a copy of rtl/) runs the same checks on that copy.
 FOURSTATE_CMD = tools/sim/fourstate.sh
+# A bench built once as a program, for runs repeated over many seeds.
+SWEEP_BUILD_CMD = tools/sim/sweep_build.sh
 
 # EQUIVALENCE
 # The reference is the RTL as the synthesis tool reads it; the job holds the check's settings.

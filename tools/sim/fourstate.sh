@@ -29,7 +29,8 @@ run() {
     "designs/mocoa_$level.json" | sed "s|^rtl/|$rtl_root/rtl/|" > "$list"
   ls models/*.v >> "$list"
   echo "$out/icg_cell.v" >> "$list"
-  echo "$rtl_root/tb/mocoa_${level}_tb.sv" >> "$list"
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' \
+    "designs/mocoa_$level.json" | sed "s|^tb/|$rtl_root/tb/|" >> "$list"
   echo "$rtl_root/$bench" >> "$list"
 
   poppy sim -f "$list" --top "fourstate_$level" --timescale 1ns/1ps --threads $threads --seed 1 "$@" $extra \
