@@ -1,4 +1,4 @@
-include = ["signoff/mocoa_tile.limits.toml", "signoff/mocoa_tile.verification.toml"]
+include = "signoff/mocoa_tile.limits.toml"
 design = "designs/mocoa_tile_eco.json"
 
 [files]

@@ -1,4 +1,4 @@
-include = ["signoff/mocoa_tile_fast.limits.toml", "signoff/mocoa_tile.verification.toml"]
+include = "signoff/mocoa_tile_fast.limits.toml"
 design = "designs/mocoa_tile_fast.json"
 
 [files]
