@@ -55,6 +55,12 @@ export FLOW_DONT_USE := $(DONT_USE)
 COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
 TILE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.v))
 TOP_RTL := $(TILE_RTL) $(sort $(wildcard rtl/top/*.v))
+
+# Release 1.0's versions of the modules that the ring handshake fix changed. Releases 1.0 and 1.1
+# are built from them, and their layouts are the start of the fix's ECO (FIX below).
+RELEASE_1_0_MODULES := cfg_master ring_if
+RELEASE_1_0_TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(basename $(notdir $(file))),$(RELEASE_1_0_MODULES)),\
+  $(if $(filter rtl/top/%,$(file)),rtl/release_1_0/$(notdir $(file)),$(file)),$(file)))
 TILE_PARAMETERS ?=
 SYNTH_EFFORT ?= high
 
@@ -77,7 +83,7 @@ base.tile := $(BUILD)/mocoa_tile
 base.top := $(BUILD)/mocoa_fe
 base.suffix :=
 base.tile_rtl := $(TILE_RTL)
-base.top_rtl := $(TOP_RTL)
+base.top_rtl := $(RELEASE_1_0_TOP_RTL)
 base.sources :=
 base.tile_config := signoff/mocoa_tile.toml
 base.top_config := signoff/mocoa_fe.toml
@@ -113,7 +119,7 @@ fast.tile := $(FAST)/mocoa_tile
 fast.top := $(FAST)/mocoa_fe
 fast.suffix := -fast
 fast.tile_rtl := $(TILE_RTL)
-fast.top_rtl := $(TOP_RTL)
+fast.top_rtl := $(RELEASE_1_0_TOP_RTL)
 fast.sources :=
 fast.tile_config := signoff/mocoa_tile_fast.toml
 fast.top_config := signoff/mocoa_fe_fast.toml
@@ -127,6 +133,60 @@ fast.top_outline := $(base.top)/2_floorplan.def
 fast.tile_frozen := $(base.tile)/6_final.odb
 fast.top_frozen := $(base.top)/6_final.odb
 fast.scan_sim := $(FAST)/scan_sim
+
+# Release 1.2 fixes the ring handshake (rtl/top/cfg_master.v and ring_if.v) by a scripted ECO
+# on the released tops, flow/ring_fix.tcl: the base and late-change tops of release 1.0 and the
+# grade's top of release 1.1. Each fixed top is a build of its own, with the release's tile, and
+# takes over the sign-off configuration and the target names of the top that it fixes.
+FIX := $(BUILD)/fix
+
+fix.tile := $(base.tile)
+fix.top := $(FIX)/mocoa_fe
+fix.suffix :=
+fix.top_rtl := $(TOP_RTL)
+fix.sources :=
+fix.top_config := signoff/mocoa_fe.toml
+fix.top_limits := signoff/mocoa_fe.limits.toml
+fix.tile_out := $(base.tile_out)
+fix.top_out := $(base.top_out)
+fix.env :=
+fix.settings :=
+fix.scan_sim := $(FIX)/scan_sim
+fix.fix_start := $(base.top)
+fix.fix_release := release-1.0/mocoa_fe
+fix.top_frozen := $(base.top)/6_final.def
+
+fixeco.tile := $(eco.tile)
+fixeco.top := $(FIX)/eco/mocoa_fe
+fixeco.suffix := -eco
+fixeco.top_rtl := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+fixeco.sources := $(ECO)/stamps/src
+fixeco.top_config := signoff/mocoa_fe_eco.toml
+fixeco.top_limits := signoff/mocoa_fe.limits.toml
+fixeco.tile_out := $(eco.tile_out)
+fixeco.top_out := $(eco.top_out)
+fixeco.env :=
+fixeco.settings :=
+fixeco.scan_sim := $(FIX)/eco/scan_sim
+fixeco.fix_start := $(eco.top)
+fixeco.fix_release := release-1.0/mocoa_fe_eco
+fixeco.top_frozen := $(eco.top)/6_final.def
+
+fixfast.tile := $(fast.tile)
+fixfast.top := $(FIX)/fast/mocoa_fe
+fixfast.suffix := -fast
+fixfast.top_rtl := $(TOP_RTL)
+fixfast.sources :=
+fixfast.top_config := signoff/mocoa_fe_fast.toml
+fixfast.top_limits := signoff/mocoa_fe_fast.limits.toml
+fixfast.tile_out := $(fast.tile_out)
+fixfast.top_out := $(fast.top_out)
+fixfast.env := $(fast.env)
+fixfast.settings := $(fast.settings)
+fixfast.scan_sim := $(FIX)/fast/scan_sim
+fixfast.fix_start := $(fast.top)
+fixfast.fix_release := release-1.1/mocoa_fe_fast
+fixfast.top_frozen := $(fast.top)/6_final.def
 
 # The plain names that earlier targets and scripts use for the base build.
 TILE := $(base.tile)
@@ -377,15 +437,9 @@ $($(1).top)/$(4).odb: $($(1).top)/stamps/$(2)
 endef
 
 # TOP FINISH, HAND-OFF AND CHECKS
-# top_finished BUILD: the finish with the build's tile GDS, the scan chains as the final layout
-# has them (the tiles' taken from the tile's own chain file), the hand-off views, the whole
-# sign-off, and the checks that sign-off does not make. The top's sign-off needs the tile's
-# passing run on the same GDS, so the tile goes first. Flat timing and the clock slew read both
-# levels' final netlists and parasitics as sign-off extracted them, in every mode at every corner.
-define top_finished
-.PHONY: finish-top$($(1).suffix) views-top$($(1).suffix) equiv-top$($(1).suffix) signoff-top$($(1).suffix) \
-        flat-timing-top$($(1).suffix) clock-slew-top$($(1).suffix) reset-reach-top$($(1).suffix) drop-top$($(1).suffix) \
-        scan-sim$($(1).suffix) check-top$($(1).suffix)
+# top_finish BUILD: the finish with the build's tile GDS, its scan chains and pictures.
+define top_finish
+.PHONY: finish-top$($(1).suffix)
 finish-top$($(1).suffix): $($(1).top)/6_final.odb $($(1).top)/scan/chains.txt
 
 $($(1).top)/stamps/finish: FORCE $($(1).top)/5_3_eco.odb $$($(1).tile_views) $($(1).tile)/6_final.odb
@@ -397,6 +451,12 @@ $($(1).top)/6_final.def: $($(1).top)/6_final.odb
 $($(1).top)/6_final.odb: $($(1).top)/stamps/finish $($(1).tile)/6_final.gds
 	@FLOW_TILE_GDS=$(CURDIR)/$($(1).tile)/6_final.gds $$(call top_run,$(1),flow/finish.tcl)
 
+$(call top_chains,$(1))
+endef
+
+# top_chains BUILD: the scan chains as the build's final layout has them (the tiles' taken from
+# the tile's own chain file), and its pictures.
+define top_chains
 $($(1).top)/scan/chains.txt: $($(1).top)/6_final.odb $($(1).tile)/scan/chains.txt scripts/trace_chains.tcl
 	@mkdir -p $$(@D)
 	@$$(call trace_chains,$($(1).top)/6_final.def,$$@,$(RAM_LEFS) $(CURDIR)/$($(1).tile)/views/mocoa_tile.lef,$($(1).tile)/scan/chains.txt,$$(TOP_CPUS),$($(1).top)/logs/trace_chains.log)
@@ -404,7 +464,39 @@ $($(1).top)/scan/chains.txt: $($(1).top)/6_final.odb $($(1).tile)/scan/chains.tx
 
 $($(1).top)/pictures/%.png: $($(1).top)/%.odb flow/picture.tcl
 	$$(call draw_pictures,$($(1).top),$$*,$(CURDIR)/$($(1).tile)/views/mocoa_tile.lef)
+endef
 
+# RING HANDSHAKE FIX
+# top_fix BUILD: a released top's final database (BUILD.fix_start) with the fix of the ring
+# handshake applied by flow/ring_fix.tcl, and streamed with the build's tile GDS. The start must
+# be the released layout, whose DEF and GDS digests stand in eco/released_layouts.sha256.
+define top_fix
+.PHONY: fix-top$($(1).suffix)
+fix-top$($(1).suffix): $($(1).top)/6_final.odb $($(1).top)/scan/chains.txt
+
+$($(1).top)/stamps/fix: FORCE $($(1).fix_start)/6_final.odb $($(1).tile)/6_final.gds
+	@scripts/hash_inputs.sh $$@ $($(1).fix_start)/6_final.odb $(TOP_FLOW) $$($(1).tile_views) $($(1).tile)/6_final.gds \
+	  flow/ring_fix.tcl constraints/mocoa_fe.sdc $($(1).settings)
+
+$($(1).top)/6_final.def: $($(1).top)/6_final.odb
+
+$($(1).top)/6_final.odb: $($(1).top)/stamps/fix eco/released_layouts.sha256 scripts/check_released.sh
+	@scripts/check_released.sh eco/released_layouts.sha256 $($(1).fix_release) $($(1).fix_start)
+	@mkdir -p $$(@D)/logs $$(@D)/reports
+	@FLOW_FIX_START=$(CURDIR)/$($(1).fix_start)/6_final.odb FLOW_TILE_GDS=$(CURDIR)/$($(1).tile)/6_final.gds \
+	  $$(call top_run,$(1),flow/ring_fix.tcl)
+
+$(call top_chains,$(1))
+endef
+
+# top_finished BUILD: the hand-off views, the equivalence proof, the whole sign-off, and the
+# checks that sign-off does not make. The top's sign-off needs the tile's passing run on the same
+# GDS, so the tile goes first. Flat timing and the clock slew read both levels' final netlists
+# and parasitics as sign-off extracted them, in every mode at every corner.
+define top_finished
+.PHONY: views-top$($(1).suffix) equiv-top$($(1).suffix) signoff-top$($(1).suffix) \
+        flat-timing-top$($(1).suffix) clock-slew-top$($(1).suffix) reset-reach-top$($(1).suffix) drop-top$($(1).suffix) \
+        scan-sim$($(1).suffix)
 $(1).top_views := $($(1).top)/views/mocoa_fe.lef $(foreach corner,$(TILE_CORNERS),$($(1).top)/views/mocoa_fe_$(corner).lib)
 views-top$($(1).suffix): $$($(1).top_views)
 
@@ -581,26 +673,33 @@ $(eval $(call tile_layout,base))
 $(eval $(call tile_finished,base))
 $(eval $(call top_synthesis,base))
 $(eval $(call top_layout,base))
-$(eval $(call top_finished,base))
+$(eval $(call top_finish,base))
 $(eval $(call top_floorplan_check,base))
 $(eval $(call equiv_tile,base,5_3_eco))
 $(eval $(call equiv_top,base,5_3_eco))
 
 $(eval $(call tile_synthesis,eco))
 $(eval $(call tile_finished,eco))
-$(eval $(call top_finished,eco))
+$(eval $(call top_finish,eco))
 
 $(eval $(call tile_synthesis,fast))
 $(eval $(call tile_layout,fast))
 $(eval $(call tile_finished,fast))
 $(eval $(call top_synthesis,fast))
 $(eval $(call top_layout,fast))
-$(eval $(call top_finished,fast))
+$(eval $(call top_finish,fast))
 $(eval $(call top_floorplan_check,fast))
-$(eval $(call slvt_share,base))
-$(eval $(call slvt_share,fast))
-$(eval $(call breakdown,base))
-$(eval $(call breakdown,fast))
+
+# The three tops of release 1.2: each released top with the fix, synthesized afresh from the fixed
+# RTL for the proofs, and signed off with the release's tile.
+fix.tile_views := $(base.tile_views)
+fixeco.tile_views := $(eco.tile_views)
+fixfast.tile_views := $(fast.tile_views)
+$(foreach build,fix fixeco fixfast,$(eval $(call top_synthesis,$(build)))$(eval $(call top_fix,$(build)))$(eval $(call top_finished,$(build))))
+$(eval $(call slvt_share,fix))
+$(eval $(call slvt_share,fixfast))
+$(eval $(call breakdown,fix))
+$(eval $(call breakdown,fixfast))
 
 # Drawn on request: make pictures DESIGN=mocoa_tile STAGE=5_1_grt (base build).
 pictures:

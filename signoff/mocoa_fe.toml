@@ -1,17 +1,40 @@
-include = ["signoff/mocoa_fe.limits.toml", "signoff/mocoa_fe.verification.toml",
-           "signoff/mocoa_fe.power.toml"]
+include = ["signoff/mocoa_fe.limits.toml", "signoff/mocoa_fe.power.toml"]
 design = "designs/mocoa_fe.json"
 
 # The tile's build folder, whose views and GDS the top was made with, and the top's own build
-# folder (-D tile=... or -D top=... for a kept copy).
+# folder (-D tile=... or -D top=... for a kept copy). The top is release 1.0's with the fix, and
+# files.synth is the fixed RTL synthesized afresh.
 [vars]
 tile = "build/mocoa_tile"
-top = "build/mocoa_fe"
+top = "build/fix/mocoa_fe"
 
 [files]
 synth = "${top}/synth/netlist.v"
 def = "${top}/6_final.def"
 gds = "${top}/6_final.gds"
+
+# RING HANDSHAKE FIX
+# Release 1.2 is release 1.0's top with the fix of the ring handshake applied by script on its
+# routed database: new cells only, in free sites beside the ring interface, with the fill under
+# them taken out. No released cell moves or changes size, and only the nets that the fix cuts or
+# adds are routed again.
+[frozen]
+start = "build/mocoa_fe/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring_if.u_reset_seen_sync.*", "FILLER_*"]
+reason = "the returned view's two flops are new sinks on in_reset's clk leaf, and the fill under the new cells is taken out"
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MODES
 [[mode]]
@@ -59,8 +82,9 @@ reason = "both resets are asynchronous at the ports and pass through their reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_if.u_ring_port.request*", "u_ring_if.u_cfg_master.ack*", "u_ring_if.u_cfg_master.in_reset*"]
-reason = "four-phase request and acknowledge, and the clk side's in-reset flag, each through two flops"
+from = ["u_ring_if.u_ring_port.request*", "u_ring_if.u_cfg_master.ack*", "u_ring_if.u_cfg_master.in_reset*",
+        "u_ring_if.u_in_reset_sync.stage2*"]
+reason = "four-phase request and acknowledge, the clk side's in-reset flag and the ring side's view of it returned to clk, each through two flops"
 
 [[crossing]]
 scheme = "qualified"

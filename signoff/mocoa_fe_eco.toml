@@ -1,33 +1,39 @@
-include = ["signoff/mocoa_fe.limits.toml", "signoff/mocoa_fe.verification.toml",
-           "signoff/mocoa_fe.power.toml"]
+include = ["signoff/mocoa_fe.limits.toml", "signoff/mocoa_fe.power.toml"]
 design = "designs/mocoa_fe_eco.json"
 
-# The late-change revision: the base top's layout, finished again with the changed tile's views
-# and GDS in build/eco/mocoa_fe.
+# The late-change revision: release 1.0's late-change top (the base top's layout finished again
+# with the changed tile's views and GDS, in build/eco/mocoa_fe) with the fix of the ring handshake,
+# in build/fix/eco/mocoa_fe. files.synth is the fixed RTL synthesized afresh.
 [vars]
 tile = "build/eco/mocoa_tile"
-top = "build/eco/mocoa_fe"
+top = "build/fix/eco/mocoa_fe"
 
 [files]
-synth = "build/mocoa_fe/synth/netlist.v"      # the top's RTL is unchanged and the tiles are boxes in it
+synth = "${top}/synth/netlist.v"
 def = "${top}/6_final.def"
 gds = "${top}/6_final.gds"
 
-# LATE CHANGE
-# The top's RTL and layout are the base's and only the tiles inside it change. The revision's top
-# is finished from the base top's routed database (5_3_eco), so its cells, places, pins, outline
-# and clock tree must equal that database's. The base top's final DEF cannot serve as the start,
-# since the revision's final DEF equals it.
+# RING HANDSHAKE FIX
+# Release 1.2 is release 1.0's late-change top with the fix of the ring handshake applied by script on its
+# routed database: new cells only, in free sites beside the ring interface, with the fill under
+# them taken out. No released cell moves or changes size, and only the nets that the fix cuts or
+# adds are routed again.
 [frozen]
-start = "build/eco/mocoa_fe/5_3_eco.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/eco/mocoa_fe/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring_if.u_reset_seen_sync.*", "FILLER_*"]
+reason = "the returned view's two flops are new sinks on in_reset's clk leaf, and the fill under the new cells is taken out"
 
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 100
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 # MODES
@@ -76,8 +82,9 @@ reason = "both resets are asynchronous at the ports and pass through their reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_if.u_ring_port.request*", "u_ring_if.u_cfg_master.ack*", "u_ring_if.u_cfg_master.in_reset*"]
-reason = "four-phase request and acknowledge, and the clk side's in-reset flag, each through two flops"
+from = ["u_ring_if.u_ring_port.request*", "u_ring_if.u_cfg_master.ack*", "u_ring_if.u_cfg_master.in_reset*",
+        "u_ring_if.u_in_reset_sync.stage2*"]
+reason = "four-phase request and acknowledge, the clk side's in-reset flag and the ring side's view of it returned to clk, each through two flops"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,12 +1,11 @@
-include = ["signoff/mocoa_fe_fast.limits.toml", "signoff/mocoa_fe.verification.toml",
-           "signoff/mocoa_fe.power.toml"]
+include = ["signoff/mocoa_fe_fast.limits.toml", "signoff/mocoa_fe.power.toml"]
 design = "designs/mocoa_fe_fast.json"
 
 # The grade's tile build folder, whose views and GDS the top was made with, and the top's own build
 # folder (-D tile=... or -D top=... for a kept copy).
 [vars]
 tile = "build/fast/mocoa_tile"
-top = "build/fast/mocoa_fe"
+top = "build/fix/fast/mocoa_fe"
 
 [files]
 synth = "${top}/synth/netlist.v"
@@ -15,11 +14,30 @@ gds = "${top}/6_final.gds"
 
 # 1.5 GHZ GRADE
 # The grade is the base revision's RTL closed at 666.7 ps, a drop-in for release 1.0's engine:
-# its outline, ports, pin shapes and pin order are those of 1.0's final layout.
+# its outline, ports, pin shapes and pin order are those of 1.0's final layout, which release
+# 1.1's top keeps (its sign-off, run 309).
+# RING HANDSHAKE FIX
+# Release 1.2 is release 1.1's grade top with the fix of the ring handshake applied by script on its
+# routed database: new cells only, in free sites beside the ring interface, with the fill under
+# them taken out. No released cell moves or changes size, and only the nets that the fix cuts or
+# adds are routed again.
 [frozen]
-start = "build/mocoa_fe/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the grade replaces release 1.0's engine in the same node floorplan"
+start = "build/fast/mocoa_fe/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_ring_if.u_reset_seen_sync.*", "FILLER_*"]
+reason = "the returned view's two flops are new sinks on in_reset's clk leaf, and the fill under the new cells is taken out"
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # MODES
 [[mode]]
@@ -69,8 +87,9 @@ reason = "both resets are asynchronous at the ports and pass through their reset
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_if.u_ring_port.request*", "u_ring_if.u_cfg_master.ack*", "u_ring_if.u_cfg_master.in_reset*"]
-reason = "four-phase request and acknowledge, and the clk side's in-reset flag, each through two flops"
+from = ["u_ring_if.u_ring_port.request*", "u_ring_if.u_cfg_master.ack*", "u_ring_if.u_cfg_master.in_reset*",
+        "u_ring_if.u_in_reset_sync.stage2*"]
+reason = "four-phase request and acknowledge, the clk side's in-reset flag and the ring side's view of it returned to clk, each through two flops"
 
 [[crossing]]
 scheme = "qualified"
