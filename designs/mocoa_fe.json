@@ -58,6 +58,7 @@
   "bench": {
     "top": "mocoa_fe_tb",
     "files": [
+      "tb/rtl_watch.sv",
       "tb/mocoa_fe_tb.sv"
     ],
     "inc": [],
@@ -72,11 +73,11 @@
       "+test=credits +seed=3",
       "+test=ring +seed=4",
       "+test=reset_clk +seed=5",
-      "+test=reset_ring +seed=6",
+      "+test=reset_short +seed=6 +then=reset_ring +then_seed=6",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=near_after_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=backpressure +case=engine_random +seed=9",
-      "+test=ring_header +seed=10",
+      "+test=reset_short +seed=21 +then=backpressure +case=engine_random +then_seed=9",
+      "+test=reset_short +seed=26 +then=ring_header +then_seed=10",
       "+test=reset_short +seed=11",
       "+test=test_mode +seed=12"
     ]

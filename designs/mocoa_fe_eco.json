@@ -58,6 +58,7 @@
   "bench": {
     "top": "mocoa_fe_tb",
     "files": [
+      "build/eco/src/tb/rtl_watch.sv",
       "build/eco/src/tb/mocoa_fe_tb.sv"
     ],
     "inc": [],
@@ -72,11 +73,11 @@
       "+test=credits +seed=3 +revision=1 +cases=build/eco/src/tests/cases/revision1",
       "+test=ring +seed=4 +first=thresholds +revision=1 +cases=build/eco/src/tests/cases/revision1",
       "+test=reset_clk +seed=5 +revision=1 +cases=build/eco/src/tests/cases/revision1",
-      "+test=reset_ring +seed=6 +revision=1 +cases=build/eco/src/tests/cases/revision1",
+      "+test=reset_short +seed=6 +then=reset_ring +then_seed=6 +revision=1 +cases=build/eco/src/tests/cases/revision1",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +revision=1 +cases=build/eco/src/tests/cases/revision1",
       "+test=near_after_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8 +first=thresholds +revision=1 +cases=build/eco/src/tests/cases/revision1",
-      "+test=backpressure +case=engine_random +seed=9 +revision=1 +cases=build/eco/src/tests/cases/revision1",
-      "+test=ring_header +seed=10 +revision=1 +cases=build/eco/src/tests/cases/revision1",
+      "+test=reset_short +seed=21 +then=backpressure +case=engine_random +then_seed=9 +revision=1 +cases=build/eco/src/tests/cases/revision1",
+      "+test=reset_short +seed=26 +then=ring_header +then_seed=10 +revision=1 +cases=build/eco/src/tests/cases/revision1",
       "+test=reset_short +seed=11 +revision=1 +cases=build/eco/src/tests/cases/revision1",
       "+test=test_mode +seed=12 +revision=1 +cases=build/eco/src/tests/cases/revision1"
     ]

@@ -32,6 +32,7 @@
   "bench": {
     "top": "mocoa_tile_tb",
     "files": [
+      "build/eco/src/tb/rtl_watch.sv",
       "build/eco/src/tb/mocoa_tile_tb.sv"
     ],
     "inc": [],

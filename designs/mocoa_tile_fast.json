@@ -32,6 +32,7 @@
   "bench": {
     "top": "mocoa_tile_tb",
     "files": [
+      "tb/rtl_watch.sv",
       "tb/mocoa_tile_tb.sv"
     ],
     "inc": [],

@@ -17,12 +17,13 @@ MODEL
 # there; LATENCY_PLUSARGS then names the revision that the bench checks.
 root=${1:-.}
 files=$(python3 -c 'import json; print(" ".join(json.load(open("designs/mocoa_fe.json"))["files"]))' | sed "s|rtl/|$root/rtl/|g")
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("designs/mocoa_fe.json"))["bench"]["files"]))' | sed "s|tb/|$root/tb/|g")
 
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 4 \
   --Mdir "$out/obj" --top-module latency_fe -o latency \
   "$out/icg_cell.v" models/kit_cells.v models/fakeram_256x128.v models/fakeram_256x64.v $files \
-  $root/tb/mocoa_fe_tb.sv scripts/sim/latency_fe.sv > "$out/build.log" 2>&1 \
+  $bench scripts/sim/latency_fe.sv > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "latency: FAIL (build)"; exit 1; }
 
 "$out/obj/latency" +verilator+seed+1 +test=workload +case=engine_latency ${LATENCY_PLUSARGS:-} > "$out/run.log" 2>&1
