@@ -91,3 +91,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched in the layout; functional use holds scan_en and test_mode at 0"
+
+# FAULTS
+# The pipelines' clock check is bound into pair_pipe, which sign-off's bench may not do, so the
+# project's own RTL runs of the bench carry it. No port shows this mutant of pair_pipe.v:94.
+[[fault]]
+name = "pair_pipe_clock_enable"
+patch = "tests/cases/faults/pair_pipe_clock_enable.patch"
+command = "make bench-rtl-tile SWEEP_DESIGN=_fast"
+says = "the pipeline clock ticked while the pipeline held no pair"

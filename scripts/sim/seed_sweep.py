@@ -105,7 +105,7 @@ def build(level, rtl, suffix, command, out, cpus):
 def verdict(returncode, output):
     """pass, or the reason for a failure, and the first error line."""
     lines = output.splitlines()
-    errors = [line for line in lines if " ERROR " in f" {line}" or line.startswith("%Error") or "BENCH FAIL" in line]
+    errors = [line for line in lines if " ERROR " in f" {line}" or "%Error" in line or "BENCH FAIL" in line]
     verdicts = [line for line in lines if line.startswith("BENCH ")]
     first = errors[0].strip() if errors else ""
     if returncode != 0:
