@@ -29,3 +29,5 @@ SWEEP_BUILD_CMD = tools/sim/sweep_build.sh
 EQUIV_REF_CMD = gatesyn ref
 EQUIV_JOB_CMD = tools/eqcheck/job.sh
 EQUIV_CMD = eqcheck --config
+# The checker's exit status for a difference that it has shown, which a must-fail proof expects.
+EQUIV_DIFFERENCE_EXIT = 1

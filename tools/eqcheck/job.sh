@@ -27,10 +27,17 @@ golden_x: free
 coarse_cells: true
 clock: [$(join "${clock_list[@]}")]
 constants: {$(join "${constants[@]}")}
-hints: ['in/stages']
 threads: 8
 budget_wall_s: 2400
 JOB
+
+# The synthesis stages name the points of a netlist that the same run made. A netlist changed by
+# an ECO after another synthesis is proved without them (EQUIV_HINTS empty), since hints that do
+# not fit it hold the search back.
+hints=${EQUIV_HINTS-in/stages}
+if [ -n "$hints" ]; then
+    echo "hints: ['$hints']"
+fi
 
 # With several clocks the guard against pulses on crossings cannot be kept, so it goes: the
 # crossings are then left to sign-off's crossings check.
