@@ -6,6 +6,7 @@ SHELL := /bin/bash
         ci-route-tile ci-route-top ci-equiv-tile ci-equiv-top early-tile early-top
 
 include tools/tools.mk
+include scripts/sim/sweep.mk
 
 BUILD := build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -576,26 +577,49 @@ scan-sim$($(1).suffix): $($(1).tile)/6_final.odb $($(1).top)/6_final.odb $($(1).
 endef
 
 # EQUIVALENCE OF THE TOP
-# equiv_top BUILD STAGE: as the tile's, with the tiles as boxes.
+# equiv_top BUILD STAGE: as the tile's, with the tiles as boxes. A top changed by the ring fix is
+# proved without synthesis hints, since its netlist comes from release 1.0's synthesis and not
+# from the synthesis of the fixed RTL.
 define equiv_top
 $(call equiv_done,$($(1).top),$(2)): $($(1).top)/$(2).odb $($(1).top)/synth/netlist.v $($(1).top_rtl) $(RAM_LIBS) \
     scripts/drop_ports.py
 	@rm -rf $$(@D) && mkdir -p $$(@D)/in
 	@echo "equivalence of $($(1).top)/$(2)_logic.v with the RTL: $$(@D)/equivalence.log"
 	@$(PYTHON) scripts/drop_ports.py $($(1).top)/$(2)_logic.v scan_out > $$(@D)/in/netlist.v
-	@cp -r $($(1).top)/synth/stages $$(@D)/in/stages
+	$(if $($(1).fix_start),,@cp -r $($(1).top)/synth/stages $$(@D)/in/stages)
 	@cp $(RAM_LIBS) $$(@D)/in/
 	@$(EQUIV_REF_CMD) --top mocoa_fe --blackbox mocoa_tile \
 	  $(addprefix --lib ,$(SLOW_LIBS)) $$(addprefix --lib $$(@D)/in/,$(notdir $(RAM_LIBS))) \
 	  --remove-port scan_out -o $$(@D)/in/reference.v $($(1).top_rtl) > $$(@D)/reference.log 2>&1 \
 	  || (tail -20 $$(@D)/reference.log; exit 1)
-	@$(EQUIV_JOB_CMD) mocoa_fe "clk ring_clk" "scan_en test_mode" $(SLOW_LIBS) $(addprefix in/,$(notdir $(RAM_LIBS))) \
-	  > $$(@D)/in/job.yaml
+	@$(if $($(1).fix_start),EQUIV_HINTS=) $(EQUIV_JOB_CMD) mocoa_fe "clk ring_clk" "scan_en test_mode" $(SLOW_LIBS) \
+	  $(addprefix in/,$(notdir $(RAM_LIBS))) > $$(@D)/in/job.yaml
 	@cd $$$$(realpath $$(@D)) && taskset -c $$(TOP_CPUS) $(EQUIV_CMD) in/job.yaml > equivalence.log 2>&1 \
 	  || (tail -30 equivalence.log; exit 1)
 	@tail -3 $$(@D)/equivalence.log
 	@touch $$@
 endef
+
+# The proof sees the fix: release 1.0's final top against the fixed RTL must show a difference.
+.PHONY: equiv-release-top
+equiv-release-top: $(FIX)/equivalence/release_1_0/differs
+
+$(FIX)/equivalence/release_1_0/differs: $(TOP)/6_final.odb $(TOP_RTL) $(RAM_LIBS) scripts/drop_ports.py
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	@echo "equivalence of release 1.0's $(TOP)/6_final_logic.v with the fixed RTL: $(@D)/equivalence.log"
+	@$(PYTHON) scripts/drop_ports.py $(TOP)/6_final_logic.v scan_out > $(@D)/in/netlist.v
+	@cp $(RAM_LIBS) $(@D)/in/
+	@$(EQUIV_REF_CMD) --top mocoa_fe --blackbox mocoa_tile \
+	  $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --lib $(@D)/in/,$(notdir $(RAM_LIBS))) \
+	  --remove-port scan_out -o $(@D)/in/reference.v $(TOP_RTL) > $(@D)/reference.log 2>&1 \
+	  || (tail -20 $(@D)/reference.log; exit 1)
+	@EQUIV_HINTS= $(EQUIV_JOB_CMD) mocoa_fe "clk ring_clk" "scan_en test_mode" $(SLOW_LIBS) \
+	  $(addprefix in/,$(notdir $(RAM_LIBS))) > $(@D)/in/job.yaml
+	@status=0; cd $$(realpath $(@D)) && taskset -c $(TOP_CPUS) $(EQUIV_CMD) in/job.yaml > equivalence.log 2>&1 \
+	  || status=$$?; tail -3 equivalence.log; if [ $$status -ne $(EQUIV_DIFFERENCE_EXIT) ]; then \
+	  echo "release 1.0 against the fixed RTL: exit $$status, not the checker's exit for a difference"; exit 1; fi
+	@echo "release 1.0 differs from the fixed RTL, as it must"
+	@touch $@
 
 # OWN CHECKS OF THE TOP
 # They stand in where sign-off's crossing search and drop solver can't serve the top (see
@@ -705,16 +729,18 @@ $(eval $(call breakdown,fixfast))
 pictures:
 	@$(call draw_pictures,$(BUILD)/$(DESIGN),$(STAGE),$(if $(filter mocoa_fe,$(DESIGN)),$(CURDIR)/$(base.tile)/views/mocoa_tile.lef))
 
-# SIGN-OFF OF RELEASE 1.0
-# The tile's run is followed by the paths that the late change lengthens: each group of them must
-# keep 60 ps of setup slack at SS on the final layout.
+# SIGN-OFF OF RELEASE 1.2
+# Release 1.0's tiles and release 1.0's tops with the ring handshake fix. The tile's run is followed
+# by the paths that the late change lengthens: each group of them must keep 60 ps of setup slack at
+# SS on the final layout. The proofs of the fixed tops against the fixed RTL, the proof that release
+# 1.0's top differs from it, and the seed sweep of both benches come after the own checks.
 reserve-tile: $(TILE)/6_final.odb
 	@grep 'worst setup slack' $(TILE)/reports/6_final_reserve.txt
 	@awk '/worst setup slack/ { if ($$(NF-3) + 0 < 60.0) short = 1 } END { exit short }' $(TILE)/reports/6_final_reserve.txt
 
 signoff: signoff-tile reserve-tile signoff-top views-tile views-top
 	@$(MAKE) --no-print-directory flat-timing-top clock-slew-top reset-reach-top drop-top \
-	  check-tile check-top fourstate latency scan-sim
+	  check-tile check-top fourstate latency scan-sim equiv-top equiv-release-top seed-sweep
 	@$(MAKE) --no-print-directory signoff-eco
 
 # LATE CHANGE
@@ -766,19 +792,20 @@ $(ECO_TOP)/5_3_eco.odb: $(TOP)/5_3_eco.odb flow/export_def.tcl
 
 # The revision's sign-off, hand-off views, the proof of the patched tile against the changed RTL,
 # and every own check of the base on the revision's layouts and sign-off results.
-signoff-eco: signoff-tile-eco signoff-top-eco views-tile-eco views-top-eco equiv-tile-eco
+signoff-eco: signoff-tile-eco signoff-top-eco views-tile-eco views-top-eco equiv-tile-eco equiv-top-eco
 	@$(MAKE) --no-print-directory flat-timing-top-eco clock-slew-top-eco reset-reach-top-eco drop-top-eco scan-sim-eco
 	@$(MAKE) --no-print-directory fourstate latency FOURSTATE_RTL=$(ECO_SRC) FOURSTATE_SUFFIX=_eco LATENCY_RTL=$(ECO_SRC) \
 	  FOURSTATE_PLUSARGS="+revision=1 +cases=$(ECO_SRC)/tests/cases/revision1" LATENCY_SUFFIX=_eco \
 	  LATENCY_PLUSARGS="+revision=1 +cases=$(ECO_SRC)/tests/cases/revision1"
 
 # SIGN-OFF OF THE 1.5 GHZ GRADE
-# Both levels of the grade to GDS, their whole sign-off runs, hand-off views and proofs of the
-# final netlists, and every own check on the grade. The RTL is the base revision's, so the
-# four-state simulation and the latency check are the base's.
+# Release 1.1's grade tile and its top with the ring handshake fix: their whole sign-off runs,
+# hand-off views and proofs of the final netlists, and every own check on the grade. The RTL is
+# the base revision's, so the four-state simulation, the latency check and the seed sweep (at
+# both clock periods) are the base's.
 signoff-fast: signoff-tile-fast signoff-top-fast views-tile-fast views-top-fast equiv-tile-fast equiv-top-fast
 	@$(MAKE) --no-print-directory flat-timing-top-fast clock-slew-top-fast reset-reach-top-fast drop-top-fast \
-	  check-tile-fast check-top-fast slvt-share-fast breakdown-fast scan-sim-fast fourstate latency
+	  check-tile-fast check-top-fast slvt-share-fast breakdown-fast scan-sim-fast fourstate latency seed-sweep
 
 # VERIFICATION SCRIPTS
 # Checks that sign-off does not make: the four-state simulation from X (FOURSTATE_RTL may name a
