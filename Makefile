@@ -819,11 +819,12 @@ latency:
 
 # CI
 # Two chains run side by side, each in its own order and each on past a failed part (make -k):
-# the model tests and benches, and the layouts of release 1.0 followed by the grade's tile to
-# placement. Each writes its own log, and CI fails if any part of either failed.
-CI_CHECKS := tool-check model-test ci-bench-tile ci-bench-top ci-late-change ci-configs-fast
+# the model tests, benches and a short seed sweep, and the layouts of release 1.0, the ring fix's
+# ECO on its finished top with both proofs, and the grade's tile to placement. Each writes its own
+# log, and CI fails if any part of either failed.
+CI_CHECKS := tool-check model-test ci-bench-tile ci-bench-top ci-late-change ci-configs-fast seed-sweep-short
 CI_FLOWS := place-tile place-top early-tile early-top check-tile check-top route-tile ci-route-tile ci-equiv-tile \
-            route-top ci-route-top ci-equiv-top place-tile-fast early-tile-fast
+            route-top ci-route-top ci-equiv-top fix-top equiv-top equiv-release-top place-tile-fast early-tile-fast
 ci:
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory -j1 -k $(CI_CHECKS) > $(BUILD)/ci/checks.log 2>&1 & checks=$$!; \
