@@ -22,16 +22,21 @@ Hand-off views
 
 Each level and revision has a build folder of its own. Paths are relative to the checkout.
 
-===== =========== ========================= ========================
-level revision    folder                    make target
-===== =========== ========================= ========================
-tile  base        ``build/mocoa_tile``      ``make views-tile``
-top   base        ``build/mocoa_fe``        ``make views-top``
-tile  late change ``build/eco/mocoa_tile``  ``make views-tile-eco``
-top   late change ``build/eco/mocoa_fe``    ``make views-top-eco``
-tile  1.5 GHz     ``build/fast/mocoa_tile`` ``make views-tile-fast``
-top   1.5 GHz     ``build/fast/mocoa_fe``   ``make views-top-fast``
-===== =========== ========================= ========================
+===== =========== ============================= ========================
+level revision    folder                        make target
+===== =========== ============================= ========================
+tile  base        ``build/mocoa_tile``          ``make views-tile``
+top   base        ``build/fix/mocoa_fe``        ``make views-top``
+tile  late change ``build/eco/mocoa_tile``      ``make views-tile-eco``
+top   late change ``build/fix/eco/mocoa_fe``    ``make views-top-eco``
+tile  1.5 GHz     ``build/fast/mocoa_tile``     ``make views-tile-fast``
+top   1.5 GHz     ``build/fix/fast/mocoa_fe``   ``make views-top-fast``
+===== =========== ============================= ========================
+
+The tops of release 1.2 are the released tops (``build/mocoa_fe``, ``build/eco/mocoa_fe`` and
+``build/fast/mocoa_fe``, the layouts of releases 1.0 and 1.1) with the fix of the ring handshake,
+which ``flow/ring_fix.tcl`` applies to their routed databases. Their views differ from the released
+ones only inside the ring interface. The tiles are those of releases 1.0 and 1.1.
 
 The 1.5 GHz grade is the base revision built for a 666.7 ps clk period (release 1.1). Its views
 have the same outlines, pins, pin order and port budgets as the base revision's, so it replaces
@@ -269,8 +274,10 @@ the top's chain file then gives, for chains 0 to 31, the number of the top's flo
 
 These are the chain lengths in flops of release 1.0 (run 301), of the grade as released (run 309)
 and of the grade built with the segments behind the tile chains (run 308, traced on the scan
-stage's layout).
-The top's chain file counts each tile chain with the length from the tile's own file.
+stage's layout). The top's chain file counts each tile chain with the length from the tile's own
+file. Release 1.2 adds the two flops of the returned in-reset view (``u_reset_seen_sync``) to
+chain 32 right after ``in_reset``, so that chain holds 2,480 flops in all three tops and keeps its
+polarity. The other chains are unchanged.
 
 ======== ============== ======== ============== ============================== ============= =============
 chains   flops of       clock    base revision  late change                    1.5 GHz grade with segments
@@ -291,6 +298,17 @@ and in the grade as released, and 1,860 flops with the segments.
 
 The reset synchronizer flops have asynchronous resets and no scan twin, so they stay off the chains.
 No chain ends on the first stage of a clock-crossing synchronizer.
+
+Spare cells
+-----------
+
+The block carries no spare cells, so any change after masks needs new base layers. The fix of the
+ring handshake in release 1.2 was made on the routed databases with new cells in the free sites
+beside ``in_reset``. A metal-only change of the same fault would have needed, within about 5 um of
+``in_reset`` and on its clk leaf, two scan flops (SDFHx1) for the synchronizer of the returned
+view, five inverters, an OAI21 and a NAND3, all tied off and placed before tape-out. A spare group
+of two flops and eight small gates at each end of the west strip would cover changes of this size
+in the ring interface and the reset logic beside it.
 
 Each reset synchronizer bypass is built from two PDK cells, an inverter and an AND-OR gate, so that
 synthesis cannot merge it into other logic. With test_mode at 1 each synchronized reset follows its
