@@ -176,6 +176,40 @@ needs up to 3 ring_clk cycles (30 ns) to see the clk side's in-reset flag throug
 and the clk side needs the ring side's request low before it accepts again, so 80 ns leaves the
 handshake more than twice the time it needs to settle on both sides.
 
+Ring handshake across resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 and 1.1 let the clk side leave ARM as soon as it saw the request line low. After a
+pulse of rst_n shorter than the ring side's view of in_reset, the ring side could raise a request
+that the clk side accepted and performed, and then abort that same access with status 1 when the
+flag reached it. From release 1.2 the clk side keeps in_reset high until the ring side's view of it
+(u_in_reset_sync) has come back through a two-flop synchronizer on clk (reset_seen), and cfg_master
+sees the request line only while in_reset and reset_seen are both low. We rest the fix on these
+steps, none of which depends on the ratio of the two clocks:
+
+- in_reset falls only after reset_seen has been high, so the ring side has sampled the flag high at
+  some ring_clk edge. At that edge an access in S_DATA is marked failed and one in S_ISSUE drops
+  its request, and both end with status 1 and data 0. An access still in S_IDLE at that edge, or
+  started later, is a new access.
+- A request is raised only at an edge where the ring side sees the flag low. The request gate opens
+  only once reset_seen has fallen, that is after the ring side has seen the flag low again, which
+  follows in_reset's fall on clk. A request that the ring side dropped when it saw the flag has
+  reached the clk side by then, since it was dropped no later than the edge whose value reset_seen
+  returns, and both travel through two flops on clk.
+- So a request that passes the gate was raised after the ring side saw the reset end and is never
+  aborted by it: it completes with status 0 and the true data. An access answered with status 1
+  was never accepted after the pulse, and a write in it that was performed before the pulse is
+  cleared by the reset.
+
+The flag cannot pass unseen, whatever the pulse length, so the behaviour is that of a full reset
+for every pulse of 10 ns or more (Mocoa-FE interface, Resets). The request gate opens at most
+four ring_clk cycles after rst_n rises. Two pulses closer together than the handshake's round trip
+(about three ring_clk cycles) can leave the first pulse's returned view high when the second
+pulse ends, so that the flag falls at once and the gate opens one ring_clk cycle early; the ring
+side then still sees the second pulse's flag for at least one edge, which ends any access in
+flight, and a request needs two edges with the flag low to be raised, so no access is aborted
+after the gate opens. The bench runs two close pulses (Reference model and test cases).
+
 Floorplan
 ---------
 
