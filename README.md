@@ -28,6 +28,13 @@ The late change is delivered at 1.35 GHz only. Release 1.0's figures are unchang
 release 1.1's scripts, its layouts equal run 301's byte for byte and its records repeat (run
 307). Commits after 680f946 change only documents and run records.
 
+**Release 1.2** fixes the fault of the ring handshake that releases 1.0 and 1.1 carry (below):
+the RTL in `rtl/` is fixed, and the released tops of both releases are changed by a scripted
+functional ECO (`flow/ring_fix.tcl`, run 310: nine cells added beside the ring interface, none
+moved or resized, 15 nets routed again), proved equivalent to the fixed RTL. Its release runs
+(`make signoff`, `make signoff-fast`) are recorded in `runs/` once they have run; until then the
+figures below are those of runs 301, 309 and 310.
+
 The late change (a second inner-shell threshold for unlike pairs) is a scripted ECO on the
 signed-off routed tile: 112 cells added, none moved. Run records are in `runs/`, and the closure
 notes are `doc/closure_base.rst`, `doc/closure_late_change.rst` and, for the grade,
@@ -98,13 +105,14 @@ Open:
   it leaves the east strip, gate the force merge's output stage from a registered enable with a
   two-entry output buffer, and give the east edge its own port reset synchronizer. Our flat timing
   check of the grade fails on the same paths.
-- A fault of the RTL, found by the grade's bench (run 306) and present in release 1.0's RTL too:
-  a ring access across an rst_n pulse of 10 to 14 ns can be performed after the pulse and answered
-  with status 1, against the interface note (Shorter rst_n pulses). The bench's reset_short run
-  fails on 56 of 200 seeds at 740.7 ps and 51 of 200 at 666.7 ps; release 1.0's sign-off drew a
-  seed that passes. A 64-cycle hold-off on accepting requests after reset in cfg_master makes every
-  seed pass at both periods; the RTL is not changed in this job. The failing run and the coverage,
-  mutant and netlist simulation items that it stops are in `signoff/pending` for the grade's top.
+- A fault of the RTL in releases 1.0 and 1.1, found by the grade's bench (run 306): a ring access
+  across an rst_n pulse of 10 to 14 ns can be performed after the pulse and answered with status
+  1, against the interface note (Shorter rst_n pulses). The bench's reset_short run fails on 56 of
+  200 seeds at 740.7 ps and 51 of 200 at 666.7 ps; release 1.0's sign-off drew a seed that passes.
+  Release 1.2 fixes it: the clk side holds its in-reset flag until the ring side's view of it
+  has come back through a synchronizer, and takes requests only after both have fallen (Mocoa-FE
+  plan, Ring handshake across resets). Release 1.0's two changed modules stay in
+  `rtl/release_1_0/`, from which releases 1.0 and 1.1 are rebuilt as the ECO's start.
 - The spread scan chains of the grade (one chain of 1,821 to 1,860 flops per port) are built and
   shift, but are left out of release 1.1: ahead of the tile chains they rewire the tiles' scan
   inputs, which sign-off's equivalence check compares (run 306), and behind them the top's port
