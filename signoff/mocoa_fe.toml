@@ -21,8 +21,8 @@ gds = "${top}/6_final.gds"
 [frozen]
 start = "build/mocoa_fe/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring_if.u_reset_seen_sync.*", "FILLER_*"]
-reason = "the returned view's two flops are new sinks on in_reset's clk leaf, and the fill under the new cells is taken out"
+except = ["u_ring_if.u_reset_seen_sync.*"]
+reason = "the returned view's two flops are new sinks on in_reset's clk leaf"
 
 [[goal]]
 figure = "cells_added"
