@@ -407,24 +407,27 @@ one of them on the RTL and on the netlists. Runs that name no case play the case
      - every register, bad addresses, a request inside an access, STATUS clears
    * - reset_clk, seed 5
      - rst_n alone in mid-traffic and across a ring read, then engine_near_after_reset
-   * - reset_ring, seed 6
-     - ring_rst_n alone across a write, junk on the ring while it is low, the third-edge rule
+   * - reset_short, seed 6, then reset_ring, seed 6
+     - reset_short with a seed that fails on release 1.0's ring handshake; then ring_rst_n alone
+       across a write, junk on the ring while it is low, the third-edge rule
    * - reset_min, seed 7
-     - resets of minimum length in every cycle of a ring access, alone and together
+     - resets of minimum length in every ring_clk cycle of a ring access, alone and together, then
+       the walk of the reset crossings (below), from a random start
    * - near_after_reset, seed 8
      - engine_near_after_reset from a random start, with random force_ready
-   * - backpressure, engine_random, seed 9
-     - engine_random with force_ready low for long stretches
-   * - ring_header, seed 10
-     - 25 request headers without their data word, each followed after one to three access times
-       by a whole request, which must be answered as a new one; no lone header may be answered
-       or change a register
+   * - reset_short, seed 21, then backpressure, engine_random, seed 9
+     - reset_short with a seed that fails on release 1.0 at both clock grades; then engine_random
+       with force_ready low for long stretches
+   * - reset_short, seed 26, then ring_header, seed 10
+     - reset_short with a seed that fails on release 1.0 at both clock grades; then 25 request
+       headers without their data word, each followed after one to three access times by a whole
+       request, which must be answered as a new one; no lone header may be answered or change a
+       register
    * - reset_short, seed 11
      - 16 rst_n pulses shorter than the minimum across ring writes (eight of 10 to 14 ns, four of
-       20 ns, four longer), half of them starting just after the request reaches the clk side;
-       each write must be gone after the pulse and 512 credits must come back, and a pulse under
-       20 ns may leave the access without a response, which ring_rst_n then ends; then
-       engine_mid_pass with random force_ready
+       20 ns, four longer), half of them starting two and a half ring_clk cycles after the header
+       is driven; each write must be answered, must be gone after the pulse, and 512 credits must
+       come back; then engine_mid_pass with random force_ready
    * - test_mode, seed 12
      - test_mode at 1: rst_n alone and in mid-traffic (engine_short), the cleared registers,
        engine_near_after_reset, a request from the first ring_clk edge after ring_rst_n, and one
@@ -436,7 +439,168 @@ fewer in test mode. The ring run and the tile's cfg run write nonzero values (wi
 to the spare address 0x4 of every tile, which must read 0 with status 0, and check that INFO gives
 revision 0 and PAIR_PIPES.
 
-All runs together take about 2 s (tile) and 10 s (engine) of simulation in Verilator.
+A design description holds at most twelve runs, so three runs play a second test after their own
+(``+then``, with that test's seed in ``+then_seed``) from a fresh bench state. ring_header,
+reset_ring and backpressure with engine_random kept their seeds that way when the three seeds of
+reset_short joined. The second test starts with its own resets, and the first test's part of the
+run is exactly the run that the seed gives alone.
+
+All runs together take about 3 s of simulation in Verilator at the tile and 19 s at the engine, where
+the design descriptions allow 40 s. Sign-off's bench check measured 18.6 s at 740.7 ps and 15.3 s at
+666.7 ps on a loaded machine, against about 10 s before the walk.
+
+Reset crossings of the register ring
+------------------------------------
+
+A ring access crosses between ring_clk and clk through three handshakes: the request and its
+acknowledge, the clk side's in-reset flag with the ring side's view of it returned to the clk side,
+and, for a tile register or the top's INFO, cfg_valid and cfg_ack between the top and the tile.
+We worked through every reset that the interface note allows against every phase of an access. The
+table gives the outcome that the note sets (Resets: Ring access across rst_n, Shorter rst_n
+pulses) and the run that checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 13 37 20
+
+   * - case
+     - can happen
+     - outcome
+     - run
+   * - rst_n alone (10 ns, 14 ns, 15 to 79 ns, 80 ns) falls after the header or the data word is
+       taken, before the request is raised
+     - yes
+     - status 1, data 0, not done; the clk side takes the request line only after its flag has
+       gone round, and the ring side has ended the access by then
+     - reset_min (full, short, long), reset_short
+   * - rst_n falls with the request raised and not yet seen by the clk side
+     - yes
+     - status 1, data 0, not done
+     - the same
+   * - rst_n falls while the clk side decodes the access, or while a tile's register access is in
+       progress (cfg_valid sent, cfg_ack not yet back)
+     - yes
+     - status 1, data 0; a write done in the top or in the tile is cleared by the reset (the
+       tile's reset follows the top's by two clk cycles and lasts as long), and a late cfg_ack is
+       not taken for a new access
+     - the same
+   * - rst_n falls with the acknowledge raised, seen by the ring side, or with the request already
+       dropped
+     - yes
+     - status 0 with the true data if the ring side saw the acknowledge before the flag, else
+       status 1 and data 0; a write was done before the reset and is cleared by it
+     - the same
+   * - rst_n falls while the response words are on ring_out
+     - yes
+     - the response goes out as decided; the register reads its reset value afterwards
+     - the same
+   * - an access whose header is driven 1 to 7 ring_clk cycles after rst_n (10 ns or 80 ns) rises
+     - yes
+     - within five cycles, status 0 (done after the reset) or status 1 (not done); from the sixth
+       cycle on, status 0
+     - reset_min (after), reset_clk, test_mode
+   * - two rst_n pulses of 10 to 14 ns, the second starting while the first one's flag is held,
+       seen, returned or clear
+     - yes, the note sets no least time between pulses
+     - as for one pulse: answered once, and a write is not done after the pulses
+     - reset_min (double)
+   * - an rst_n pulse shorter than 10 ns
+     - outside the note
+     - none
+     - none
+   * - ring_rst_n alone (80 ns) at any phase, header to response data word
+     - yes
+     - abandoned with no response, or answered if the whole response was out before; status 1
+       never; a write may or may not be done; the clk side carries on
+     - reset_min (ring), reset_ring
+   * - ring_rst_n while the clk side still holds its acknowledge
+     - yes
+     - the clk side sees the request low and drops the acknowledge; the ring side raises the next
+       request only after that
+     - reset_min (ring)
+   * - a ring_rst_n pulse shorter than 80 ns
+     - outside the note
+     - none
+     - none
+   * - both resets together (80 ns) at any phase
+     - yes
+     - abandoned, or answered before; the register reads its reset value
+     - reset_min (both)
+   * - a reset of a tile alone, against cfg_valid or cfg_ack
+     - no: the tile is reset only with the top
+     - none
+     - none
+   * - the tile phase of an access to a top register (SCRATCH, STATUS)
+     - no: the top decodes these itself; only INFO goes to tile 0
+     - none
+     - none
+
+The outcome after rst_n follows from the note: the clk side answers nothing while it is in reset
+and takes no request raised before it, so an access crossed by rst_n that ends with status 0 was
+done before rst_n fell, and rst_n then cleared the register.
+
+The walk sends one access at a time, writes a fresh value to its register first, and places a reset
+edge a whole number of clk cycles after the header is driven: one cycle further for each access
+(three for the long pulses and for both resets), until the access ends before the edge. Each access
+is a write or a read of the top's SCRATCH, of a tile's SCRATCH (every tile in turn) or of INFO. The
+ports show only the request and response words, so the walk reaches the phases inside by stepping
+through every clk cycle; each of them lasts at least one clk cycle. At 740.7 ps the full, short and
+ring cases take 109 accesses each, the long and both cases 37, the double case 72 (the first pulse
+with the header just taken and again mid-access, the second at every other cycle of the first one's
+flag round trip) and the after case 14. For every access the bench checks:
+
+* the response: status 0 with the register's data (0 for a write) or status 1 with data 0, never
+  2 or 3; a response must come unless ring_rst_n was in the crossing, and status 1 is wrong when
+  ring_rst_n alone was;
+* the register, read once the clk side has been out of reset for more than five ring_clk cycles:
+  its reset value after rst_n, whatever the status; the old or the written value after ring_rst_n
+  alone; a write done twice or late would leave a value that the read does not expect;
+* one response per request (the ring monitor fails on a response with no request waiting), the
+  first credit's delay after every rst_n and all 512 credits at the end of each case.
+
+The sign-off runs do not see inside the design. Our own RTL runs (``make bench-rtl-top`` and the
+seed sweep) bind a probe into ring_if (``tb/ring_probe.sv``) that shows the request, the
+acknowledge, both sides of the flag and the tile accesses. The bench then records the phase of each
+reset edge and of each second pulse, and fails if the full, short or ring case has met no edge in
+one of the ten phases from the header taken to the response data word, or the double case no second
+pulse in one of the four flag states. At 740.7 ps a reset_min run gives, for the full case:
+
+.. code-block:: text
+
+   reset case full: 109 points, header driven 15, header taken 14, data word taken 13, request raised 1,
+   request seen 4, tile access 2, acknowledge raised 20, acknowledge seen 13, request dropped 2,
+   response header 12, response data 13
+   second pulses, flag held 11, flag seen 2, flag returned 25, flag clear 34, flag not shown 0
+
+``+test=reset_cases`` plays the walk alone, and ``+case=NAME`` (full, short, long, ring, both,
+double, after) one case of it.
+
+Release 1.0's cfg_master and ring_if (``rtl/release_1_0``) fail the walk in the short case, with the
+header just taken and a pulse that ends before the request is raised:
+
+.. code-block:: text
+
+   ERROR 2006 reads 67f5f6f2 after a write across rst_n (status 1), expected its reset value 0
+   (short case, 10.00 ns, 9 clk cycles after the header, header taken)
+
+On release 1.0, four of the twelve sign-off runs fail in Verilator at 740.7 ps (reset_min, and
+reset_short with seeds 6, 21 and 26); seed 11 passes there. On the RTL all twelve pass at 740.7 ps
+and at 666.7 ps.
+
+What the walk leaves out:
+
+* Both resets are walked asserted and released together only; a ring_rst_n released before or after
+  rst_n, or an rst_n pulse inside a ring_rst_n, is not.
+* The phases rest on the one-cycle step. Request raised, tile access and request dropped meet one to
+  four edges a case, so a change of latency could leave one unmet; the probe run then fails.
+* Sign-off's runs and every netlist run step the edges the same way but record no phase.
+* A write done twice shows only when the second landing follows the fresh value written to the same
+  register. STATUS, the thresholds and the counters are not walked; reset_clk, test_mode and ring
+  check their reset values.
+* The three seeds of reset_short catch release 1.0 only at the clock alignment that each one draws:
+  seed 6 at 740.7 ps alone, seeds 21 and 26 at both grades. The walk in reset_min catches it at both.
+* A test played after ``+then`` does not run when the first test of its run fails, because a run
+  stops at its first error.
 
 Mutant survivors
 ----------------
@@ -445,7 +609,8 @@ Sign-off draws its mutants afresh on each run, so this table holds the survivors
 under Results. Two earlier survivors are now caught: bit 6 of the first carry-save row in pipeline
 2's z product (``mul_add_pipe.v:99``) by tile_multiplier, and the inverted hold-off compare
 (``mocoa_fe.v:135``, ``holdoff_count == 4'd15``) by the first-credit check of every run, where the
-first credit came 5 cycles after the release instead of 19.
+first credit came 5 cycles after the release instead of 19. ``pair_pipe.v:94`` is now caught by a
+check that only our own RTL runs carry, so it stays in the table for sign-off's draws.
 
 .. list-table::
    :header-rows: 1
@@ -469,10 +634,12 @@ first credit came 5 cycles after the release instead of 19.
        valid bit is set in the pipeline, so the extra edges move only data that nothing reads.
        The stage-A outputs (out_set from the set tag) are read in the cycle of valid_a, before the
        extra edge. The mutant costs power and changes no word at the ports.
-     - every tile and engine run; the testbenches watch ports only, so a check on the gated
-       clock itself (no edge of a pipeline's clock while it holds no pair) is the test that
-       would catch it, and it is not written, because the netlist simulations run the same
-       benches and do not keep the RTL's hierarchical names
+     - caught by the pipelines' clock check (``tb/pair_pipe_check.sv``): no edge of a pipeline's
+       clock while no stage is valid and no bus word, i record load or coefficient write
+       arrives. Our own RTL runs bind it into pair_pipe; with the mutant all eight tile runs
+       fail (``make bench-rtl-tile``, sign-off's fault pair_pipe_clock_enable), without it they
+       pass. Sign-off's benches may not bind into the design and its mutants run on a flattened
+       copy, so its own draw still counts the mutant as a survivor
    * - top ``rr_arbiter.v:25``, the density arbiter's rst_n stuck at 1
      - The round-robin pointer then keeps its value across rst_n. Any value grants one of the
        requesting tiles, and words of different tiles may interleave in any order, so the
@@ -520,7 +687,7 @@ a copy of the RTL with one fault, and each failed:
 Scripts
 -------
 
-Three checks that sign-off does not make have make targets of their own.
+Five checks that sign-off does not make have make targets of their own.
 
 ``make fourstate`` runs the testbenches of both levels in the simulator's four-state mode, from
 X, with a wrapper that watches the design (``tb/fourstate_tile.sv``, ``tb/fourstate_fe.sv``). The
@@ -553,6 +720,48 @@ port (``scripts/sim/latency_fe.sv``). For each FORCE word it counts the cycles f
 the tile to force_valid, and it leaves out words during whose flight force_ready was low,
 another tile had a word in the merge, or another word left first. It fails if a word takes more
 than six cycles, or if no word was measured.
+
+``make bench-rtl`` (``bench-rtl-tile``, ``bench-rtl-top``) plays the design descriptions' own runs
+on the RTL with two checks bound into the design, which sign-off's benches may not do: the
+pipelines' clock check (``tb/pair_pipe_check.sv``) and, at the engine, the ring handshake probe
+(``tb/ring_probe.sv``). Both benches print at their end whether the clock check was in the build;
+sign-off's runs, on the RTL and on the netlists, print that it was not. SWEEP_DESIGN takes the
+grade's or the late-change revision's descriptions (``_fast``, ``_eco``). With the clock gate's
+mutant of ``pair_pipe.v:94`` every tile run fails in the first cycle after reset, at 90.65 ns:
+
+.. code-block:: text
+
+   mocoa_tile_tb.dut.g_pipe[3].u_pipe.u_clock_check: the pipeline clock ticked while the pipeline
+   held no pair
+
+``make seed-sweep`` builds each bench once, with the same bound checks, and plays every randomized
+run of both benches for seeds 1 to 200 (SWEEP_SEEDS) at 740.7 ps and at 666.7 ps, with ring_clk
+at 100 MHz. At the engine these are reset_short, reset_min and near_after_reset (both from a random
+start drawn from the seed), reset_clk, reset_ring, ring, ring_header, credits, and backpressure with
+engine_workload and with engine_random; at the tile backpressure and short with tile_workload,
+tile_random and tile_short, short from a random start, short with tile_multiplier, and cfg. It
+writes ``build/sweep/NAME/records.csv`` (level, run, period, seed, verdict, seconds, first error)
+and ``summary.txt`` (each run's passes and failing seeds, then one line for the sweep), keeps the
+log of every failing run, and fails on any failing seed, time-out, crash or run without a verdict,
+and when a bench does not build. ``make seed-sweep-short`` plays seeds 1 to 20 for CI. SWEEP_RTL
+names a folder of ``rtl/`` whose modules replace those of the same name: ``SWEEP_RTL=release_1_0``
+plays the sweep on release 1.0's cfg_master and ring_if, and leaves out the tile, whose files it
+does not change. The runs are held to six processes on cores 9 to 14 (SWEEP_CPUS, SWEEP_JOBS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 48
+
+   * - sweep
+     - runs
+     - time
+     - result
+   * - release 1.0 (engine only)
+     - 4,000
+     - 60 min
+     - fails, as it must: 3,493 pass. reset_min fails at every seed at both grades (the walk's
+       short case), reset_short fails 56 of 200 seeds at 740.7 ps and 51 of 200 at 666.7 ps, and
+       every other run passes at every seed
 
 Checks that stand in for sign-off
 ---------------------------------
@@ -620,8 +829,8 @@ Sign-off's checks of the testbenches on the RTL of each revision, in the release
 
 In run 300 the tile's control draw had a second survivor, ``pair_pipe.v:94`` (19 of 20 at both
 revisions). Run 301's draw set that mutant aside by sign-off's rule for a power-saving enable
-whose extra loads nothing uses, without proof, and drew another; the mutant is unchanged and the
-benches still cannot show it.
+whose extra loads nothing uses, without proof, and drew another. The pipelines' clock check of our
+own RTL runs now catches it (Mutant survivors).
 
 Our checks on the base revision's final netlists and sign-off's parasitics, run 301 (the same
 figures as run 300):
