@@ -518,7 +518,8 @@ $($(1).top)/views/mocoa_fe.lef: $($(1).top)/6_final.odb flow/views.tcl $$($(1).t
 equiv-top$($(1).suffix): $(call equiv_done,$($(1).top),6_final)
 $(call equiv_top,$(1),6_final)
 
-signoff-top$($(1).suffix): $($(1).top)/6_final.odb $($(1).top)/scan/chains.txt libs $($(1).top_frozen)
+signoff-top$($(1).suffix): $($(1).top)/6_final.odb $($(1).top)/synth/netlist.v $($(1).top)/scan/chains.txt libs \
+    $($(1).top_frozen)
 	signoff run $($(1).top_config) $$(SIGNOFF_FLAGS) --out $($(1).top_out)
 
 flat-timing-top$($(1).suffix): $(foreach mode,$(SIGNOFF_MODES),$(foreach corner,$(SIGNOFF_CORNERS),$($(1).top)/flat/timing_$(mode)_$(corner).txt))
