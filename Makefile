@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: all libs ci clean FORCE tool-versions tool-check model-test pictures fourstate scan-sim latency \
-        signoff signoff-eco signoff-fast eco-src reserve-tile ci-bench-tile ci-bench-top ci-late-change \
+        signoff signoff-eco signoff-fast signoff-layouts signoff-layouts-fast eco-src reserve-tile ci-bench-tile ci-bench-top ci-late-change \
         ci-route-tile ci-route-top ci-equiv-tile ci-equiv-top early-tile early-top
 
 include tools/tools.mk
@@ -739,10 +739,21 @@ reserve-tile: $(TILE)/6_final.odb
 	@grep 'worst setup slack' $(TILE)/reports/6_final_reserve.txt
 	@awk '/worst setup slack/ { if ($$(NF-3) + 0 < 60.0) short = 1 } END { exit short }' $(TILE)/reports/6_final_reserve.txt
 
-signoff: signoff-tile reserve-tile signoff-top views-tile views-top
+signoff:
+	$(call beside_sweep,signoff-layouts)
+
+signoff-layouts: signoff-tile reserve-tile signoff-top views-tile views-top
 	@$(MAKE) --no-print-directory flat-timing-top clock-slew-top reset-reach-top drop-top \
-	  check-tile check-top fourstate latency scan-sim equiv-top equiv-release-top seed-sweep
+	  check-tile check-top fourstate latency scan-sim equiv-top equiv-release-top
 	@$(MAKE) --no-print-directory signoff-eco
+
+# beside_sweep TARGET: the seed sweep on its own cores beside TARGET; both must pass. The sweep
+# takes about an hour, so it does not wait for the layouts.
+beside_sweep = @mkdir -p $(BUILD)/logs; \
+  $(MAKE) --no-print-directory seed-sweep > $(BUILD)/logs/seed_sweep.log 2>&1 & sweep=$$!; \
+  $(MAKE) --no-print-directory $(1); layouts=$$?; wait $$sweep; swept=$$?; \
+  tail -3 $(BUILD)/logs/seed_sweep.log; echo "$(1) exit $$layouts, seed sweep exit $$swept"; \
+  [ $$layouts -eq 0 ] && [ $$swept -eq 0 ]
 
 # LATE CHANGE
 # The late-change revision is the base tile's routed database with a patch applied by script.
@@ -804,9 +815,12 @@ signoff-eco: signoff-tile-eco signoff-top-eco views-tile-eco views-top-eco equiv
 # hand-off views and proofs of the final netlists, and every own check on the grade. The RTL is
 # the base revision's, so the four-state simulation, the latency check and the seed sweep (at
 # both clock periods) are the base's.
-signoff-fast: signoff-tile-fast signoff-top-fast views-tile-fast views-top-fast equiv-tile-fast equiv-top-fast
+signoff-fast:
+	$(call beside_sweep,signoff-layouts-fast)
+
+signoff-layouts-fast: signoff-tile-fast signoff-top-fast views-tile-fast views-top-fast equiv-tile-fast equiv-top-fast
 	@$(MAKE) --no-print-directory flat-timing-top-fast clock-slew-top-fast reset-reach-top-fast drop-top-fast \
-	  check-tile-fast check-top-fast slvt-share-fast breakdown-fast scan-sim-fast fourstate latency seed-sweep
+	  check-tile-fast check-top-fast slvt-share-fast breakdown-fast scan-sim-fast fourstate latency
 
 # VERIFICATION SCRIPTS
 # Checks that sign-off does not make: the four-state simulation from X (FOURSTATE_RTL may name a
