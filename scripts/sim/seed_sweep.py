@@ -243,20 +243,24 @@ def main():
         outcome, first, seconds = runner.run(binary, plusargs, log)
         return level, name, period, seed, outcome, seconds, first
 
-    records = []
-    with ThreadPoolExecutor(args.jobs) as pool:
-        for record in pool.map(one, jobs):
-            records.append(record)
-            if record[4] != "pass":
-                print(f"FAIL  {record[0]} {record[1]} period {record[2]} seed {record[3]}: {record[4]} {record[6]}",
-                      flush=True)
-
     # RECORD
-    with open(out / "records.csv", "w", newline="") as handle:
+    # Written as the runs end, so that a sweep cut short keeps what it has done.
+    records = []
+    step = max(1, len(jobs) // 10)
+    with open(out / "records.csv", "w", newline="") as handle, ThreadPoolExecutor(args.jobs) as pool:
         writer = csv.writer(handle)
         writer.writerow(["level", "run", "period_ns", "seed", "verdict", "seconds", "first_error"])
-        for level, name, period, seed, outcome, seconds, first in records:
+        for record in pool.map(one, jobs):
+            records.append(record)
+            level, name, period, seed, outcome, seconds, first = record
             writer.writerow([level, name, period, seed, outcome, f"{seconds:.1f}", first])
+            handle.flush()
+            if outcome != "pass":
+                print(f"FAIL  {level} {name} period {period} seed {seed}: {outcome} {first}", flush=True)
+            if len(records) % step == 0:
+                failed = sum(1 for done in records if done[4] != "pass")
+                print(f"{len(records)} of {len(jobs)} runs done, {failed} failed, "
+                      f"{(time.time() - started) / 60.0:.0f} min", flush=True)
 
     summary = []
     groups = {}
