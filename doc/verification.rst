@@ -470,35 +470,35 @@ pulses) and the run that checks it.
    * - rst_n alone (10 ns, 14 ns, 15 to 79 ns, 80 ns) falls after the header or the data word is
        taken, before the request is raised
      - yes
-     - status 1, data 0, not done; the clk side takes the request line only after its flag has
-       gone round, and the ring side has ended the access by then
+     - status 1 and data 0, not done. The clk side takes the request line only after its flag
+       has gone round, and the ring side has ended the access by then.
      - reset_min (full, short, long), reset_short
    * - rst_n falls with the request raised and not yet seen by the clk side
      - yes
-     - status 1, data 0, not done
+     - status 1 and data 0, not done
      - the same
    * - rst_n falls while the clk side decodes the access, or while a tile's register access is in
        progress (cfg_valid sent, cfg_ack not yet back)
      - yes
-     - status 1, data 0; a write done in the top or in the tile is cleared by the reset (the
+     - status 1 and data 0. A write done in the top or in the tile is cleared by the reset (the
        tile's reset follows the top's by two clk cycles and lasts as long), and a late cfg_ack is
-       not taken for a new access
+       not taken for a new access.
      - the same
    * - rst_n falls with the acknowledge raised, seen by the ring side, or with the request already
        dropped
      - yes
      - status 0 with the true data if the ring side saw the acknowledge before the flag, else
-       status 1 and data 0; a write was done before the reset and is cleared by it
+       status 1 and data 0. A write was done before the reset and is cleared by it.
      - the same
    * - rst_n falls while the response words are on ring_out
      - yes
-     - the response goes out as decided; the register reads its reset value afterwards
+     - the response goes out as decided, and the register then reads its reset value
      - the same
    * - an access whose header is driven 1 to 7 ring_clk cycles after rst_n (10 ns or 80 ns) rises
      - yes
-     - within five cycles, status 0 (done after the reset) or status 1 (not done); from the sixth
-       cycle on, status 0
-     - reset_min (after), reset_clk, test_mode
+     - within five cycles, status 0 (done after the reset) or status 1 (not done), and status 0
+       from the sixth cycle on
+     - reset_min (after), reset_clk
    * - two rst_n pulses of 10 to 14 ns, the second starting while the first one's flag is held,
        seen, returned or clear
      - yes, the note sets no least time between pulses
@@ -510,13 +510,13 @@ pulses) and the run that checks it.
      - none
    * - ring_rst_n alone (80 ns) at any phase, header to response data word
      - yes
-     - abandoned with no response, or answered if the whole response was out before; status 1
-       never; a write may or may not be done; the clk side carries on
+     - abandoned with no response, or answered if the whole response was out before, never with
+       status 1. A write may or may not be done, and the clk side carries on.
      - reset_min (ring), reset_ring
    * - ring_rst_n while the clk side still holds its acknowledge
      - yes
-     - the clk side sees the request low and drops the acknowledge; the ring side raises the next
-       request only after that
+     - the clk side sees the request low and drops the acknowledge, and the ring side raises the
+       next request only after that
      - reset_min (ring)
    * - a ring_rst_n pulse shorter than 80 ns
      - outside the note
@@ -524,7 +524,7 @@ pulses) and the run that checks it.
      - none
    * - both resets together (80 ns) at any phase
      - yes
-     - abandoned, or answered before; the register reads its reset value
+     - abandoned, or answered before, and the register reads its reset value
      - reset_min (both)
    * - a reset of a tile alone, against cfg_valid or cfg_ack
      - no: the tile is reset only with the top
