@@ -26,19 +26,29 @@ the top's bench found a fault of the ring handshake across short rst_n pulses th
 RTL has too (below). Both stand in `signoff/pending` with the RTL changes that would close them.
 The late change is delivered at 1.35 GHz only. Release 1.0's figures are unchanged: rebuilt with
 release 1.1's scripts, its layouts equal run 301's byte for byte and its records repeat (run
-307). Commits after 680f946 change only documents and run records.
+307).
 
-**Release 1.2** fixes the fault of the ring handshake that releases 1.0 and 1.1 carry (below):
-the RTL in `rtl/` is fixed, and the released tops of both releases are changed by a scripted
-functional ECO (`flow/ring_fix.tcl`, run 310: nine cells added beside the ring interface, none
-moved or resized, 15 nets routed again), proved equivalent to the fixed RTL. Its release runs
-(`make signoff`, `make signoff-fast`) are recorded in `runs/` once they have run; until then the
-figures below are those of runs 301, 309 and 310.
+**Release 1.2** fixes a fault of the ring handshake that releases 1.0 and 1.1 carry: a ring
+access in flight across an rst_n pulse of 10 to 14 ns could be performed after the pulse and
+answered with status 1. The RTL in `rtl/` is fixed, and the released tops of both releases are
+changed by one scripted functional ECO on their routed databases (`flow/ring_fix.tcl`, run 310):
+nine cells added beside the ring interface, none moved or resized, 45 fill cells taken out under
+them and 15 nets routed again, proved equivalent to the fixed RTL, while release 1.0's top is
+proved different from it. The tiles are release 1.0's and 1.1's. The closure note is
+`doc/closure_fix.rst`. **Release 1.2's release runs have not all run yet:** the grade's
+(`make signoff-fast`) was started from a clean checkout at 984049d, and the base and late-change
+revisions' (`make signoff`) has not run; the sign-off figures below are those of releases 1.0 and
+1.1 (runs 301 and 309) until then.
+
+Releases 1.0 and 1.1 are rebuilt from their own commits (`git checkout fd6d883; make signoff`,
+`git checkout 680f946; make signoff-fast`). From release 1.2 on, `make finish-top finish-top-eco
+finish-top-fast` rebuilds their tops from `rtl/release_1_0/`, and the ECO starts only from layouts
+equal to theirs byte for byte (`eco/released_layouts.sha256`).
 
 The late change (a second inner-shell threshold for unlike pairs) is a scripted ECO on the
 signed-off routed tile: 112 cells added, none moved. Run records are in `runs/`, and the closure
-notes are `doc/closure_base.rst`, `doc/closure_late_change.rst` and, for the grade,
-`doc/closure_fast.rst`. Larger
+notes are `doc/closure_base.rst`, `doc/closure_late_change.rst`, for the grade
+`doc/closure_fast.rst`, and for the ring handshake fix `doc/closure_fix.rst`. Larger
 pictures are in `doc/pictures/`.
 
 ## Targets and results
@@ -94,7 +104,25 @@ written once by `scripts/power_bumps.py`; the instance breakdown of both levels
 tile's registers in each revision and the scan chain lengths (`doc/integration.rst`); and build
 rules written once per level for all three builds, so that make prints no warnings.
 
+Closed for release 1.2, as far as this tree shows without its release runs: the fixed RTL with
+the interface note for every rst_n pulse length (Mocoa-FE interface, Resets) and its reasoning
+(Mocoa-FE plan, Ring handshake across resets); the reset crossings of the ring handshake reviewed
+case by case, each case that can happen with a directed run (Reference model and test cases, Reset
+crossings of the register ring); the seed sweep, which fails on release 1.0's modules (3,493 of
+4,000 top runs pass) and passes on the fix (6,800 of 6,800 runs of both benches, 200 seeds at both
+clock periods); three reset_short seeds that fail on release 1.0 in the
+sign-off runs beside seed 11; the ECO on all three released tops with its goals met; the proofs;
+the pipelines' clock check, which catches the mutant `pair_pipe.v:94`; and the notes on spare cells
+(Mocoa-FE integration notes, Spare cells).
+
 Open:
+
+- Release 1.2's release runs: `make signoff-fast` started from a clean checkout at 984049d, and
+  `make signoff` not yet run (about five hours with the sweep beside it). Until they are recorded
+  in `runs/`, the fixed tops' whole sign-off rests on `--only` runs of this tree: frozen, crossings,
+  equivalence, RTL, structure and size pass on the fixed base top, the bench and the netlist
+  simulations pass on the fixed grade top, and the static drop check still reads 3.40% on VDD and
+  3.27% on VSS (the 'tool:' row below, tried again).
 
 - The grade's top, `mocoa_fe_fast:slack:setup/func/SS` in `signoff/pending`, a missed target:
   -25.1 ps at SS in the functional mode on 168 endpoints (run 309). The RTL's clock gates in
@@ -132,50 +160,62 @@ Open:
 Known weaknesses, listed in the closure notes: in release 1.0 the worst clock-network pin has
 0.3 ps of margin to the 74 ps limit (`clkbuf_sram_2/A`, run 110; the grade gives it a repeater),
 the setup figures rest on typical-only SRAM views, and mutants survive that no port can show: the tile's `pair_issue.v:188` and the top's
-`rr_arbiter.v:25` in run 301, and in run 300 also a pipeline's clock-gate enable held at 1
-(`pair_pipe.v:94`), which run 301's draw set aside by sign-off's rule for power-saving enables,
-without proof; no check of the gated clock itself is written (`doc/verification.rst`, Mutant
-survivors).
+`rr_arbiter.v:25` (Reference model and test cases, Mutant survivors). A pipeline's clock-gate
+enable held at 1 (`pair_pipe.v:94`) is now caught by the pipelines' clock check, which only the
+project's RTL runs carry, since sign-off's runs may not look inside the design; the tile's
+sign-off plays it as a listed fault.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs two chains side by side: the
 model's unit tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
-late-change patches with their model tests and tile bench, and `signoff validate` of the grade's
-two configurations; and the flow of both levels of release 1.0 at full size through detailed
-routing, `signoff run --early` on each placed design, the floorplan and route checks and the
-equivalence proof of the last netlist at each level, followed by the grade's tile synthesized at
-666.7 ps, placed in release 1.0's outline and checked with `signoff run --early`. CI takes the
-grade no further: its top and its routing are left to `make signoff-fast`. A clean run from a
-fresh checkout with an empty HOME passed in 1,537 s (26 minutes) at 623a85c on an otherwise idle
-machine (2,369 s at b7a3862 at low priority beside the release run of release 1.1); later commits
-change only documents and run records.
+late-change patches with their model tests and tile bench, `signoff validate` of the grade's two
+configurations and a short seed sweep (20 seeds of every randomized run of both benches at both
+clock periods, `make seed-sweep-short`); and the flow of both levels of release 1.0 at full size
+through detailed routing, `signoff run --early` on each placed design, the floorplan and route
+checks and the equivalence proof of the last netlist at each level, then release 1.0's top
+finished and the ring fix's ECO on it (`make fix-top`) with both proofs (`make equiv-top
+equiv-release-top`), followed by the grade's tile synthesized at 666.7 ps, placed in release 1.0's
+outline and checked with `signoff run --early`. CI takes the grade no further, and leaves the
+ECO's sign-off and the late-change and grade tops' ECO to the release targets. Its last clean run
+from a fresh checkout with an empty HOME passed in 1,537 s (26 minutes) at 623a85c, before the
+short sweep and the ECO were added; each of those was run on its own in this tree (the ECO in
+about a minute, its proofs in about four, the short sweep in a few minutes), not yet as part of
+a whole CI run.
 
-`make signoff-fast` builds release 1.0's base tile and top, which the grade's outline, pins and
-sign-off's frozen check read, then both levels of the grade from RTL to GDS, runs the two whole
-sign-off runs of the grade (`signoff/mocoa_tile_fast.toml`, `signoff/mocoa_fe_fast.toml`), writes
-their hand-off views, proves both final netlists equivalent to the RTL (`make equiv-tile-fast
-equiv-top-fast`), and runs every own check on the grade: flat timing and clock-network slew in
-every mode and corner against the grade's 66 ps, the reset reach, the spread drop, the floorplan
-checks, the SLVT share of both final netlists (`make slvt-share-fast`), the instance breakdown
-(`make breakdown-fast`), the scan shift through every chain, the four-state simulation and the
-latency. The grade's builds stand in `build/fast/`, made by the same scripts with
-`MOCOA_GRADE=fast` and `MOCOA_PERIOD_PS=666.7`.
+`make signoff` signs off release 1.2's base and late-change revisions: it rebuilds release 1.0's
+tiles and tops from RTL to GDS (the tops from `rtl/release_1_0/`), applies the ring fix's ECO to
+both tops, runs the four whole sign-off runs (tile, fixed top, late-change tile, fixed late-change
+top), builds the hand-off views of each (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC;
+`doc/integration.rst` gives the paths), and runs the project's own checks on each revision: flat
+timing and clock-network slew across both levels in every mode and corner (`make flat-timing-top
+clock-slew-top`), the reach of the raw resets and the spread static drop (`make reset-reach-top
+drop-top`), the floorplan checks (`make check-tile check-top`), the four-state simulation, the
+force-word latency and the scan shift simulation (`make fourstate latency scan-sim`), the proofs of
+the fixed tops against the fixed RTL and of release 1.0's top against it, which must differ (`make
+equiv-top equiv-top-eco equiv-release-top`), and for the late change the proof of the patched tile
+(`make equiv-tile-eco`). The seed sweep (`make seed-sweep`: every randomized run of both benches
+over 200 seeds at 740.7 ps and 666.7 ps, about an hour on six cores) runs beside them. Each own
+check that can pass also runs on a bad input that must fail; `doc/verification.rst` describes them.
+`make signoff-eco` runs the late-change part alone, and `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`.
 
-`make signoff` stays release 1.0's: it rebuilds both levels of both revisions from RTL to GDS, runs the four whole
-sign-off runs (tile, top, late-change tile, late-change top), builds the hand-off views of each
-(GDS, LEF, Liberty for each corner, netlist, SPEF and SDC; `doc/integration.rst` gives the
-paths), and runs the project's own checks on each revision: flat timing and clock-network slew
-across both levels in every mode and corner (`make flat-timing-top clock-slew-top`), the reach of
-the raw resets and the spread static drop (`make reset-reach-top drop-top`), the floorplan
-checks (`make check-tile check-top`), the four-state simulation, the force-word latency and the
-scan shift simulation (`make fourstate latency scan-sim`), and for the late change the
-equivalence proof of the patched tile (`make equiv-tile-eco`). Each own check that can pass also
-runs on a bad input that must fail; `doc/verification.rst` describes them. `make signoff-eco`
-runs the late-change part alone, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+`make signoff-fast` signs off release 1.2's grade: it builds release 1.0's base tile and top, whose
+outline and pins the grade keeps, then release 1.1's grade tile and top from RTL to GDS, applies
+the ring fix's ECO to the grade's top, runs the two whole sign-off runs of the grade
+(`signoff/mocoa_tile_fast.toml`, `signoff/mocoa_fe_fast.toml`), writes their hand-off views, proves
+both final netlists equivalent to the RTL (`make equiv-tile-fast equiv-top-fast`), and runs every
+own check on the grade: flat timing and clock-network slew in every mode and corner against the
+grade's 66 ps, the reset reach, the spread drop, the floorplan checks, the SLVT share of both final
+netlists (`make slvt-share-fast`), the instance breakdown (`make breakdown-fast`), the scan shift
+through every chain, the four-state simulation, the latency, and the seed sweep beside them. The
+grade's builds stand in `build/fast/` (release 1.1) and `build/fix/fast/` (release 1.2), made by
+the same scripts with `MOCOA_GRADE=fast` and `MOCOA_PERIOD_PS=666.7`.
 
 Other targets: `make synth-tile place-tile cts-tile route-tile finish-tile views-tile` and the same
-for the top, each also with `-fast` for the grade, `make late-change-tile finish-top-eco views-tile-eco views-top-eco`,
+for the top, each also with `-fast` for the grade, `make fix-top fix-top-eco fix-top-fast` (the ring
+fix's ECO), `make seed-sweep SWEEP_RTL=release_1_0` (the sweep on release 1.0's modules, which
+fails), `make bench-rtl` (the sign-off runs with the RTL-only checks bound in), `make late-change-tile finish-top-eco views-tile-eco views-top-eco`,
 `make signoff-tile signoff-top signoff-tile-eco signoff-top-eco`, `make libs` (the SRAM views
 without their power groups), `make pictures`, `make tool-versions`. `build/` holds every result;
 it may be a link to a cache folder.
