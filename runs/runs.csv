@@ -48,3 +48,7 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 308,mocoa_fe_fast,grt,-106.0,-1595.4,6.0,,,,8f52e17,"scan segments behind the tile chains: port reset synchronizer 134 ps late; past the grade's gate, left out of the release"
 309,mocoa_tile_fast,signoff,29.5,0.0,10.1,0,0,12039,680f946,"release run of release 1.1: SIGNOFF PASS (28 checks)"
 309,mocoa_fe_fast,signoff,-25.1,-1615.0,10.3,0,0,10733,680f946,"release run: SIGNOFF OPEN on listed rows only (setup at SS, missed; ring-fault bench items; drop 'tool:'); flat -26.1 ps"
+310,mocoa_fe,eco,21.3,0.0,10.6,,0,,eca809e,"ring handshake fix by script on release 1.0's top: 9 cells added, 0 moved or resized, 45 fill cells out, 15 nets routed again; flow timing; EQUIVALENT to the fixed RTL"
+310,mocoa_fe_eco,eco,21.3,0.0,10.6,,0,,eca809e,"the same on release 1.0's late-change top (same DEF as the base)"
+310,mocoa_fe_fast,eco,-29.5,-2802.3,10.4,,0,,eca809e,"the same on release 1.1's grade top; setup unchanged (-29.5 ps in the flow before and after)"
+311,mocoa_fe,sweep,,,,,,,1cb02ca,"seed sweep: release 1.0's modules 3,493 of 4,000 runs pass (FAIL); the fix 6,800 of 6,800 with the tile"
