@@ -756,6 +756,12 @@ does not change. The runs are held to six processes on cores 9 to 14 (SWEEP_CPUS
      - runs
      - time
      - result
+   * - RTL
+     - 6,800
+     - 112 min
+     - passes: every run at every seed and both grades, with every phase of the full, short and
+       ring cases and every flag state of the double case met in each of the 400 reset_min runs,
+       and no pipeline clock edge while a pipeline held no pair
    * - release 1.0 (engine only)
      - 4,000
      - 60 min
