@@ -602,6 +602,11 @@ What the walk leaves out:
 * A test played after ``+then`` does not run when the first test of its run fails, because a run
   stops at its first error.
 
+The fixed cfg_master can never stay in S_ARM: its flag is still high in the first cycle after every
+reset, so the gated request line is low there and S_ARM always moves on. The branch that stays
+(``cfg_master.v:87``, else) is the only one of the top's 405 that no run reaches (99.8% of
+branches, 100% of lines), and no input can reach it.
+
 Mutant survivors
 ----------------
 
@@ -743,7 +748,8 @@ tile_random and tile_short, short from a random start, short with tile_multiplie
 writes ``build/sweep/NAME/records.csv`` (level, run, period, seed, verdict, seconds, first error)
 and ``summary.txt`` (each run's passes and failing seeds, then one line for the sweep), keeps the
 log of every failing run, and fails on any failing seed, time-out, crash or run without a verdict,
-and when a bench does not build. ``make seed-sweep-short`` plays seeds 1 to 20 for CI. SWEEP_RTL
+and when a bench does not build. ``make seed-sweep-short`` plays seeds 1 to 20 for CI (680 runs,
+15.7 min with another sweep on the same cores). SWEEP_RTL
 names a folder of ``rtl/`` whose modules replace those of the same name: ``SWEEP_RTL=release_1_0``
 plays the sweep on release 1.0's cfg_master and ring_if, and leaves out the tile, whose files it
 does not change. The runs are held to six processes on cores 9 to 14 (SWEEP_CPUS, SWEEP_JOBS).
