@@ -605,7 +605,7 @@ What the walk leaves out:
 The fixed cfg_master can never stay in S_ARM: its flag is still high in the first cycle after every
 reset, so the gated request line is low there and S_ARM always moves on. The branch that stays
 (``cfg_master.v:87``, else) is the only one of the top's 405 that no run reaches (99.8% of
-branches, 100% of lines), and no input can reach it.
+branches, 100% of lines), and after a reset no input can reach it.
 
 Mutant survivors
 ----------------
