@@ -93,5 +93,11 @@ What stays open
 - The grade's setup miss at SS (release 1.1's, unchanged by the ECO, far from the ring interface).
 - The static drop rows of the tops, a limit of the sign-off command.
 - The two new flops are synchronizer stages without a reset, as every synchronizer of the design;
-  the raw resets reach none of them, and in_reset sets their value within two clk cycles of the
-  ring side seeing the flag.
+  the raw resets reach none of them, and they take u_in_reset_sync's value two clk cycles after
+  any change of it.
+- cfg_master's ARM state can no longer hold: in_reset is high in the first cycle after reset, so
+  the gated request line is low and ARM passes to IDLE at once. Its branch is the one branch of the
+  top that the benches cannot reach (99.75% of branches). It is left in the RTL, since the released
+  layouts have it and the ECO keeps it.
+- The reset walk asserts and releases both resets together only; staggered releases are not
+  walked (Reference model and test cases, Reset crossings of the register ring).
