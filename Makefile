@@ -670,7 +670,10 @@ slvt-share$($(1).suffix): $($(1).tile)/6_final.odb $($(1).top)/6_final.odb
 	  $(addprefix --macro-lef ,$(RAM_LEFS)) --block mocoa_tile --max-slvt-pct 35 | tee $($(1).top)/checks/slvt_share.txt
 endef
 
-# breakdown BUILD: each level's final instances by kind (scripts/instance_breakdown.tcl).
+# breakdown BUILD: each level's final instances by kind (scripts/instance_breakdown.tcl). A top
+# with the ring fix descends from its release's synthesis, not from the fixed RTL's, so its cells
+# are matched by name against that one.
+breakdown_synth = $(if $($(1).fix_start),$($(1).fix_start),$($(1).top))/synth/netlist.v
 define breakdown
 .PHONY: breakdown$($(1).suffix)
 breakdown$($(1).suffix): $($(1).tile)/checks/breakdown.txt $($(1).top)/checks/breakdown.txt
@@ -683,11 +686,11 @@ $($(1).tile)/checks/breakdown.txt: $($(1).tile)/6_final.odb $($(1).tile)/synth/n
 	  || (tail -5 $$(@D)/breakdown.log; exit 1)
 	@cat $$@
 
-$($(1).top)/checks/breakdown.txt: $($(1).top)/6_final.odb $($(1).top)/synth/netlist.v scripts/instance_breakdown.tcl
+$($(1).top)/checks/breakdown.txt: $($(1).top)/6_final.odb $(call breakdown_synth,$(1)) scripts/instance_breakdown.tcl
 	@mkdir -p $$(@D)
 	@BREAKDOWN_TECH_LEF=$(TECH_LEF) BREAKDOWN_CELL_LEFS="$(CELL_LEFS)" \
 	  BREAKDOWN_MACRO_LEFS="$(RAM_LEFS) $($(1).tile)/views/mocoa_tile.lef" \
-	  BREAKDOWN_DEF=$($(1).top)/6_final.def BREAKDOWN_SYNTH=$($(1).top)/synth/netlist.v BREAKDOWN_OUT=$$@ \
+	  BREAKDOWN_DEF=$($(1).top)/6_final.def BREAKDOWN_SYNTH=$(call breakdown_synth,$(1)) BREAKDOWN_OUT=$$@ \
 	  openroad -no_splash -exit -threads 2 scripts/instance_breakdown.tcl > $$(@D)/breakdown.log 2>&1 \
 	  || (tail -5 $$(@D)/breakdown.log; exit 1)
 	@cat $$@

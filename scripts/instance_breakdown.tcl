@@ -24,7 +24,8 @@ close $handle
 # RULES
 # Each instance takes the kind of the first rule that it matches. Cells that keep a synthesized
 # name, scan flops included, are function cells, whatever repair resized them to. The late
-# change's cells are named by its script, and its two scan delay buffers count as hold buffers.
+# change's cells are named by its script, and its two scan delay buffers count as hold buffers;
+# so are the ring fix's, whose two flops take the RTL's names.
 # Kinds or patterns listed in BREAKDOWN_SKIP are left out, to see the run fail on what they leave.
 set skipped [expr {[info exists ::env(BREAKDOWN_SKIP)] ? $::env(BREAKDOWN_SKIP) : {}}]
 set rules {
@@ -39,7 +40,7 @@ set rules {
     hold       name   {hold* late_change_scan_delay_*}
     repair     name   {rebuffer* remap* load_slew* max_length* max_cap* wire* split* clone*
                        input* output* port_buffer* scan_en_tree*}
-    function   name   {late_change_* u_cfg.inner_ab_q*}
+    function   name   {late_change_* u_cfg.inner_ab_q* ring_fix_* u_ring_if.u_reset_seen_sync.*}
 }
 set kinds {function clock_gate tie clock_tree repair hold tap macro fill}
 
