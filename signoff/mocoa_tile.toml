@@ -93,6 +93,6 @@ reason = "scan flops and chains are stitched in the layout; functional use holds
 # project's own RTL runs of the bench carry it. No port shows this mutant of pair_pipe.v:94.
 [[fault]]
 name = "pair_pipe_clock_enable"
-patch = "tests/cases/faults/pair_pipe_clock_enable.patch"
+patch = "tests/faults/pair_pipe_clock_enable.patch"
 command = "make bench-rtl-tile"
 says = "the pipeline clock ticked while the pipeline held no pair"

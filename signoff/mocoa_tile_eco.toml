@@ -104,7 +104,7 @@ reason = "scan flops and chains are stitched in the layout; functional use holds
 # project's own RTL runs of the bench carry it. No port shows this mutant of pair_pipe.v:94.
 [[fault]]
 name = "pair_pipe_clock_enable"
-patch = "tests/cases/faults/pair_pipe_clock_enable.patch"
+patch = "tests/faults/pair_pipe_clock_enable.patch"
 build = "make eco-src"
 command = "make bench-rtl-tile SWEEP_DESIGN=_eco"
 says = "the pipeline clock ticked while the pipeline held no pair"
