@@ -52,3 +52,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 310,mocoa_fe_eco,eco,21.3,0.0,10.6,,0,,eca809e,"the same on release 1.0's late-change top (same DEF as the base)"
 310,mocoa_fe_fast,eco,-29.5,-2802.3,10.4,,0,,eca809e,"the same on release 1.1's grade top; setup unchanged (-29.5 ps in the flow before and after)"
 311,mocoa_fe,sweep,,,,,,,1cb02ca,"seed sweep: release 1.0's modules 3,493 of 4,000 runs pass (FAIL); the fix 6,800 of 6,800 with the tile"
+312,mocoa_tile_fast,signoff,29.5,0.0,10.1,0,0,12039,984049d,"release run of release 1.2's grade: SIGNOFF PASS (29 checks)"
+312,mocoa_fe_fast,signoff,-25.1,-1616.0,10.3,0,0,10734,984049d,"release run: ECO'd release 1.1 top, SIGNOFF OPEN on setup at SS (release 1.1's miss, no worse) and drop 'tool:'; ring-fault items pass; instance breakdown failed, mended after (2e731cd)"

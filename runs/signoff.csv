@@ -36,20 +36,20 @@ mocoa_fe_eco,wire_length_um,604965
 mocoa_fe_fast,bench_cycles,41472
 mocoa_fe_fast,bench_pair_pipelines,16
 mocoa_fe_fast,bench_pairs_per_cycle,15.7044
-mocoa_fe_fast,cell_area_um2,10733
+mocoa_fe_fast,cell_area_um2,10734.2
 mocoa_fe_fast,core_area_um2,178478
 mocoa_fe_fast,die_area_um2,180359
-mocoa_fe_fast,excepted_endpoints,362
+mocoa_fe_fast,excepted_endpoints,366
 mocoa_fe_fast,exceptions,14
 mocoa_fe_fast,hold_slack_ns,0.010256
 mocoa_fe_fast,max_delays_ns,15.6667
 mocoa_fe_fast,period_ns,0.6667
 mocoa_fe_fast,pipeline_occupancy,0.981525
-mocoa_fe_fast,power_mw,344.811
-mocoa_fe_fast,setup_slack_ns,-0.025092
-mocoa_fe_fast,synth_cells,33884
-mocoa_fe_fast,timed_endpoints,67370
-mocoa_fe_fast,wire_length_um,599542
+mocoa_fe_fast,power_mw,344.816
+mocoa_fe_fast,setup_slack_ns,-0.025121
+mocoa_fe_fast,synth_cells,33576
+mocoa_fe_fast,timed_endpoints,67379
+mocoa_fe_fast,wire_length_um,599564
 mocoa_tile,bench_cycles,25921
 mocoa_tile,bench_pair_pipelines,4
 mocoa_tile,bench_pairs_per_cycle,3.9195
