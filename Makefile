@@ -729,6 +729,18 @@ $(eval $(call slvt_share,fixfast))
 $(eval $(call breakdown,fix))
 $(eval $(call breakdown,fixfast))
 
+# The ring fix's site on the fixed base top, drawn for the documents.
+.PHONY: fix-picture
+fix-picture: $(FIX)/mocoa_fe/pictures/ring_fix.png
+
+$(FIX)/mocoa_fe/pictures/ring_fix.png: $(FIX)/mocoa_fe/6_final.odb flow/picture_fix.tcl
+	@mkdir -p $(@D)
+	@FLOW_DEF=$(CURDIR)/$(FIX)/mocoa_fe/6_final.def FLOW_PICTURES=$(CURDIR)/$(basename $@) \
+	  FLOW_MACRO_LEFS="$(RAM_LEFS) $(CURDIR)/$(TILE)/views/mocoa_tile.lef" \
+	  $(PICTURE_CMD) $(CURDIR)/flow/picture_fix.tcl > $(FIX)/mocoa_fe/logs/picture_fix.log 2>&1 \
+	  || (tail -20 $(FIX)/mocoa_fe/logs/picture_fix.log; exit 1)
+	@grep '^picture:' $(FIX)/mocoa_fe/logs/picture_fix.log
+
 # Drawn on request: make pictures DESIGN=mocoa_tile STAGE=5_1_grt (base build).
 pictures:
 	@$(call draw_pictures,$(BUILD)/$(DESIGN),$(STAGE),$(if $(filter mocoa_fe,$(DESIGN)),$(CURDIR)/$(base.tile)/views/mocoa_tile.lef))

@@ -58,6 +58,13 @@ new clock sinks                     2, on in_reset's own clk leaf
 scan                                chain 32 from 2,478 to 2,480 flops, polarity kept
 =================================== ========================================================
 
+The picture shows the site, 16 um around in_reset on the base top, drawn by ``make fix-picture``
+from the fixed top's final DEF: the nine new cells (green) stand in what was fill, at the west
+edge of the ring interface's logic.
+
+.. image:: pictures/mocoa_fe_ring_fix.png
+   :width: 400
+
 The proof
 ---------
 
@@ -80,8 +87,18 @@ runs of both benches).
 Sign-off
 --------
 
-Release 1.2's release runs are recorded in ``runs/`` once they have run. Before them, ``--only``
-runs of this tree passed frozen (9 cells added, none removed, moved or resized, 15 nets routed
+The grade's release run (run 312, ``make signoff-fast`` at commit 984049d) signed off the grade's
+tile (SIGNOFF PASS) and left the fixed grade top SIGNOFF OPEN only on release 1.1's setup miss
+(-25.1 ps at SS on the same 168 endpoints, no worse) and the static drop's 'tool:' row. Every run
+of the bench, the netlist simulations, coverage (the ARM hold branch aside) and mutants (29 of 30,
+20 of 20) pass on the fixed RTL, the frozen check reads 9 cells added and none removed, moved or
+resized, and every own check passed but the flat timing (the listed miss) and the instance
+breakdown, which matched the fixed top against the wrong synthesis and was mended after the run.
+The new paths at sign-off on the grade: setup +214.3 ps at SS (request_sync to cfg_master's clock
+gate), hold +14.9 ps at FF (in_reset to the first new flop's scan input).
+
+The base and late-change revisions' release run (``make signoff``) has not run. Before it,
+``--only`` runs of this tree passed frozen (9 cells added, none removed, moved or resized, 15 nets routed
 again), crossings, equivalence, RTL, structure and size on the fixed base top, and bench and
 gatesim on the fixed grade top; the static drop still reads 3.40% on VDD and 3.27% on VSS by
 sign-off's solver, the limit of the command listed in ``signoff/pending``.
@@ -89,7 +106,7 @@ sign-off's solver, the limit of the command listed in ``signoff/pending``.
 What stays open
 ---------------
 
-- The release runs of release 1.2 (``make signoff``, ``make signoff-fast``).
+- The release run of release 1.2's base and late-change revisions (``make signoff``).
 - The grade's setup miss at SS (release 1.1's, unchanged by the ECO, far from the ring interface).
 - The static drop rows of the tops, a limit of the sign-off command.
 - The two new flops are synchronizer stages without a reset, as every synchronizer of the design;
