@@ -35,10 +35,14 @@ changed by one scripted functional ECO on their routed databases (`flow/ring_fix
 nine cells added beside the ring interface, none moved or resized, 45 fill cells taken out under
 them and 15 nets routed again, proved equivalent to the fixed RTL, while release 1.0's top is
 proved different from it. The tiles are release 1.0's and 1.1's. The closure note is
-`doc/closure_fix.rst`. **Release 1.2's release runs have not all run yet:** the grade's
-(`make signoff-fast`) was started from a clean checkout at 984049d, and the base and late-change
-revisions' (`make signoff`) has not run; the sign-off figures below are those of releases 1.0 and
-1.1 (runs 301 and 309) until then.
+`doc/closure_fix.rst`. **Release 1.2 is not released yet:** its grade's release run (run 312,
+`make signoff-fast` from a clean checkout at commit 984049d, 3 h 25 min) gave SIGNOFF PASS for
+the grade's tile and SIGNOFF OPEN for the fixed grade top, open only on release 1.1's setup miss
+(-25.1 ps, no worse) and the drop's 'tool:' row, with the ring-fault items passing; its instance
+breakdown failed on the fixed top and was mended after the run (2e731cd). The release run of the
+base and late-change revisions (`make signoff`, about five hours with the seed sweep beside it)
+has not run, so the 1.35 GHz figures in the table below are still release 1.0's (run 301); the
+grade's are run 312's where they changed.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits (`git checkout fd6d883; make signoff`,
 `git checkout 680f946; make signoff-fast`). From release 1.2 on, `make finish-top finish-top-eco
@@ -55,7 +59,7 @@ pictures are in `doc/pictures/`.
 
 | target | specification | base revision | late change | 1.5 GHz grade | run |
 |---|---|---|---|---|---|
-| main clock, setup at SS | 740.7 ps (grade 666.7 ps), slack >= 0 | tile +36.6 ps; top +13.9 ps; flat, both levels +13.9 ps | tile +36.9 ps; top +13.9 ps; flat +13.9 ps | tile +29.5 ps; top -25.1 ps on 168 endpoints (open, missed); flat -26.1 ps | 301; 309 |
+| main clock, setup at SS | 740.7 ps (grade 666.7 ps), slack >= 0 | tile +36.6 ps; top +13.9 ps; flat, both levels +13.9 ps | tile +36.9 ps; top +13.9 ps; flat +13.9 ps | tile +29.5 ps; top -25.1 ps on 168 endpoints (open, missed; the same in run 312 with the fix); flat -26.1 ps | 301; 309, 312 |
 | hold, every corner | >= 0 | tile +10.1 ps; top +10.3 ps; flat +5.0 ps (FF, inside a tile) | tile +10.1 ps; top +10.3 ps; flat +5.1 ps (FF, inside a tile) | tile +10.1 ps; top +10.3 ps; flat +10.0 ps (FF) | 301; 309 |
 | register ring | 10 ns, asynchronous | 6 crossings with their schemes, all pass | 6 crossings, all pass | 6 crossings, all pass | 301; 309 |
 | scan shift | 200 MHz | setup +3,198.6 ps (tile), +2,919.4 ps (top); 8 and 37 chains shift on the final netlists | setup +3,201.4 ps (tile); chain 2 now 1,631 flops; 8 and 37 chains shift | setup +3,225.0 ps (tile), +2,887.9 ps (top); 8 and 37 chains shift on the final netlists (1.0's chains) | 301; 309 |
@@ -66,7 +70,7 @@ pictures are in `doc/pictures/`.
 | clock insertion, tile | about 300 ps at SS (plan) | 356 ps at SS | same tree | 328 ps at SS | 301; 309 |
 | pipeline occupancy | >= 0.95 | 0.982 (15.70 pairs per cycle of 16) | 0.982 | 0.982 (15.70 pairs per cycle of 16) | 301; 309 |
 | tile size | about 70,000 instances | 61,492 synthesized, 78,344 placed | 112 cells added, 0 moved (goals 150 and 300) | 62,476 synthesized, 77,555 placed | 301; 309 |
-| top's own logic | about 30,000 instances | 33,397 synthesized, 64,163 placed | unchanged (frozen, 0 changes) | 33,884 synthesized, 64,616 placed | 301; 309 |
+| top's own logic | about 30,000 instances | 33,397 synthesized, 64,163 placed | unchanged (frozen, 0 changes) | 33,884 synthesized, 64,616 placed; with the fix 64,625 placed (9 added, 0 moved or resized) | 301; 309, 312 |
 | outlines | tile 31,200 um2, top 180,400 um2 | 31,158.6 and 180,359.3 um2 | unchanged | 31,158.6 and 180,359.3 um2, held to 1.0's (frozen) | 301; 309 |
 | channels between tiles | <= 12 um | 10.76 to 10.82 um | unchanged | 1.0's tile column | 301; 309 |
 | SLVT share | <= 35% | tile 4.9%, top 4.9% (synthesized netlists) | layout: the base cells and 112 LVT cells; the changed RTL synthesized alone 5.8% | tile 9.1%, top 8.7% (final netlists) | 301; 309 |
@@ -78,7 +82,9 @@ pictures are in `doc/pictures/`.
 | power | (no limit) | tile 73.0 mW; engine 325.0 mW | tile 73.0 mW; engine 324.9 mW | tile 77.8 mW; engine 344.8 mW | 301; 309 |
 
 Setup figures rest on the SRAMs' typical-only views with a 10% derate, so they are estimates. The
-grade's figures are from run 309, the release run of release 1.1.
+grade's figures are from run 309, the release run of release 1.1, and run 312, its release run in
+release 1.2, where they are named; run 312 repeats run 309's other figures within 0.5 ps (chain 32
+of the grade's top holds the fix's two flops in run 312).
 
 ## What is closed and what is open
 
@@ -117,12 +123,12 @@ the pipelines' clock check, which catches the mutant `pair_pipe.v:94`; and the n
 
 Open:
 
-- Release 1.2's release runs: `make signoff-fast` started from a clean checkout at 984049d, and
-  `make signoff` not yet run (about five hours with the sweep beside it). Until they are recorded
-  in `runs/`, the fixed tops' whole sign-off rests on `--only` runs of this tree: frozen, crossings,
-  equivalence, RTL, structure and size pass on the fixed base top, the bench and the netlist
-  simulations pass on the fixed grade top, and the static drop check still reads 3.40% on VDD and
-  3.27% on VSS (the 'tool:' row below, tried again).
+- Release 1.2's release run of the base and late-change revisions (`make signoff`) has not run.
+  Until it is recorded in `runs/`, the fixed 1.35 GHz tops' sign-off rests on `--only` runs of this
+  tree: frozen (9 cells added, none removed, moved or resized, 15 nets routed again), crossings,
+  equivalence, RTL, structure and size pass on the fixed base top, and the static drop check still
+  reads 3.40% on VDD and 3.27% on VSS (the 'tool:' row below, tried again). The grade's release
+  run 312 is recorded.
 
 - The grade's top, `mocoa_fe_fast:slack:setup/func/SS` in `signoff/pending`, a missed target:
   -25.1 ps at SS in the functional mode on 168 endpoints (run 309). The RTL's clock gates in
