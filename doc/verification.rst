@@ -925,6 +925,17 @@ force-word latency               worst 5 cycles over 96 words (limit 6)
 The SLVT share check (``scripts/cell_stats.py --max-slvt-pct``) fails, as it must, on the grade's
 final tile netlist held to 5% (9.1%, exit 1).
 
+Release 1.2's grade (run 312, the grade's top with the ring fix) runs the fixed RTL and the benches
+of this section. Every run passes on the RTL and on both netlists of both levels. The top's
+coverage is 100% of lines and all branches but ``cfg_master.v:87``, the ARM state's hold branch,
+which the fixed RTL cannot reach after a reset; its mutants give 29 of 30 and 20 of 20, the
+survivor ``rr_arbiter.v:25``. The tile's fault ``pair_pipe_clock_enable`` fails the project's RTL
+runs, as it must. The own checks repeat run 309's figures, with the scan shift through chain 32 of
+2,480 flops and the seed sweep (6,800 of 6,800 runs pass), except the instance breakdown of the
+top, which compared the fixed top with the wrong synthesis and failed; mended after the run, it
+gives 32,082 synthesized cells of release 1.1 kept or removed and the fix's 9 added as function
+cells. The 1.35 GHz revisions of release 1.2 have not had their release run.
+
 Running
 -------
 
