@@ -932,9 +932,9 @@ which the fixed RTL cannot reach after a reset; its mutants give 29 of 30 and 20
 survivor ``rr_arbiter.v:25``. The tile's fault ``pair_pipe_clock_enable`` fails the project's RTL
 runs, as it must. The own checks repeat run 309's figures, with the scan shift through chain 32 of
 2,480 flops and the seed sweep (6,800 of 6,800 runs pass), except the instance breakdown of the
-top, which compared the fixed top with the wrong synthesis and failed; mended after the run, it
-gives 32,082 synthesized cells of release 1.1 kept or removed and the fix's 9 added as function
-cells. The 1.35 GHz revisions of release 1.2 have not had their release run.
+top, which compared the fixed top with the wrong synthesis and failed. Mended after the run, it
+matches the top against release 1.1's synthesis (32,082 function cells, 326 of them removed by the
+flow) and counts the fix's 9 cells as added function cells. The 1.35 GHz revisions of release 1.2 have not had their release run.
 
 Running
 -------
