@@ -183,11 +183,9 @@ checks and the equivalence proof of the last netlist at each level, then release
 finished and the ring fix's ECO on it (`make fix-top`) with both proofs (`make equiv-top
 equiv-release-top`), followed by the grade's tile synthesized at 666.7 ps, placed in release 1.0's
 outline and checked with `signoff run --early`. CI takes the grade no further, and leaves the
-ECO's sign-off and the late-change and grade tops' ECO to the release targets. Its last clean run
-from a fresh checkout with an empty HOME passed in 1,537 s (26 minutes) at 623a85c, before the
-short sweep and the ECO were added; each of those was run on its own in this tree (the ECO in
-about a minute, its proofs in about four, the short sweep in a few minutes), not yet as part of
-a whole CI run.
+ECO's sign-off and the late-change and grade tops' ECO to the release targets. A clean run from
+a fresh checkout with an empty HOME passed in 1,859 s (31 minutes) at 78bb8af on an otherwise idle
+machine, the short sweep (680 runs) taking 6.6 minutes of it; later commits change only documents.
 
 `make signoff` signs off release 1.2's base and late-change revisions: it rebuilds release 1.0's
 tiles and tops from RTL to GDS (the tops from `rtl/release_1_0/`), applies the ring fix's ECO to
