@@ -66,13 +66,18 @@ RECORD word may, and also before the first PASS header. After the density pass t
 DENSITY_DONE word. The router then sends the force pass, with the same atoms at the same record
 indexes and the embedding derivative F' filled in (home atoms from the EMBED_OUT words, halo atoms
 from the neighbouring nodes). After the force pass the engine sends one FORCE word per home atom,
-then a STEP_DONE word.
+then a STEP_DONE word. The router need not wait for STEP_DONE before it sends the next step. The
+next PASS header may follow the force pass's PASS_END at once, because words take effect in link
+order.
 
-The header's far flag alone decides whether a step is far. The router makes every fourth step far,
-the first step after every rst_n far, and every step in which home slots are reassigned far. On a
-far step every pair inside the cutoff is evaluated, and the shell terms are written to the slow
-cache. On a near step shell pairs are dropped and the cached shell terms are added. Both headers of
-a step carry the same step number and far flag; each pass acts on its own header.
+The header's far flag alone decides whether a step is far. The router makes far every fourth step,
+the first step after every rst_n, every step in which home slots are reassigned, and the first step
+after a write of INNER, CUTOFF or INNER_AB (late-change revision). On a far step every pair inside
+the cutoff is evaluated, and the shell terms are written to the slow cache. On a near step shell
+pairs are dropped and the cached shell terms are added. A threshold write does not mark the slow
+cache invalid, so a near step after it would add shell terms classified with the old thresholds and
+set no error bit. Both headers of a step carry the same step number and far flag; each pass acts on
+its own header.
 
 Position link
 -------------
@@ -151,8 +156,9 @@ STEP_DONE    4    [121:106] step number, [105] far, [3:0] slow-cache error, one 
 
 Within one tile, EMBED_OUT and FORCE words leave in command order, and within a command in slot order
 (slot 0 first), for the valid slots. A command whose ranges are empty still gives each valid slot
-its word, with zero sums. Words of different tiles interleave in any order. DENSITY_DONE
-follows every EMBED_OUT word of its pass, and STEP_DONE every FORCE word of its pass.
+its word, built from zero pair sums, to which a near step adds the cached slow terms. Words of
+different tiles interleave in any order. DENSITY_DONE follows every EMBED_OUT word of its pass, and
+STEP_DONE every FORCE word of its pass.
 
 A force word reaches force_data within six cycles of leaving its tile's output register, with
 force_ready high and no other tile's word waiting.
@@ -164,7 +170,9 @@ For a COMMAND, each valid i slot is paired with every record of the near range a
 step, of the far range. On a near step the far range is skipped. For a pair of i and j:
 
 #. The pair is dropped if j and i are the same record index.
-#. ``d = x_j - x_i`` is taken per axis. If any axis lies outside -32768 to 32767 the pair is dropped.
+#. ``d = x_j - x_i`` is taken per axis. x, y and z are unsigned, and d is their full difference,
+   which does not wrap at 24 bits. If any axis lies outside -32768 to 32767 the pair is dropped, so
+   a pair across the 0/2^24 seam is dropped.
 #. ``r2 = dx*dx + dy*dy + dz*dz`` as 32-bit unsigned. If ``r2[31:30]`` is not 0 the pair is
    dropped: the cutoff radius is at most 32768, because differences are cut to 16 bits there.
 #. With ``c = r2[31:22]``, the pair is inner if ``c < INNER``, shell if ``INNER <= c < CUTOFF``,
@@ -226,15 +234,17 @@ Register ring
 -------------
 
 The ring carries one access at a time. A request is two words with ``ring_in_valid`` high: a header
-``{[31] write, [15:0] address}`` and then a data word (ignored for a read), in the next cycle with
-ring_in_valid high. A header whose next cycle has ring_in_valid low is discarded with no response,
-and a write header discarded this way changes no register. The ring side then takes the next word
-with ring_in_valid high as a new header, which may come in the cycle right after the low one.
+``{[31] write, [15:0] address}``, whose bits [30:16] are ignored, and then a data word (ignored for
+a read), in the next cycle with ring_in_valid high. A header whose next cycle has ring_in_valid low
+is discarded with no response, and a write header discarded this way changes no register. The ring
+side then takes the next word with ring_in_valid high as a new header, which may come in the cycle
+right after the low one.
 
 The response is two words in consecutive cycles with ``ring_out_valid`` high: a
 header ``{[31:30] status, [15:0] address}`` and a data word (the read data; 0 for a write or an
-error). A request header that arrives before the response to the previous request has been sent is
-discarded, with no response.
+error). A word that arrives after a request's data word, up to and including the cycle of the
+response's data word, is discarded alone, with no response. The first word after that cycle is
+taken as a header, even if it is the data word of a discarded request.
 
 ====== ==========================================================
 status meaning
@@ -274,6 +284,8 @@ address name    acc   reset fields
 0x6     SCRATCH rw    0     [31:0]
 ======= ======= ===== ===== ==============================================================
 
+Unlisted bits of a register read 0 and ignore writes.
+
 PAIRS counts every pair issued and retired, dropped ones included (a command with ``n`` valid slots
 and ``m`` records in its evaluated ranges counts ``n*m``). In each pass, ACTIVE grows by the cycles
 from the tile's first pair issued to its last pair retired, both included. A pass's throughput is
@@ -293,7 +305,7 @@ this note are the same in both revisions.
 ======= ========= ===== ===== ==========================================================
 address name      acc   reset fields in the late-change revision
 ======= ========= ===== ===== ==========================================================
-0x4     INNER_AB  rw    0     [9:0] inner-shell threshold for AB pairs; [31:10] read 0
+0x4     INNER_AB  rw    0     [9:0] inner-shell threshold for AB pairs
 0x5     INFO      ro          [7:0] PAIR_PIPES, [15:8] revision 1
 ======= ========= ===== ===== ==========================================================
 

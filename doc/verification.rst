@@ -25,8 +25,9 @@ clear. Inputs that would read X in simulation raise ``ModelError`` instead of gi
 * a home slot named twice in one pass, or a valid slot at or above ``PAIR_PIPES``;
 * a position outside 24 bits.
 
-Where the interface leaves a choice, the model takes the one below. The cases are built so that no
-result depends on it.
+On each point below the model takes the choice given. Where the interface settles the point (the
+write to STATUS, unlisted register bits, the drain order, empty ranges and tables on the link), the
+choice is the interface's. The cases are built so that no result depends on the other choices.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +59,7 @@ result depends on it.
    * - tables on the link
      - COEF and EMBED words may stand wherever a RECORD word may, so the cases place them after
        the first PASS header and before that pass's commands, and engine_mid_pass also puts COEF
-       words between commands. The interface does not say whether they may come before the first
-       header.
+       words between commands.
 
 Smooth potentials
 -----------------
