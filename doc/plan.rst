@@ -162,6 +162,11 @@ tile command FIFO (cmd)   4       one command lasts at least the length of its r
                                   the FIFO) needs one entry, four hide short groups
 top drain FIFO (drain)    16      a round trip of about 8 cycles at one word per cycle, plus
                                   the slow and fast words of a whole group (8 words)
+merge lane result queue   4       a word counts 3 cycles from its issue to the arbiter's take,
+                                  so four keep one word per cycle
+embedding result queue    8       a density word counts 6 cycles from its grant (five stages
+                                  and the queue) to the output arbiter's take, so eight keep
+                                  one word per cycle into the embedding unit
 ========================= ======= ===========================================================
 
 Resets

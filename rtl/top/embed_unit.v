@@ -42,11 +42,11 @@ module embed_unit (
   reg  [47:0] s4_sum;
   reg  [47:0] s4_carry;
 
-  reg  [73:0] result_mem [0:1];
-  reg         result_write_ptr;
-  reg         result_read_ptr;
-  reg  [1:0]  result_count;
-  reg  [2:0]  occupancy;
+  reg  [73:0] result_mem [0:7];
+  reg  [2:0]  result_write_ptr;
+  reg  [2:0]  result_read_ptr;
+  reg  [3:0]  result_count;
+  reg  [3:0]  occupancy;
 
   // TABLE
   // Table writes come only while no density word is in the unit.
@@ -88,8 +88,12 @@ module embed_unit (
   // verilator lint_on UNUSEDSIGNAL
 
   // CONTROL
-  // At most two words are in the unit, which the result queue can always
-  // hold, so the pipeline never stalls.
+  // A word counts from the cycle after density_valid until the cycle in
+  // which the output arbiter takes its result: six cycles through s0 to s4
+  // and the result queue when the take is at once. The unit takes up to
+  // eight words, more than that round trip, so a stream of one word per
+  // cycle never waits on density_ready; the result queue holds all eight,
+  // so the pipeline never stalls.
   always @(posedge clk) begin
     if (!rst_n) begin
       s0_valid         <= 1'b0;
@@ -97,25 +101,25 @@ module embed_unit (
       s2_valid         <= 1'b0;
       s3_valid         <= 1'b0;
       s4_valid         <= 1'b0;
-      result_write_ptr <= 1'b0;
-      result_read_ptr  <= 1'b0;
-      result_count     <= 2'd0;
-      occupancy        <= 3'd0;
+      result_write_ptr <= 3'd0;
+      result_read_ptr  <= 3'd0;
+      result_count     <= 4'd0;
+      occupancy        <= 4'd0;
     end else begin
       s0_valid         <= density_valid;
       s1_valid         <= s0_valid;
       s2_valid         <= s1_valid;
       s3_valid         <= s2_valid;
       s4_valid         <= s3_valid;
-      result_write_ptr <= result_write_ptr ^ s4_valid;
-      result_read_ptr  <= result_read_ptr ^ result_take;
-      result_count     <= result_count + {1'b0, s4_valid} - {1'b0, result_take};
-      occupancy        <= occupancy + {2'd0, density_valid} - {2'd0, result_take};
+      result_write_ptr <= result_write_ptr + {2'd0, s4_valid};
+      result_read_ptr  <= result_read_ptr + {2'd0, result_take};
+      result_count     <= result_count + {3'd0, s4_valid} - {3'd0, result_take};
+      occupancy        <= occupancy + {3'd0, density_valid} - {3'd0, result_take};
     end
   end
 
-  assign density_ready = occupancy < 3'd2;
-  assign busy          = occupancy != 3'd0;
+  assign density_ready = !occupancy[3];
+  assign busy          = occupancy != 4'd0;
 
   // DATA
   clock_gate u_gate (
@@ -156,7 +160,7 @@ module embed_unit (
     end
   end
 
-  assign result_valid = result_count != 2'd0;
+  assign result_valid = result_count != 4'd0;
   assign result_word  = result_mem[result_read_ptr];
 
 endmodule
