@@ -57,11 +57,6 @@ COMMON_RTL := $(sort $(wildcard rtl/common/*.v))
 TILE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/tile/*.v))
 TOP_RTL := $(TILE_RTL) $(sort $(wildcard rtl/top/*.v))
 
-# Release 1.0's versions of the modules that the ring handshake fix changed. Releases 1.0 and 1.1
-# are built from them, and their layouts are the start of the fix's ECO (FIX below).
-RELEASE_1_0_MODULES := cfg_master ring_if
-RELEASE_1_0_TOP_RTL := $(foreach file,$(TOP_RTL),$(if $(filter $(basename $(notdir $(file))),$(RELEASE_1_0_MODULES)),\
-  $(if $(filter rtl/top/%,$(file)),rtl/release_1_0/$(notdir $(file)),$(file)),$(file)))
 TILE_PARAMETERS ?=
 SYNTH_EFFORT ?= high
 
@@ -70,8 +65,21 @@ TOP_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/mocoa_fe/*.tcl) $(TOOL_HO
 TILE_CORNERS := slow typical fast
 corner_libs = $(call libs_of,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)))
 
+# RELEASED OUTLINE
+# Every top keeps release 1.0's outline, tile places and signal pins, the engine's share of the node
+# floorplan. They are written from release 1.0's final DEF, which must match its digest: make
+# released-outline RELEASED_TOP=<build folder of release 1.0's top, built at fd6d883 or bfbf391>.
+RELEASED_OUTLINE := flow/mocoa_fe/released_outline.def
+.PHONY: released-outline
+
+released-outline:
+	@test -n "$(RELEASED_TOP)" || (echo "released-outline: set RELEASED_TOP"; exit 1)
+	@scripts/check_released.sh eco/released_layouts.sha256 release-1.0/mocoa_fe $(RELEASED_TOP)
+	$(PYTHON) scripts/write_outline.py --def $(RELEASED_TOP)/6_final.def --components u_tile0 u_tile1 u_tile2 u_tile3 \
+	  --source "release 1.0's final top (run 301, commit fd6d883)" --out $(RELEASED_OUTLINE)
+
 # BUILDS
-# Three builds share the rules below, which are written once for each level: release 1.0's base
+# Three builds share the rules below, which are written once for each level: the base
 # revision, its late change (a patch on the base's routed tile, see LATE CHANGE), and the 1.5 GHz
 # grade of the base revision. Each build has a tile folder and a top folder, a suffix for its
 # targets, its sign-off configurations and their output folders, and the environment that its
@@ -84,7 +92,7 @@ base.tile := $(BUILD)/mocoa_tile
 base.top := $(BUILD)/mocoa_fe
 base.suffix :=
 base.tile_rtl := $(TILE_RTL)
-base.top_rtl := $(RELEASE_1_0_TOP_RTL)
+base.top_rtl := $(TOP_RTL)
 base.sources :=
 base.tile_config := signoff/mocoa_tile.toml
 base.top_config := signoff/mocoa_fe.toml
@@ -94,7 +102,7 @@ base.top_out := $(BUILD)/signoff/mocoa_fe
 base.env :=
 base.settings :=
 base.tile_outline :=
-base.top_outline :=
+base.top_outline := $(RELEASED_OUTLINE)
 base.scan_sim := $(BUILD)/scan_sim
 
 eco.tile := $(ECO)/mocoa_tile
@@ -112,15 +120,15 @@ eco.env :=
 eco.settings :=
 eco.scan_sim := $(ECO)/scan_sim
 
-# The grade is the base revision at a 666.7 ps clk period. Its layouts keep release 1.0's
-# outlines and pins, read from the base revision's floorplans, and sign-off holds them to the
+# The grade is the base revision at a 666.7 ps clk period. Its tile keeps the base tile's outline
+# and pins, read from its floorplan, its top the released outline, and sign-off holds both to the
 # base revision's final layouts.
 FAST_PERIOD_PS := 666.7
 fast.tile := $(FAST)/mocoa_tile
 fast.top := $(FAST)/mocoa_fe
 fast.suffix := -fast
 fast.tile_rtl := $(TILE_RTL)
-fast.top_rtl := $(RELEASE_1_0_TOP_RTL)
+fast.top_rtl := $(TOP_RTL)
 fast.sources :=
 fast.tile_config := signoff/mocoa_tile_fast.toml
 fast.top_config := signoff/mocoa_fe_fast.toml
@@ -130,64 +138,10 @@ fast.top_out := $(BUILD)/signoff/mocoa_fe_fast
 fast.env := MOCOA_PERIOD_PS=$(FAST_PERIOD_PS) MOCOA_GRADE=fast
 fast.settings := "grade=fast" "period=$(FAST_PERIOD_PS)"
 fast.tile_outline := $(base.tile)/2_floorplan.def
-fast.top_outline := $(base.top)/2_floorplan.def
+fast.top_outline := $(RELEASED_OUTLINE)
 fast.tile_frozen := $(base.tile)/6_final.odb
 fast.top_frozen := $(base.top)/6_final.odb
 fast.scan_sim := $(FAST)/scan_sim
-
-# Release 1.2 fixes the ring handshake (rtl/top/cfg_master.v and ring_if.v) by a scripted ECO
-# on the released tops, flow/ring_fix.tcl: the base and late-change tops of release 1.0 and the
-# grade's top of release 1.1. Each fixed top is a build of its own, with the release's tile, and
-# takes over the sign-off configuration and the target names of the top that it fixes.
-FIX := $(BUILD)/fix
-
-fix.tile := $(base.tile)
-fix.top := $(FIX)/mocoa_fe
-fix.suffix :=
-fix.top_rtl := $(TOP_RTL)
-fix.sources :=
-fix.top_config := signoff/mocoa_fe.toml
-fix.top_limits := signoff/mocoa_fe.limits.toml
-fix.tile_out := $(base.tile_out)
-fix.top_out := $(base.top_out)
-fix.env :=
-fix.settings :=
-fix.scan_sim := $(FIX)/scan_sim
-fix.fix_start := $(base.top)
-fix.fix_release := release-1.0/mocoa_fe
-fix.top_frozen := $(base.top)/6_final.def
-
-fixeco.tile := $(eco.tile)
-fixeco.top := $(FIX)/eco/mocoa_fe
-fixeco.suffix := -eco
-fixeco.top_rtl := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-fixeco.sources := $(ECO)/stamps/src
-fixeco.top_config := signoff/mocoa_fe_eco.toml
-fixeco.top_limits := signoff/mocoa_fe.limits.toml
-fixeco.tile_out := $(eco.tile_out)
-fixeco.top_out := $(eco.top_out)
-fixeco.env :=
-fixeco.settings :=
-fixeco.scan_sim := $(FIX)/eco/scan_sim
-fixeco.fix_start := $(eco.top)
-fixeco.fix_release := release-1.0/mocoa_fe_eco
-fixeco.top_frozen := $(eco.top)/6_final.def
-
-fixfast.tile := $(fast.tile)
-fixfast.top := $(FIX)/fast/mocoa_fe
-fixfast.suffix := -fast
-fixfast.top_rtl := $(TOP_RTL)
-fixfast.sources :=
-fixfast.top_config := signoff/mocoa_fe_fast.toml
-fixfast.top_limits := signoff/mocoa_fe_fast.limits.toml
-fixfast.tile_out := $(fast.tile_out)
-fixfast.top_out := $(fast.top_out)
-fixfast.env := $(fast.env)
-fixfast.settings := $(fast.settings)
-fixfast.scan_sim := $(FIX)/fast/scan_sim
-fixfast.fix_start := $(fast.top)
-fixfast.fix_release := release-1.1/mocoa_fe_fast
-fixfast.top_frozen := $(fast.top)/6_final.def
 
 # The plain names that earlier targets and scripts use for the base build.
 TILE := $(base.tile)
@@ -467,29 +421,6 @@ $($(1).top)/pictures/%.png: $($(1).top)/%.odb flow/picture.tcl
 	$$(call draw_pictures,$($(1).top),$$*,$(CURDIR)/$($(1).tile)/views/mocoa_tile.lef)
 endef
 
-# RING HANDSHAKE FIX
-# top_fix BUILD: a released top's final database (BUILD.fix_start) with the fix of the ring
-# handshake applied by flow/ring_fix.tcl, and streamed with the build's tile GDS. The start must
-# be the released layout, whose DEF and GDS digests stand in eco/released_layouts.sha256.
-define top_fix
-.PHONY: fix-top$($(1).suffix)
-fix-top$($(1).suffix): $($(1).top)/6_final.odb $($(1).top)/scan/chains.txt
-
-$($(1).top)/stamps/fix: FORCE $($(1).fix_start)/6_final.odb $($(1).tile)/6_final.gds
-	@scripts/hash_inputs.sh $$@ $($(1).fix_start)/6_final.odb $(TOP_FLOW) $$($(1).tile_views) $($(1).tile)/6_final.gds \
-	  flow/ring_fix.tcl constraints/mocoa_fe.sdc $($(1).settings)
-
-$($(1).top)/6_final.def: $($(1).top)/6_final.odb
-
-$($(1).top)/6_final.odb: $($(1).top)/stamps/fix eco/released_layouts.sha256 scripts/check_released.sh
-	@scripts/check_released.sh eco/released_layouts.sha256 $($(1).fix_release) $($(1).fix_start)
-	@mkdir -p $$(@D)/logs $$(@D)/reports
-	@FLOW_FIX_START=$(CURDIR)/$($(1).fix_start)/6_final.odb FLOW_TILE_GDS=$(CURDIR)/$($(1).tile)/6_final.gds \
-	  $$(call top_run,$(1),flow/ring_fix.tcl)
-
-$(call top_chains,$(1))
-endef
-
 # top_finished BUILD: the hand-off views, the equivalence proof, the whole sign-off, and the
 # checks that sign-off does not make. The top's sign-off needs the tile's passing run on the same
 # GDS, so the tile goes first. Flat timing and the clock slew read both levels' final netlists
@@ -578,49 +509,26 @@ scan-sim$($(1).suffix): $($(1).tile)/6_final.odb $($(1).top)/6_final.odb $($(1).
 endef
 
 # EQUIVALENCE OF THE TOP
-# equiv_top BUILD STAGE: as the tile's, with the tiles as boxes. A top changed by the ring fix is
-# proved without synthesis hints, since its netlist comes from release 1.0's synthesis and not
-# from the synthesis of the fixed RTL.
+# equiv_top BUILD STAGE: as the tile's, with the tiles as boxes.
 define equiv_top
 $(call equiv_done,$($(1).top),$(2)): $($(1).top)/$(2).odb $($(1).top)/synth/netlist.v $($(1).top_rtl) $(RAM_LIBS) \
     scripts/drop_ports.py
 	@rm -rf $$(@D) && mkdir -p $$(@D)/in
 	@echo "equivalence of $($(1).top)/$(2)_logic.v with the RTL: $$(@D)/equivalence.log"
 	@$(PYTHON) scripts/drop_ports.py $($(1).top)/$(2)_logic.v scan_out > $$(@D)/in/netlist.v
-	$(if $($(1).fix_start),,@cp -r $($(1).top)/synth/stages $$(@D)/in/stages)
+	@cp -r $($(1).top)/synth/stages $$(@D)/in/stages
 	@cp $(RAM_LIBS) $$(@D)/in/
 	@$(EQUIV_REF_CMD) --top mocoa_fe --blackbox mocoa_tile \
 	  $(addprefix --lib ,$(SLOW_LIBS)) $$(addprefix --lib $$(@D)/in/,$(notdir $(RAM_LIBS))) \
 	  --remove-port scan_out -o $$(@D)/in/reference.v $($(1).top_rtl) > $$(@D)/reference.log 2>&1 \
 	  || (tail -20 $$(@D)/reference.log; exit 1)
-	@$(if $($(1).fix_start),EQUIV_HINTS=) $(EQUIV_JOB_CMD) mocoa_fe "clk ring_clk" "scan_en test_mode" $(SLOW_LIBS) \
+	@$(EQUIV_JOB_CMD) mocoa_fe "clk ring_clk" "scan_en test_mode" $(SLOW_LIBS) \
 	  $(addprefix in/,$(notdir $(RAM_LIBS))) > $$(@D)/in/job.yaml
 	@cd $$$$(realpath $$(@D)) && taskset -c $$(TOP_CPUS) $(EQUIV_CMD) in/job.yaml > equivalence.log 2>&1 \
 	  || (tail -30 equivalence.log; exit 1)
 	@tail -3 $$(@D)/equivalence.log
 	@touch $$@
 endef
-
-# The proof sees the fix: release 1.0's final top against the fixed RTL must show a difference.
-.PHONY: equiv-release-top
-equiv-release-top: $(FIX)/equivalence/release_1_0/differs
-
-$(FIX)/equivalence/release_1_0/differs: $(TOP)/6_final.odb $(TOP_RTL) $(RAM_LIBS) scripts/drop_ports.py
-	@rm -rf $(@D) && mkdir -p $(@D)/in
-	@echo "equivalence of release 1.0's $(TOP)/6_final_logic.v with the fixed RTL: $(@D)/equivalence.log"
-	@$(PYTHON) scripts/drop_ports.py $(TOP)/6_final_logic.v scan_out > $(@D)/in/netlist.v
-	@cp $(RAM_LIBS) $(@D)/in/
-	@$(EQUIV_REF_CMD) --top mocoa_fe --blackbox mocoa_tile \
-	  $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --lib $(@D)/in/,$(notdir $(RAM_LIBS))) \
-	  --remove-port scan_out -o $(@D)/in/reference.v $(TOP_RTL) > $(@D)/reference.log 2>&1 \
-	  || (tail -20 $(@D)/reference.log; exit 1)
-	@EQUIV_HINTS= $(EQUIV_JOB_CMD) mocoa_fe "clk ring_clk" "scan_en test_mode" $(SLOW_LIBS) \
-	  $(addprefix in/,$(notdir $(RAM_LIBS))) > $(@D)/in/job.yaml
-	@status=0; cd $$(realpath $(@D)) && taskset -c $(TOP_CPUS) $(EQUIV_CMD) in/job.yaml > equivalence.log 2>&1 \
-	  || status=$$?; tail -3 equivalence.log; if [ $$status -ne $(EQUIV_DIFFERENCE_EXIT) ]; then \
-	  echo "release 1.0 against the fixed RTL: exit $$status, not the checker's exit for a difference"; exit 1; fi
-	@echo "release 1.0 differs from the fixed RTL, as it must"
-	@touch $@
 
 # OWN CHECKS OF THE TOP
 # They stand in where sign-off's crossing search and drop solver can't serve the top (see
@@ -670,10 +578,7 @@ slvt-share$($(1).suffix): $($(1).tile)/6_final.odb $($(1).top)/6_final.odb
 	  $(addprefix --macro-lef ,$(RAM_LEFS)) --block mocoa_tile --max-slvt-pct 35 | tee $($(1).top)/checks/slvt_share.txt
 endef
 
-# breakdown BUILD: each level's final instances by kind (scripts/instance_breakdown.tcl). A top
-# with the ring fix descends from its release's synthesis, not from the fixed RTL's, so its cells
-# are matched by name against that one.
-breakdown_synth = $(if $($(1).fix_start),$($(1).fix_start),$($(1).top))/synth/netlist.v
+# breakdown BUILD: each level's final instances by kind (scripts/instance_breakdown.tcl).
 define breakdown
 .PHONY: breakdown$($(1).suffix)
 breakdown$($(1).suffix): $($(1).tile)/checks/breakdown.txt $($(1).top)/checks/breakdown.txt
@@ -686,11 +591,11 @@ $($(1).tile)/checks/breakdown.txt: $($(1).tile)/6_final.odb $($(1).tile)/synth/n
 	  || (tail -5 $$(@D)/breakdown.log; exit 1)
 	@cat $$@
 
-$($(1).top)/checks/breakdown.txt: $($(1).top)/6_final.odb $(call breakdown_synth,$(1)) scripts/instance_breakdown.tcl
+$($(1).top)/checks/breakdown.txt: $($(1).top)/6_final.odb $($(1).top)/synth/netlist.v scripts/instance_breakdown.tcl
 	@mkdir -p $$(@D)
 	@BREAKDOWN_TECH_LEF=$(TECH_LEF) BREAKDOWN_CELL_LEFS="$(CELL_LEFS)" \
 	  BREAKDOWN_MACRO_LEFS="$(RAM_LEFS) $($(1).tile)/views/mocoa_tile.lef" \
-	  BREAKDOWN_DEF=$($(1).top)/6_final.def BREAKDOWN_SYNTH=$(call breakdown_synth,$(1)) BREAKDOWN_OUT=$$@ \
+	  BREAKDOWN_DEF=$($(1).top)/6_final.def BREAKDOWN_SYNTH=$($(1).top)/synth/netlist.v BREAKDOWN_OUT=$$@ \
 	  openroad -no_splash -exit -threads 2 scripts/instance_breakdown.tcl > $$(@D)/breakdown.log 2>&1 \
 	  || (tail -5 $$(@D)/breakdown.log; exit 1)
 	@cat $$@
@@ -702,6 +607,7 @@ $(eval $(call tile_finished,base))
 $(eval $(call top_synthesis,base))
 $(eval $(call top_layout,base))
 $(eval $(call top_finish,base))
+$(eval $(call top_finished,base))
 $(eval $(call top_floorplan_check,base))
 $(eval $(call equiv_tile,base,5_3_eco))
 $(eval $(call equiv_top,base,5_3_eco))
@@ -709,6 +615,7 @@ $(eval $(call equiv_top,base,5_3_eco))
 $(eval $(call tile_synthesis,eco))
 $(eval $(call tile_finished,eco))
 $(eval $(call top_finish,eco))
+$(eval $(call top_finished,eco))
 
 $(eval $(call tile_synthesis,fast))
 $(eval $(call tile_layout,fast))
@@ -716,40 +623,23 @@ $(eval $(call tile_finished,fast))
 $(eval $(call top_synthesis,fast))
 $(eval $(call top_layout,fast))
 $(eval $(call top_finish,fast))
+$(eval $(call top_finished,fast))
 $(eval $(call top_floorplan_check,fast))
-
-# The three tops of release 1.2: each released top with the fix, synthesized afresh from the fixed
-# RTL for the proofs, and signed off with the release's tile.
-fix.tile_views := $(base.tile_views)
-fixeco.tile_views := $(eco.tile_views)
-fixfast.tile_views := $(fast.tile_views)
-$(foreach build,fix fixeco fixfast,$(eval $(call top_synthesis,$(build)))$(eval $(call top_fix,$(build)))$(eval $(call top_finished,$(build))))
-$(eval $(call slvt_share,fix))
-$(eval $(call slvt_share,fixfast))
-$(eval $(call breakdown,fix))
-$(eval $(call breakdown,fixfast))
-
-# The ring fix's site on the fixed base top, drawn for the documents.
-.PHONY: fix-picture
-fix-picture: $(FIX)/mocoa_fe/pictures/ring_fix.png
-
-$(FIX)/mocoa_fe/pictures/ring_fix.png: $(FIX)/mocoa_fe/6_final.odb flow/picture_fix.tcl
-	@mkdir -p $(@D)
-	@FLOW_DEF=$(CURDIR)/$(FIX)/mocoa_fe/6_final.def FLOW_PICTURES=$(CURDIR)/$(basename $@) \
-	  FLOW_MACRO_LEFS="$(RAM_LEFS) $(CURDIR)/$(TILE)/views/mocoa_tile.lef" \
-	  $(PICTURE_CMD) $(CURDIR)/flow/picture_fix.tcl > $(FIX)/mocoa_fe/logs/picture_fix.log 2>&1 \
-	  || (tail -20 $(FIX)/mocoa_fe/logs/picture_fix.log; exit 1)
-	@grep '^picture:' $(FIX)/mocoa_fe/logs/picture_fix.log
+$(eval $(call slvt_share,base))
+$(eval $(call slvt_share,eco))
+$(eval $(call slvt_share,fast))
+$(eval $(call breakdown,base))
+$(eval $(call breakdown,fast))
 
 # Drawn on request: make pictures DESIGN=mocoa_tile STAGE=5_1_grt (base build).
 pictures:
 	@$(call draw_pictures,$(BUILD)/$(DESIGN),$(STAGE),$(if $(filter mocoa_fe,$(DESIGN)),$(CURDIR)/$(base.tile)/views/mocoa_tile.lef))
 
-# SIGN-OFF OF RELEASE 1.2
-# Release 1.0's tiles and release 1.0's tops with the ring handshake fix. The tile's run is followed
-# by the paths that the late change lengthens: each group of them must keep 60 ps of setup slack at
-# SS on the final layout. The proofs of the fixed tops against the fixed RTL, the proof that release
-# 1.0's top differs from it, and the seed sweep of both benches come after the own checks.
+# SIGN-OFF OF THE BASE REVISION AND THE LATE CHANGE
+# The tile's run is followed by the paths that the late change lengthens: each group of them must
+# keep 60 ps of setup slack at SS on the final layout. The own checks, the proofs of the final
+# netlists and the SLVT share of each final netlist follow the sign-off runs, and the seed sweep of
+# both benches runs beside them.
 reserve-tile: $(TILE)/6_final.odb
 	@grep 'worst setup slack' $(TILE)/reports/6_final_reserve.txt
 	@awk '/worst setup slack/ { if ($$(NF-3) + 0 < 60.0) short = 1 } END { exit short }' $(TILE)/reports/6_final_reserve.txt
@@ -759,7 +649,7 @@ signoff:
 
 signoff-layouts: signoff-tile reserve-tile signoff-top views-tile views-top
 	@$(MAKE) --no-print-directory flat-timing-top clock-slew-top reset-reach-top drop-top \
-	  check-tile check-top fourstate latency scan-sim equiv-top equiv-release-top
+	  check-tile check-top fourstate latency scan-sim equiv-top slvt-share breakdown
 	@$(MAKE) --no-print-directory signoff-eco
 
 # beside_sweep TARGET: the seed sweep on its own cores beside TARGET; both must pass. The sweep
@@ -820,16 +710,16 @@ $(ECO_TOP)/5_3_eco.odb: $(TOP)/5_3_eco.odb flow/export_def.tcl
 # The revision's sign-off, hand-off views, the proof of the patched tile against the changed RTL,
 # and every own check of the base on the revision's layouts and sign-off results.
 signoff-eco: signoff-tile-eco signoff-top-eco views-tile-eco views-top-eco equiv-tile-eco equiv-top-eco
-	@$(MAKE) --no-print-directory flat-timing-top-eco clock-slew-top-eco reset-reach-top-eco drop-top-eco scan-sim-eco
+	@$(MAKE) --no-print-directory flat-timing-top-eco clock-slew-top-eco reset-reach-top-eco drop-top-eco scan-sim-eco \
+	  slvt-share-eco
 	@$(MAKE) --no-print-directory fourstate latency FOURSTATE_RTL=$(ECO_SRC) FOURSTATE_SUFFIX=_eco LATENCY_RTL=$(ECO_SRC) \
 	  FOURSTATE_PLUSARGS="+revision=1 +cases=$(ECO_SRC)/tests/cases/revision1" LATENCY_SUFFIX=_eco \
 	  LATENCY_PLUSARGS="+revision=1 +cases=$(ECO_SRC)/tests/cases/revision1"
 
 # SIGN-OFF OF THE 1.5 GHZ GRADE
-# Release 1.1's grade tile and its top with the ring handshake fix: their whole sign-off runs,
-# hand-off views and proofs of the final netlists, and every own check on the grade. The RTL is
-# the base revision's, so the four-state simulation, the latency check and the seed sweep (at
-# both clock periods) are the base's.
+# Both levels of the grade to GDS, their whole sign-off runs, hand-off views and proofs of the
+# final netlists, and every own check on the grade. The RTL is the base revision's, so the
+# four-state simulation, the latency check and the seed sweep (at both clock periods) are the base's.
 signoff-fast:
 	$(call beside_sweep,signoff-layouts-fast)
 
@@ -849,12 +739,12 @@ latency:
 
 # CI
 # Two chains run side by side, each in its own order and each on past a failed part (make -k):
-# the model tests, benches and a short seed sweep, and the layouts of release 1.0, the ring fix's
-# ECO on its finished top with both proofs, and the grade's tile to placement. Each writes its own
+# the model tests, benches and a short seed sweep, and the base revision's layouts to detailed
+# routing with both proofs, followed by the grade's tile to placement. Each writes its own
 # log, and CI fails if any part of either failed.
 CI_CHECKS := tool-check model-test ci-bench-tile ci-bench-top ci-late-change ci-configs-fast seed-sweep-short
 CI_FLOWS := place-tile place-top early-tile early-top check-tile check-top route-tile ci-route-tile ci-equiv-tile \
-            route-top ci-route-top ci-equiv-top fix-top equiv-top equiv-release-top place-tile-fast early-tile-fast
+            route-top ci-route-top ci-equiv-top place-tile-fast early-tile-fast
 ci:
 	@mkdir -p $(BUILD)/ci
 	@$(MAKE) --no-print-directory -j1 -k $(CI_CHECKS) > $(BUILD)/ci/checks.log 2>&1 & checks=$$!; \

@@ -2,39 +2,15 @@ include = ["signoff/mocoa_fe.limits.toml", "signoff/mocoa_fe.power.toml"]
 design = "designs/mocoa_fe.json"
 
 # The tile's build folder, whose views and GDS the top was made with, and the top's own build
-# folder (-D tile=... or -D top=... for a kept copy). The top is release 1.0's with the fix, and
-# files.synth is the fixed RTL synthesized afresh.
+# folder (-D tile=... or -D top=... for a kept copy).
 [vars]
 tile = "build/mocoa_tile"
-top = "build/fix/mocoa_fe"
+top = "build/mocoa_fe"
 
 [files]
 synth = "${top}/synth/netlist.v"
 def = "${top}/6_final.def"
 gds = "${top}/6_final.gds"
-
-# RING HANDSHAKE FIX
-# Release 1.2 is release 1.0's top with the fix of the ring handshake applied by script on its
-# routed database: new cells only, in free sites beside the ring interface, with the fill under
-# them taken out. No released cell moves or changes size, and only the nets that the fix cuts or
-# adds are routed again.
-[frozen]
-start = "build/mocoa_fe/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring_if.u_reset_seen_sync.*"]
-reason = "the returned view's two flops are new sinks on in_reset's clk leaf"
-
-[[goal]]
-figure = "cells_added"
-max = 100
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
 
 # MODES
 [[mode]]

@@ -1,39 +1,32 @@
 include = ["signoff/mocoa_fe.limits.toml", "signoff/mocoa_fe.power.toml"]
 design = "designs/mocoa_fe_eco.json"
 
-# The late-change revision: release 1.0's late-change top (the base top's layout finished again
-# with the changed tile's views and GDS, in build/eco/mocoa_fe) with the fix of the ring handshake,
-# in build/fix/eco/mocoa_fe. files.synth is the fixed RTL synthesized afresh.
+# The late-change revision: the base top's layout, finished again with the changed tile's views
+# and GDS in build/eco/mocoa_fe.
 [vars]
 tile = "build/eco/mocoa_tile"
-top = "build/fix/eco/mocoa_fe"
+top = "build/eco/mocoa_fe"
 
 [files]
-synth = "${top}/synth/netlist.v"
+synth = "build/mocoa_fe/synth/netlist.v"      # the top's RTL is unchanged and the tiles are boxes in it
 def = "${top}/6_final.def"
 gds = "${top}/6_final.gds"
 
-# RING HANDSHAKE FIX
-# Release 1.2 is release 1.0's late-change top with the fix of the ring handshake applied by script on its
-# routed database: new cells only, in free sites beside the ring interface, with the fill under
-# them taken out. No released cell moves or changes size, and only the nets that the fix cuts or
-# adds are routed again.
+# LATE CHANGE
+# The top's RTL and layout are the base's and only the tiles inside it change. The revision's top
+# is finished from the base top's routed database (5_3_eco), so its cells, places, pins, outline
+# and clock tree must equal that database's. The base top's final DEF cannot serve as the start,
+# since the revision's final DEF equals it.
 [frozen]
-start = "build/eco/mocoa_fe/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring_if.u_reset_seen_sync.*"]
-reason = "the returned view's two flops are new sinks on in_reset's clk leaf"
+start = "build/eco/mocoa_fe/5_3_eco.def"
+keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
 
 [[goal]]
 figure = "cells_added"
-max = 100
-
-[[goal]]
-figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_resized"
+figure = "cells_moved"
 max = 0
 
 # MODES

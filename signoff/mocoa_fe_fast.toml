@@ -5,7 +5,7 @@ design = "designs/mocoa_fe_fast.json"
 # folder (-D tile=... or -D top=... for a kept copy).
 [vars]
 tile = "build/fast/mocoa_tile"
-top = "build/fix/fast/mocoa_fe"
+top = "build/fast/mocoa_fe"
 
 [files]
 synth = "${top}/synth/netlist.v"
@@ -13,31 +13,12 @@ def = "${top}/6_final.def"
 gds = "${top}/6_final.gds"
 
 # 1.5 GHZ GRADE
-# The grade is the base revision's RTL closed at 666.7 ps, a drop-in for release 1.0's engine:
-# its outline, ports, pin shapes and pin order are those of 1.0's final layout, which release
-# 1.1's top keeps (its sign-off, run 309).
-# RING HANDSHAKE FIX
-# Release 1.2 is release 1.1's grade top with the fix of the ring handshake applied by script on its
-# routed database: new cells only, in free sites beside the ring interface, with the fill under
-# them taken out. No released cell moves or changes size, and only the nets that the fix cuts or
-# adds are routed again.
+# The grade is the base revision's RTL closed at 666.7 ps, a drop-in for the base revision's
+# engine: its outline, ports, pin shapes and pin order are those of the base top's final layout.
 [frozen]
-start = "build/fast/mocoa_fe/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ring_if.u_reset_seen_sync.*"]
-reason = "the returned view's two flops are new sinks on in_reset's clk leaf"
-
-[[goal]]
-figure = "cells_added"
-max = 100
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
+start = "build/mocoa_fe/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade replaces release 1.0's engine in the same node floorplan"
 
 # MODES
 [[mode]]

@@ -45,7 +45,7 @@ puts [format "strips: west %.2f um (%.0f um2 of cells), east %.2f um (%.0f um2),
 # OUTLINE
 set rows [expr {int(ceil($column_height / $row_height))}]
 set sites [expr {int(ceil(($west_width + $tile_width + $east_width) / $site_width))}]
-# A speed grade takes the released outline and tile column, whatever its own cells' area.
+# The released outline and tile column stand, whatever the cells' area.
 if {[flow_var FLOW_OUTLINE_DEF] ne ""} {
     set released [read_released_outline [flow_var FLOW_OUTLINE_DEF]]
     lassign [dict get $released die] die_left die_bottom die_right die_top
