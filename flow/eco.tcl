@@ -15,13 +15,20 @@ report_hold_to 5_3_eco_start
 # CLOCK-PATH TRANSITION
 # The tree stage's estimate misjudges some long branch nets. On the extracted wires, each tree
 # buffer whose loads see more than nine tenths of the constraints' clock-path limit (or a
-# design's clock_sizing_aim) moves up the buffer list (or a design's clock_sizing_buffers); the
-# resized buffers are legalized and their nets routed again.
+# design's clock_sizing_aim) moves up the buffer list (or a design's clock_sizing_buffers). Where
+# the largest buffer is not enough, a design's clock_repeater takes the far loads halfway along.
+# The changed buffers are legalized and their nets routed again.
 set sizes $cts_buffers
 if {[info exists clock_sizing_buffers]} { set sizes $clock_sizing_buffers }
 set aim 0.9
 if {[info exists clock_sizing_aim]} { set aim $clock_sizing_aim }
 set sized [size_clock_drivers $sizes [expr {$aim * [clock_slew_limit]}]]
+set repeated 0
+if {[info exists clock_repeater]} {
+    set repeated [repeat_clock_loads $sizes [expr {$aim * [clock_slew_limit]}] $clock_repeater]
+}
+puts "5_3_eco: $sized tree buffers sized up, $repeated loads repeated"
+incr sized $repeated
 if {$sized} {
     global_route -start_incremental
     detailed_placement
@@ -29,7 +36,6 @@ if {$sized} {
     detailed_route -output_drc $::flow_out/reports/5_3_eco_drc.rpt -verbose 1
     read_extraction 5_3_eco_clock
 }
-puts "5_3_eco: $sized tree buffers sized up"
 
 # ECO ROUND
 # What the routed repair left is mended in place: new and resized cells are legalized among

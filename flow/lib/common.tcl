@@ -216,6 +216,45 @@ proc worst_load_slew {net} {
     return $worst
 }
 
+# Each load of a clock net that still sees more than the aim from the largest driver gets a
+# repeater halfway along from its driver, on a net of its own; the old net's wires go, so that
+# both nets are routed again.
+proc repeat_clock_loads {buffers aim cell} {
+    set repeated 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne [lindex $buffers end]} continue
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+            if {[llength $pin] && [get_property $pin slew_max] > $aim} { lappend far [list $iterm $pin] }
+        }
+        foreach item $far {
+            lassign $item iterm pin
+            set from [$driver getBBox]
+            set to [$iterm getBBox]
+            set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]
+            set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]
+            set rule [$net getNonDefaultRule]
+            set buffer [insert_buffer -buffer_cell $cell -location [list [microns $x] [microns $y]] \
+                -load_pins $pin \
+                -buffer_name clkbuf_repeat -net_name clknet_repeat]
+            if {![string match *dbInst $buffer]} { set buffer [[block] findInst [get_name $buffer]] }
+            set output [[$buffer findITerm Y] getNet]
+            $output setSigType CLOCK
+            if {$rule ne "NULL"} { $output setNonDefaultRule $rule }
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts [format "5_3_eco: %s repeated halfway from %s by %s" [get_full_name $pin] \
+                [[$driver getInst] getName] [$buffer getName]]
+            incr repeated
+        }
+    }
+    return $repeated
+}
+
 # Each tree buffer whose loads see more than the aim moves up the buffer list until they do not.
 proc size_clock_drivers {buffers aim} {
     set resized 0

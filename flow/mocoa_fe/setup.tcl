@@ -89,6 +89,10 @@ set clock_sizing_buffers [concat $cts_buffers BUFx24_ASAP7_75t_L]
 # Sign-off's maximum-RC extraction at SS read the longest branch net 79.3 ps where the flow's
 # extraction read under 67 ps (run 109), so the top's drivers are sized to eight tenths.
 set clock_sizing_aim 0.8
+# In the base top of run 313 the tree's root stood in the channel between u_tile1 and u_tile2, and
+# its branch nets to the west strip went round the staging banks: the far one read 101 ps from a
+# BUFx24 once routed. Such a load is fed by a repeater halfway along.
+set clock_repeater BUFx12_ASAP7_75t_L
 
 # The SRAM buffer of the east strip hung at the end of a 134 um branch net from a BUFx24 and
 # passed the 74 ps clock-path limit by 0.3 ps (run 110). The 1.5 GHz grade's limit is 66 ps, so
