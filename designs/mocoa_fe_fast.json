@@ -72,7 +72,7 @@
       "+test=backpressure +seed=2",
       "+test=credits +seed=3",
       "+test=ring +seed=4",
-      "+test=reset_clk +seed=5",
+      "+test=reset_clk +seed=5 +then=density_occupancy +then_seed=13",
       "+test=reset_short +seed=6 +then=reset_ring +then_seed=6",
       "+test=reset_min +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=near_after_reset +seed=8 +verilator+rand+reset+2 +verilator+seed+8",

@@ -405,8 +405,9 @@ one of them on the RTL and on the netlists. Runs that name no case play the case
      - engine_workload with link pauses and discarded words, until the router runs out of credits
    * - ring, seed 4
      - every register, bad addresses, a request inside an access, STATUS clears
-   * - reset_clk, seed 5
-     - rst_n alone in mid-traffic and across a ring read, then engine_near_after_reset
+   * - reset_clk, seed 5, then density_occupancy, seed 13
+     - rst_n alone in mid-traffic and across a ring read, then engine_near_after_reset; then the
+       pipeline occupancy of a density pass of short groups (below)
    * - reset_short, seed 6, then reset_ring, seed 6
      - reset_short with a seed that fails on release 1.0's ring handshake; then ring_rst_n alone
        across a write, junk on the ring while it is low, the third-edge rule
@@ -433,21 +434,68 @@ one of them on the RTL and on the netlists. Runs that name no case play the case
        engine_near_after_reset, a request from the first ring_clk edge after ring_rst_n, and one
        functional release for comparison
 
+density_occupancy holds each tile to the occupancy goal (Mocoa-FE plan, Latency and throughput)
+on short groups. After a full reset the bench loads random coefficient and embedding tables,
+writes INNER = 50 and CUTOFF = 120 in every tile and clears PAIRS. It also writes 50 to the spare
+address 0x4, which the late-change revision takes as INNER_AB and the base revision ignores, so
+both revisions classify alike. A far density pass (step 7) follows with 1,024 RECORD words of mask
+0xF, random species and every axis within 10,000 of 0x300000, and 256 COMMAND words for tiles 0 to
+3 in turn. Command c of a tile names home slots 4c to 4c+3 and 48 near records from a random
+start between 256 and 955, with an empty far range. The router sends a word in every cycle in
+which it holds a credit, and force_ready stays high. The workload is drawn from the seed at run
+time, so no case file holds its results. The bench computes every EMBED_OUT word from the density
+and embedding arithmetic of the interface note and checks the stream as it checks a case, with
+DENSITY_DONE, PAIRS against the commands and STATUS at rest. It then prints PAIRS, ACTIVE and
+PAIRS / (4 x ACTIVE) for every tile and fails if any tile is below 0.95. With release 1.1's
+embedding unit, which took at most two density words at a time, the run fails at 740.7 ps and at
+666.7 ps:
+
+.. code-block:: text
+
+   far density pass, near 48: tile 0 PAIRS 12288 ACTIVE 3432 occupancy 0.8951
+   far density pass, near 48: tile 1 PAIRS 12288 ACTIVE 3432 occupancy 0.8951
+   far density pass, near 48: tile 2 PAIRS 12288 ACTIVE 3437 occupancy 0.8938
+   far density pass, near 48: tile 3 PAIRS 12288 ACTIVE 3437 occupancy 0.8938
+   ERROR far density pass: tile 0 occupancy 0.8951 (PAIRS 12288, ACTIVE 3432) is below 0.95
+
+The present unit gives ACTIVE 3,086 (0.9955) in every tile at both periods. For measurements,
+``+near=N`` sets the length of the near ranges, ``+far=0`` follows the far step with a force pass
+of empty ranges and measures a near step (step 8) on the valid cache, and ``+gap=N`` idles N
+cycles after each COMMAND word. Seed 13 at 740.7 ps gives the same occupancy in all four tiles:
+
+============ ========== ========== =================== ===================
+near records far step   near step  far, release 1.1    near, release 1.1
+============ ========== ========== =================== ===================
+16           0.760      0.837      0.304               0.315
+24           0.953      0.991      0.454               0.470
+32           0.993      0.993      0.602               0.624
+48           0.9955     0.9955     0.894 to 0.895      0.925 to 0.926
+64           0.9966     0.9966     0.9966              0.9966
+96           0.9977     0.9977     0.9977              0.9977
+============ ========== ========== =================== ===================
+
+Groups of 16 records therefore miss the goal with 4,096 pairs per tile, a workload that the goal
+covers. The plan states the goal for groups of at least 32 records (Mocoa-FE plan, Latency and
+throughput). The bench computes the EMBED_OUT words with its own copy of the density and embedding
+arithmetic, which nothing compares with the model from run to run.
+
 Every run also times the first credit after each rst_n: 19 or 20 falling edges of clk after the
 last one with rst_n low, exactly 19 when rst_n rises a quarter cycle after a falling edge, and two
 fewer in test mode. The ring run and the tile's cfg run write nonzero values (with [9:0] nonzero)
 to the spare address 0x4 of every tile, which must read 0 with status 0, and check that INFO gives
 revision 0 and PAIR_PIPES.
 
-A design description holds at most twelve runs, so three runs play a second test after their own
+A design description holds at most twelve runs, so four runs play a second test after their own
 (``+then``, with that test's seed in ``+then_seed``) from a fresh bench state. ring_header,
 reset_ring and backpressure with engine_random kept their seeds that way when the three seeds of
-reset_short joined. The second test starts with its own resets, and the first test's part of the
-run is exactly the run that the seed gives alone.
+reset_short joined, and density_occupancy follows reset_clk in the same way. The second test
+starts with its own resets, and the first test's part of the run is exactly the run that the seed
+gives alone.
 
 All runs together take about 3 s of simulation in Verilator at the tile and 19 s at the engine, where
 the design descriptions allow 40 s. Sign-off's bench check measured 18.6 s at 740.7 ps and 15.3 s at
-666.7 ps on a loaded machine, against about 10 s before the walk.
+666.7 ps on a loaded machine, against about 10 s before the walk. The density_occupancy part adds
+about 0.2 s.
 
 Reset crossings of the register ring
 ------------------------------------
