@@ -160,8 +160,10 @@ its word, built from zero pair sums, to which a near step adds the cached slow t
 different tiles interleave in any order. DENSITY_DONE follows every EMBED_OUT word of its pass, and
 STEP_DONE every FORCE word of its pass.
 
-A force word reaches force_data within six cycles of leaving its tile's output register, with
-force_ready high and no other tile's word waiting.
+A FORCE word reaches force_data within six cycles of leaving its tile's output register, with
+force_ready high and no other tile's word waiting. An EMBED_OUT word also passes the embedding unit
+and reaches force_data within 11 cycles of leaving its tile's output register under the same
+conditions.
 
 Pair evaluation
 ---------------

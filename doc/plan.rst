@@ -137,9 +137,11 @@ address and enable pins and into the local threshold registers, because the late
 Latency and throughput
 ----------------------
 
-A force word reaches force_data within six cycles of leaving its tile's output register, with
+A FORCE word reaches force_data within six cycles of leaving its tile's output register, with
 force_ready high and no other tile contending. The path takes five: the top's input register, the
-cache address, the cache read and add, the merge, and the output register.
+cache address, the cache read and add, the merge, and the output register. An EMBED_OUT word takes
+11 under the same conditions, since its density word passes the lane's result queue, the density
+arbiter and the embedding unit's five stages and result queue before the output register.
 
 Each pipeline retires one pair per cycle and nothing stalls inside it. The tile stops issuing a new
 group when both accumulator sets of its pipelines are still draining or the drain side lacks credits,
@@ -147,7 +149,10 @@ and every issued pair completes. The next group's i records are read from banks 
 does not use in that cycle (records are interleaved over the four banks by the two low index bits),
 so a group change costs no issue cycle in steady state. The stated goal is pairs per cycle of at
 least 0.95 of the engine's pipelines, measured from each tile's PAIRS and ACTIVE registers over a
-workload of at least 4,000 pairs per tile per pass.
+workload of at least 4,000 pairs per tile per pass. Both hold for groups of at least 32 records in
+their evaluated ranges. Shorter groups are held back by the stall rule on the two accumulator
+sets: a density pass over groups of 24 records reaches 0.95 on a far step, and over 16 records
+0.76 on a far step and 0.84 on a near step (Reference model and test cases, Testbench runs).
 
 Buffers and credits
 -------------------
