@@ -26,17 +26,16 @@ Each level and revision has a build folder of its own. Paths are relative to the
 level revision    folder                        make target
 ===== =========== ============================= ========================
 tile  base        ``build/mocoa_tile``          ``make views-tile``
-top   base        ``build/fix/mocoa_fe``        ``make views-top``
+top   base        ``build/mocoa_fe``            ``make views-top``
 tile  late change ``build/eco/mocoa_tile``      ``make views-tile-eco``
-top   late change ``build/fix/eco/mocoa_fe``    ``make views-top-eco``
+top   late change ``build/eco/mocoa_fe``        ``make views-top-eco``
 tile  1.5 GHz     ``build/fast/mocoa_tile``     ``make views-tile-fast``
-top   1.5 GHz     ``build/fix/fast/mocoa_fe``   ``make views-top-fast``
+top   1.5 GHz     ``build/fast/mocoa_fe``       ``make views-top-fast``
 ===== =========== ============================= ========================
 
-The tops of release 1.2 are the released tops (``build/mocoa_fe``, ``build/eco/mocoa_fe`` and
-``build/fast/mocoa_fe``, the layouts of releases 1.0 and 1.1) with the fix of the ring handshake,
-which ``flow/ring_fix.tcl`` applies to their routed databases. Their views differ from the released
-ones only inside the ring interface. The tiles are those of releases 1.0 and 1.1.
+The tops of release 1.2 are laid out from the fixed RTL in release 1.0's outline, with its tile
+places and signal pins (``flow/mocoa_fe/released_outline.def``), so their views have the outline,
+pins and pin order of releases 1.0 and 1.1. The tiles are those of releases 1.0 and 1.1.
 
 The 1.5 GHz grade is the base revision built for a 666.7 ps clk period (release 1.1). Its views
 have the same outlines, pins, pin order and port budgets as the base revision's, so it replaces
@@ -303,8 +302,9 @@ Spare cells
 -----------
 
 The block carries no spare cells, so any change after masks needs new base layers. The fix of the
-ring handshake in release 1.2 was made on the routed databases with new cells in the free sites
-beside ``in_reset``. A metal-only change of the same fault would have needed, within about 5 um of
+ring handshake was first made on the released routed databases with new cells in the free sites
+beside ``in_reset`` (``flow/ring_fix.tcl``, which runs at commit bfbf391). A metal-only change of
+the same fault would have needed, within about 5 um of
 ``in_reset`` and on its clk leaf, two scan flops (SDFHx1) for the synchronizer of the returned
 view, five inverters, an OAI21 and a NAND3, all tied off and placed before tape-out. A spare group
 of two flops and eight small gates at each end of the west strip would cover changes of this size

@@ -54,3 +54,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 311,mocoa_fe,sweep,,,,,,,1cb02ca,"seed sweep: release 1.0's modules 3,493 of 4,000 runs pass (FAIL); the fix 6,800 of 6,800 with the tile"
 312,mocoa_tile_fast,signoff,29.5,0.0,10.1,0,0,12039,984049d,"release run of release 1.2's grade: SIGNOFF PASS (29 checks)"
 312,mocoa_fe_fast,signoff,-25.1,-1616.0,10.3,0,0,10734,984049d,"release run: ECO'd release 1.1 top, SIGNOFF OPEN on setup at SS (release 1.1's miss, no worse) and drop 'tool:'; ring-fault items pass; instance breakdown failed, mended after (2e731cd)"
+313,mocoa_fe,6_final,22.8,0.0,10.2,,0,,51f0afa,"top laid out from rtl/ (ring fix and embedding queue) in the derived outline: 180,853 um2 over the locked 180,400 and 337 pins moved; not kept"
+313,mocoa_fe,6_final,25.7,0.0,10.8,,0,,7a776a9,"the same in release 1.0's outline and pins: clock root in a tile channel, 101.3 ps at clkbuf_2_1__f_clk/A routed"
+313,mocoa_fe,grt,-165.7,-8835.7,10.0,,,,7a776a9,"root moved to the middle of its loads after the tree (uncommitted trial): stopped at the global-route gate; not kept"
+313,mocoa_fe,6_final,26.9,0.0,10.8,,0,,2fae357,"ECO stage repeats the two far loads of the root: clock-path slew 63.8 ps; sign-off setup +28.6 ps, hold +10.1 ps, OPEN on ir only (record aside)"
+313,mocoa_fe_fast,6_final,7.9,0.0,9.9,,0,,2fae357,"grade's top laid out from rtl/ in the same outline and pins: sign-off --only slack +3.0 ps at SS, hold +10.0 ps"
+314,mocoa_fe,bench,,,,,,,676395c,"density_occupancy: 0.894 to 0.895 on release 1.1's embedding unit (fails), 0.9955 on the present one; 16-record groups 0.760"
