@@ -104,6 +104,7 @@ base.settings :=
 base.tile_outline :=
 base.top_outline := $(RELEASED_OUTLINE)
 base.scan_sim := $(BUILD)/scan_sim
+base.top_synthesized := $(base.top)/synth
 
 eco.tile := $(ECO)/mocoa_tile
 eco.top := $(ECO)/mocoa_fe
@@ -119,6 +120,8 @@ eco.top_out := $(BUILD)/signoff/mocoa_fe_eco
 eco.env :=
 eco.settings :=
 eco.scan_sim := $(ECO)/scan_sim
+# The late-change top has no synthesis of its own: its RTL is the base's, with the tiles as boxes.
+eco.top_synthesized := $(base.top)/synth
 
 # The grade is the base revision at a 666.7 ps clk period. Its tile keeps the base tile's outline
 # and pins, read from its floorplan, its top the released outline, and sign-off holds both to the
@@ -139,6 +142,7 @@ fast.env := MOCOA_PERIOD_PS=$(FAST_PERIOD_PS) MOCOA_GRADE=fast
 fast.settings := "grade=fast" "period=$(FAST_PERIOD_PS)"
 fast.tile_outline := $(base.tile)/2_floorplan.def
 fast.top_outline := $(RELEASED_OUTLINE)
+fast.top_synthesized := $(fast.top)/synth
 fast.tile_frozen := $(base.tile)/6_final.odb
 fast.top_frozen := $(base.top)/6_final.odb
 fast.scan_sim := $(FAST)/scan_sim
@@ -449,7 +453,7 @@ $($(1).top)/views/mocoa_fe.lef: $($(1).top)/6_final.odb flow/views.tcl $$($(1).t
 equiv-top$($(1).suffix): $(call equiv_done,$($(1).top),6_final)
 $(call equiv_top,$(1),6_final)
 
-signoff-top$($(1).suffix): $($(1).top)/6_final.odb $($(1).top)/synth/netlist.v $($(1).top)/scan/chains.txt libs \
+signoff-top$($(1).suffix): $($(1).top)/6_final.odb $($(1).top_synthesized)/netlist.v $($(1).top)/scan/chains.txt libs \
     $($(1).top_frozen)
 	signoff run $($(1).top_config) $$(SIGNOFF_FLAGS) --out $($(1).top_out)
 
@@ -511,12 +515,12 @@ endef
 # EQUIVALENCE OF THE TOP
 # equiv_top BUILD STAGE: as the tile's, with the tiles as boxes.
 define equiv_top
-$(call equiv_done,$($(1).top),$(2)): $($(1).top)/$(2).odb $($(1).top)/synth/netlist.v $($(1).top_rtl) $(RAM_LIBS) \
+$(call equiv_done,$($(1).top),$(2)): $($(1).top)/$(2).odb $($(1).top_synthesized)/netlist.v $($(1).top_rtl) $(RAM_LIBS) \
     scripts/drop_ports.py
 	@rm -rf $$(@D) && mkdir -p $$(@D)/in
 	@echo "equivalence of $($(1).top)/$(2)_logic.v with the RTL: $$(@D)/equivalence.log"
 	@$(PYTHON) scripts/drop_ports.py $($(1).top)/$(2)_logic.v scan_out > $$(@D)/in/netlist.v
-	@cp -r $($(1).top)/synth/stages $$(@D)/in/stages
+	@cp -r $($(1).top_synthesized)/stages $$(@D)/in/stages
 	@cp $(RAM_LIBS) $$(@D)/in/
 	@$(EQUIV_REF_CMD) --top mocoa_fe --blackbox mocoa_tile \
 	  $(addprefix --lib ,$(SLOW_LIBS)) $$(addprefix --lib $$(@D)/in/,$(notdir $(RAM_LIBS))) \
