@@ -27,11 +27,11 @@ Outline and pins
 
 The first base layout used the outline that the floorplan derives from the cells' area: the east
 strip grew by 0.86 um, to a die of 336.258 x 537.840 um (180,853 um2), over the locked 180,400 um2,
-and the pin placer put 337 of the 406 signal pins elsewhere than release 1.0 has them. Release 1.0's
-top was rebuilt at commit bfbf391 (its DEF and GDS equal run 301's by digest), and its outline, tile
-places and signal pins were written to ``flow/mocoa_fe/released_outline.def`` by ``make
-released-outline``. Every top now takes them from that file, as the grade took them from the base
-top's floorplan before::
+and the pin placer put 337 of the 408 pin entries of the DEF elsewhere than release 1.0 has them.
+Release 1.0's top was rebuilt at commit bfbf391 (its DEF and GDS equal run 301's by digest), and its
+outline, tile places and signal pins were written to ``flow/mocoa_fe/released_outline.def`` by
+``make released-outline``. Every top now takes them from that file, as the grade took them from the
+base top's floorplan before::
 
     strips: west 31.97 um (1272 um2 of cells), east 54.43 um (6549 um2), bank channel 15.12 um
     pins: 406 placed as in the released layout
