@@ -10,9 +10,11 @@ whole sign-off of each, writes the hand-off views, proves both final netlists eq
 RTL and runs our own checks on the grade. The late change is delivered at 1.35 GHz only. Pictures of both final layouts are
 ``doc/pictures/mocoa_tile_fast_final.png`` and ``doc/pictures/mocoa_fe_fast_final.png``.
 
-The tile closes at 1.5 GHz. The top does not: it misses setup at SS in the functional mode by
-25.1 ps on 168 endpoints (run 309), after the attempts of runs 304 to 308, and that item stands
-in ``signoff/pending`` with the RTL changes that would close it. The grade's bench also found a
+This note is release 1.1's. In release 1.2 the grade's top is laid out anew from the fixed RTL and
+reads +3.0 ps of setup at SS at sign-off (run 315); its state is in ``doc/closure_fix.rst``.
+
+The tile closes at 1.5 GHz. Release 1.1's top does not: it misses setup at SS in the functional
+mode by 25.1 ps on 168 endpoints (run 309), after the attempts of runs 304 to 308. The grade's bench also found a
 fault of the RTL's ring handshake across short rst_n pulses, which release 1.0's RTL has too
 (run 306). The grade is therefore not signed off as a whole.
 
@@ -101,15 +103,15 @@ than noise, since their causes are in the RTL's structure:
 What stays open
 ---------------
 
-- ``mocoa_fe_fast:slack:setup/func/SS``: the top's setup at SS in the functional mode, a missed
-  target (run 305 on the development build, run 309 on the release build). These RTL changes
+- The top's setup at SS in the functional mode, a missed target of release 1.1 (run 305 on the
+  development build, run 309 on the release build), met by release 1.2's new layout. These RTL changes
   would close it, and are not made in this job, whose RTL is release 1.0's: register the merge
   lanes' busy state in the force merge before it leaves the east strip, so that the pass
   scheduler's idle and the distributor's gate enable start from a register in the west strip;
   gate the force merge's output stage from a registered enable and turn its one-entry skid into
   a two-entry output buffer whose force_ready loads only a register; give the east edge its own
   port reset synchronizer. In the release run the 168 endpoints are 127 link-receiver
-  registers from the pos_ ports (worst -14.6 ps), 16 of the force merge's output-stage clock
+  registers from the ``pos_`` ports (worst -14.6 ps), 16 of the force merge's output-stage clock
   gates from force_ready (-23.1 ps), 16 merge-lane input words from the tiles' drains (-7.2 ps),
   five embed-stage registers (-6.9 ps), two ring read-data registers (-4.4 ps), the
   distributor's clock gate (-21.9 ps) and, worst, lane 1's word_done (-25.1 ps): that flop stands

@@ -1,120 +1,106 @@
-Closure of the ring handshake fix
-=================================
+Closure of release 1.2
+======================
 
-Release 1.2 fixes a fault of the top's register ring interface that releases 1.0 and 1.1 carry.
-The RTL in ``rtl/`` is fixed, and the released tops of both releases are changed by one scripted
-functional ECO on their routed, signed-off databases, so that the tiles and every other cell of
-the released layouts stay as they were.
+Release 1.2 fixes two faults of the top's RTL that releases 1.0 and 1.1 carry: a ring access
+across a short rst_n pulse could be performed and answered with status 1, and density passes with
+short groups were held to one EMBED_OUT word every 3.5 cycles. The tops of all three builds (base,
+late change and the 1.5 GHz grade) are laid out from the fixed RTL in release 1.0's outline, tile
+places and signal pins, so they replace the earlier tops without a change around the engine. The
+tiles' RTL and scripts are unchanged, and the base tile is release 1.0's byte for byte.
 
-The fault
----------
+Ring handshake across resets
+----------------------------
 
 A ring access in flight across an rst_n pulse of 10 to 14 ns could be performed after the pulse
-and answered with status 1 (a write took effect and the ring side was told that it had not). The
-interface note (Shorter rst_n pulses) says that such an access is never performed after the pulse.
-The grade's bench found it in run 306 (reset_short, seed 11, at 666.7 ps). Release 1.0's sign-off
-had drawn seeds that pass: each randomized run of the bench plays one seed, and reset_short failed
-on 56 of 200 seeds at 740.7 ps and 51 of 200 at 666.7 ps.
-
-The cause
----------
-
-The clk side raised its in-reset flag only for the length of its own reset, and left ARM as soon as
-it saw the request line low. The ring side sees the flag two ring_clk flops late. Across a short
-pulse the clk side could leave reset, see the request line low and go idle before the ring side had
-seen the flag; the ring side then raised its request, the clk side performed it, and the flag,
-arriving late, made the ring side abort the same access with status 1.
-
-The fix
--------
+and answered with status 1, against the interface note (Shorter rst_n pulses). The clk side raised
+its in-reset flag only for the length of its own reset and left ARM as soon as it saw the request
+line low, while the ring side sees the flag two ring_clk flops late. Across a short pulse the clk
+side could leave reset and go idle before the ring side had seen the flag; the ring side then
+raised its request, the clk side performed it, and the flag, arriving late, made the ring side
+abort the same access with status 1. The bench's reset_short run failed on 56 of 200 seeds at
+740.7 ps and 51 of 200 at 666.7 ps.
 
 The clk side now holds in_reset until the ring side's view of it (u_in_reset_sync) has come back
 through a two-flop synchronizer on clk (u_reset_seen_sync), and cfg_master sees the request line
-only while in_reset and the returned view are both low. The ring side therefore sees every reset,
-ends the access in flight with status 1 at the edge where it sees the flag, and raises a request
-only after it has seen the flag fall, which the clk side waits for. The fix rests on no ratio
-between clk and ring_clk (Mocoa-FE plan, Ring handshake across resets), and the interface note now
-states the behaviour for every pulse length from 10 ns to a full reset. Release 1.0's versions of
-the two changed modules stay in ``rtl/release_1_0/``, from which releases 1.0 and 1.1 are rebuilt as
-the ECO's start.
+only while in_reset and the returned view are both low. The fix rests on no ratio between clk and
+ring_clk (Mocoa-FE plan, Ring handshake across resets), and the interface note states the
+behaviour for every pulse length from 10 ns to a full reset. Every reset crossing of the handshake
+has a directed run (Reference model and test cases, Reset crossings of the register ring), and the
+seed sweep (``make seed-sweep``) plays every randomized run of both benches over 200 seeds at both
+clock periods.
 
-The ECO
--------
+The fix was first made as a functional ECO on the released, routed tops (``flow/ring_fix.tcl``, nine
+cells added and none moved, proved equivalent to the fixed RTL; runs 310 and 312). That script, its
+start digests (``eco/released_layouts.sha256``, ``scripts/check_released.sh``) and release 1.0's two
+changed modules (``rtl/release_1_0/``) stay in the tree and run at commit bfbf391. Release 1.2's tops
+do not use them.
 
-``flow/ring_fix.tcl`` is one stage for the three tops (``make fix-top``, ``fix-top-eco``,
-``fix-top-fast``). It starts only from a final DEF and GDS equal to those of runs 301 and 309
-(``eco/released_layouts.sha256``). Its figures, the same on each top (run 310):
+Density throughput
+------------------
 
-=================================== ========================================================
-figure                              value
-=================================== ========================================================
-cells added                         9 (goal at most 100): two SDFHx1, five inverters, an OAI21
-                                    and a NAND3
-cells moved, resized, removed       0, 0, 0 (goal 0)
-fill cells taken out, placed        45, 3 (grade 45, 4)
-nets routed again                   15, all of them nets whose pins changed
-router DRC markers, antennas        0, 0
-new clock sinks                     2, on in_reset's own clk leaf
-scan                                chain 32 from 2,478 to 2,480 flops, polarity kept
-=================================== ========================================================
+The embedding unit took a density word only while fewer than two were in it, and a word stays
+counted for six cycles from its grant to the output arbiter's take, so the unit took two words
+every six or seven cycles. Four tiles with groups of four atoms over L records make 16 density words
+every L cycles, so for groups shorter than about 56 records the merge lanes held their words, the
+drain credits ran out and the tiles stopped issuing: 0.895 of the pipelines on groups of 48 records.
+The unit now takes up to eight words, more than its round trip, with an eight-entry result queue,
+and density_ready is a flop output. The other limits on the density path were checked against their
+round trips (Mocoa-FE plan, Buffers and credits): the drain credits (16 against about 8 cycles), the
+merge lanes' result queues (4 against 3), the density arbiter (one grant every cycle) and the output
+stage (one word every cycle with force_ready high). The engine bench's density_occupancy run holds
+every tile of a far density pass over 48-record groups to 0.95 and fails on release 1.1's unit
+(run 314). The plan states the occupancy goal for groups of at least 32 records; groups of 16
+records reach 0.76.
 
-The picture shows the site, 16 um around in_reset on the base top, drawn by ``make fix-picture``
-from the fixed top's final DEF: the nine new cells (green) stand in what was fill, at the west
-edge of the ring interface's logic.
+Layout
+------
 
-.. image:: pictures/mocoa_fe_ring_fix.png
-   :width: 400
-
-The proof
----------
-
-eqcheck proves each fixed top's final netlist equal to the fixed RTL (EQUIVALENT, about 3 minutes
-each, without synthesis hints, which fit neither side; run 310), and finds release 1.0's final top
-NOT-EQUIVALENT to it (40 s, first at ring_out_data), so the proof sees the change. Sign-off's own
-equivalence and RTL checks compare each fixed top with the synthesized fixed RTL and with the fixed
-RTL.
-
-The bench
----------
-
-The bench gained a walk of every reset crossing of the ring handshake (Reference model and test
-cases, Reset crossings of the register ring), three reset_short seeds that fail on release 1.0, and
-a seed sweep of every randomized run of both benches over 200 seeds at both clock periods
-(``make seed-sweep``), which fails on release 1.0's modules (3,493 of the top's 4,000 runs pass,
-reset_short on 144 and 149 seeds of 200 and the walk on none) and passes on the fix (6,800 of 6,800
-runs of both benches).
+The queue adds 444 flops to the east strip. With the outline derived from the cells' area the die
+grew to 180,853 um2, over the locked 180,400, and the pin placer moved 337 of the 408 pins, so every top
+now takes release 1.0's outline, tile places and pins from ``flow/mocoa_fe/released_outline.def``,
+written from release 1.0's final DEF by ``make released-outline``. In that outline the base top's
+clock root stood in the channel between u_tile1 and u_tile2 and its far branch read 101.3 ps once
+routed; the ECO stage now feeds each clock load that the largest buffer leaves over its aim through
+a repeater halfway along (run 313).
 
 Sign-off
 --------
 
-The grade's release run (run 312, ``make signoff-fast`` at commit 984049d) signed off the grade's
-tile (SIGNOFF PASS) and left the fixed grade top SIGNOFF OPEN only on release 1.1's setup miss
-(-25.1 ps at SS on the same 168 endpoints, no worse) and the static drop's 'tool:' row. Every run
-of the bench, the netlist simulations, coverage (the ARM hold branch aside) and mutants (29 of 30,
-20 of 20) pass on the fixed RTL, the frozen check reads 9 cells added and none removed, moved or
-resized, and every own check passed but the flat timing (the listed miss) and the instance
-breakdown, which matched the fixed top against the wrong synthesis and was mended after the run.
-The new paths at sign-off on the grade: setup +214.3 ps at SS (request_sync to cfg_master's clock
-gate), hold +14.9 ps at FF (in_reset to the first new flop's scan input).
+The release run (run 315, commit 484af05, with the late-change top's sign-off rule mended in
+0354768) gives:
 
-The base and late-change revisions' release run (``make signoff``) has not run. Before it,
-``--only`` runs of this tree passed frozen (9 cells added, none removed, moved or resized, 15 nets routed
-again), crossings, equivalence, RTL, structure and size on the fixed base top, and bench and
-gatesim on the fixed grade top; the static drop still reads 3.40% on VDD and 3.27% on VSS by
-sign-off's solver, the limit of the command listed in ``signoff/pending``.
+=============== ============= ===================================================================
+level           verdict       notes
+=============== ============= ===================================================================
+mocoa_tile      SIGNOFF PASS  release 1.0's tile, byte for byte
+mocoa_fe        SIGNOFF OPEN  open only on the drop's 'tool:' row; setup +28.6 ps, hold +10.1 ps
+mocoa_tile_eco  SIGNOFF PASS  112 cells added, none moved
+mocoa_fe_eco    SIGNOFF OPEN  open only on the drop's 'tool:' row; the base top's layout, 0 changes
+mocoa_tile_fast SIGNOFF PASS  release 1.1's grade tile, the same figures
+mocoa_fe_fast   SIGNOFF OPEN  open only on the drop's 'tool:' row; setup +3.0 ps, hold +10.0 ps
+=============== ============= ===================================================================
+
+Release 1.1's setup miss of the grade's top (-25.1 ps at SS) does not come back in the new layout,
+and its row has left ``signoff/pending``. Our flat timing of the grade still finds one scan input
+path 4.6 ps short at SS, and our clock-network slew check reads 71.2 ps at one leaf buffer's input
+against the grade's 66 ps (Reference model and test cases, Results). The base revision passes
+every own check.
 
 What stays open
 ---------------
 
-- The release run of release 1.2's base and late-change revisions (``make signoff``).
-- The grade's setup miss at SS (release 1.1's, unchanged by the ECO, far from the ring interface).
-- The static drop rows of the tops, a limit of the sign-off command.
-- The two new flops are synchronizer stages without a reset, as every synchronizer of the design;
-  the raw resets reach none of them, and they take u_in_reset_sync's value two clk cycles after
-  any change of it.
-- cfg_master's ARM state can no longer hold: in_reset is high in the first cycle after reset, so
-  the gated request line is low and ARM passes to IDLE at once. Its branch is the one branch of the
-  top that the benches cannot reach (99.75% of branches). It is left in the RTL, since the released
-  layouts have it and the ECO keeps it.
+- The static drop rows of the tops, a limit of the sign-off command (``signoff/pending``).
+- The grade's flat timing (-4.6 ps at SS on ``scan_in[2]`` into u_tile0's chain) and its
+  clock-network slew (71.2 ps at ``clkbuf_leaf_2_clk/A``, limit 66 ps).
+- Density passes over groups shorter than 32 records stay below 0.95 of the pipelines (0.76 over
+  16 records), held back by the stall rule on the two accumulator sets.
+- cfg_master's ARM hold branch cannot be reached since the ring fix (99.75% of the top's
+  branches). It stays in the RTL: removing it was not part of this release's changes.
+- The two flops of u_reset_seen_sync are synchronizer stages without a reset, as every
+  synchronizer of the design; the raw resets reach none of them.
 - The reset walk asserts and releases both resets together only; staggered releases are not
   walked (Reference model and test cases, Reset crossings of the register ring).
+- density_occupancy checks its EMBED_OUT words with the bench's own copy of the arithmetic, which
+  was compared with the model once (run 314) and not since, and the 11-cycle latency of EMBED_OUT
+  words was measured once (run 314); ``make latency`` measures FORCE words only.
+- The base top's port registers stand 35.6 ps from the mean clock arrival, against 37.0 ps.

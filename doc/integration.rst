@@ -134,8 +134,10 @@ The test ports carry no functional data. They are held to 150 ps only to keep th
 two resets are asynchronous at their ports and go only to their reset synchronizers. In scan shift
 all ports have 1.5 ns on their clock.
 
-Run 108 measured the mean clk arrival at the top registers at 535.1 ps at SS and 321.5 ps at FF. Its
-port registers lay within 29.9 ps of that mean, against the window of 5% of the clk period (37 ps).
+Release 1.2's base top (run 315) has its mean clk arrival at the top registers at 550.5 ps at SS and
+330.8 ps at FF, and its port registers lie within 35.6 ps of that mean, against the window of 5% of
+the clk period (37 ps). The grade's top has 496.5 ps at SS and its port registers within 29.8 ps, against
+33.3 ps.
 
 The tile ports other than clk have 150 ps each in the functional mode and 1.5 ns in shift. They
 count from the mean clk arrival at the tile registers. The 150 ps cover the top register that meets
@@ -271,12 +273,9 @@ the tile's scan_out pin to the chain's port, so that every clk chain holds 1,821
 the top's chain file then gives, for chains 0 to 31, the number of the top's flops on each chain
 (``segment N``). Release 1.1 is built without it (``doc/plan.rst``, 1.5 GHz grade).
 
-These are the chain lengths in flops of release 1.0 (run 301), of the grade as released (run 309)
-and of the grade built with the segments behind the tile chains (run 308, traced on the scan
-stage's layout). The top's chain file counts each tile chain with the length from the tile's own
-file. Release 1.2 adds the two flops of the returned in-reset view (``u_reset_seen_sync``) to
-chain 32 right after ``in_reset``, so that chain holds 2,480 flops in all three tops and keeps its
-polarity. The other chains are unchanged.
+These are the chain lengths in flops of release 1.2 (run 315) and of the grade built with the
+segments behind the tile chains (run 308, traced on the scan stage's layout, release 1.1's RTL). The
+top's chain file counts each tile chain with the length from the tile's own file.
 
 ======== ============== ======== ============== ============================== ============= =============
 chains   flops of       clock    base revision  late change                    1.5 GHz grade with segments
@@ -285,15 +284,15 @@ chains   flops of       clock    base revision  late change                    1
 8 to 15  ``u_tile1``    clk      1,620 to 1,621 chain 10: 1,631, the rest same as the base   1,851
 16 to 23 ``u_tile2``    clk      1,620 to 1,621 chain 18: 1,631, the rest same as the base   1,850
 24 to 31 ``u_tile3``    clk      1,620 to 1,621 chain 26: 1,631, the rest same as the base   1,850
-32       west strip     clk      2,478          same                           same          1,821
-33       east strip     clk      4,096          same                           same          1,860
-34       east strip     clk      4,095          same                           same          1,860
-35       east strip     clk      4,095          same                           same          1,859
-36       ring interface ring_clk 123            same                           same          123
+32       west strip     clk      2,477          same                           2,471         1,821
+33       east strip     clk      4,247          same                           4,249         1,860
+34       east strip     clk      4,247          same                           4,249         1,860
+35       east strip     clk      4,246          same                           4,248         1,859
+36       ring interface ring_clk 123            same                           123           123
 ======== ============== ======== ============== ============================== ============= =============
 
-Shift time is set by the longest chain: 4,096 flops, about 2.5 times a tile chain, in release 1.0
-and in the grade as released, and 1,860 flops with the segments.
+Shift time is set by the longest chain: 4,247 flops in the base revision and 4,249 in the grade,
+about 2.6 times a tile chain, and 1,860 flops with the segments.
 
 The reset synchronizer flops have asynchronous resets and no scan twin, so they stay off the chains.
 No chain ends on the first stage of a clock-crossing synchronizer.

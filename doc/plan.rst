@@ -410,12 +410,12 @@ the script. Placed cells are counted as sign-off counts them, without taps, macr
 
 The LEF variables take the Makefile's TECH_LEF, CELL_LEFS and RAM_LEFS, and at the top also the tile
 abstract ``build/mocoa_tile/views/mocoa_tile.lef``. The figures below are from the final layouts of
-run 301 and, for the 1.5 GHz grade, of run 309.
+run 315, release 1.2. The tiles are those of releases 1.0 (run 301) and 1.1 (run 309).
 
 Tile:
 
 ================================== ===================== =============
-kind                               release 1.0 (run 301) 1.5 GHz grade
+kind                               base revision         1.5 GHz grade
 ================================== ===================== =============
 function cells                     60,346                61,113
 of which scan flops                12,963                12,963
@@ -445,36 +445,38 @@ which are 110 function cells and the two hold buffers on the changed scan path.
 Top, its own cells only:
 
 ================================== ===================== =============
-kind                               release 1.0 (run 301) 1.5 GHz grade
+kind                               base revision         1.5 GHz grade
 ================================== ===================== =============
-function cells                     31,346                31,756
-of which scan flops                14,887                14,887
-clock gates                        1,796                 1,796
-tie cells                          203                   204
-clock tree buffers                 2,347                 2,433
-repair buffers and remapped gates  10,135                10,055
-hold buffers                       18,336                18,372
-placed cells                       64,163                64,616
+function cells                     32,360                32,318
+of which scan flops                15,340                15,340
+clock gates                        1,856                 1,856
+tie cells                          203                   203
+clock tree buffers                 2,525                 2,484
+repair buffers and remapped gates  10,359                11,095
+hold buffers                       17,743                18,358
+placed cells                       65,046                66,314
 tap and end cells                  12,329                12,329
 macros (7 SRAMs, 4 tiles)          11                    11
-fill cells, not counted            894,562               891,849
-synthesized cells                  33,397                33,884
+fill cells, not counted            887,313               878,968
+synthesized cells                  34,552                34,605
 ================================== ===================== =============
 
-The scan stage took out 4 of the 6 synthesized ties, and timing repair 249 synthesized function
-cells in placement, after the tree and after global routing. The flow added
-201 ties, 2,347 tree buffers, 10,135 repair cells and 18,336 hold buffers, which gives
-33,397 - 253 + 31,019 = 64,163. The repair cells are 5,350 slew buffers, 2,496 rebuffers,
-1,365 buffers of the scan-enable tree, 399 port buffers, 360 remapped gates and 165 buffers on long
-wires. The late-change top has the same counts, since its layout is the base top's.
+The scan stage took out 4 of the 6 synthesized ties, and timing repair 330 synthesized function
+cells in placement, after the tree and after global routing. The flow added 201 ties, 2,525 tree
+buffers (two of them the ECO stage's repeaters on the root's branch nets), 10,359 repair cells and
+17,743 hold buffers, which gives 34,552 - 334 + 30,828 = 65,046. The repair cells are 5,376 slew
+buffers, 2,468 rebuffers, 1,365 buffers of the scan-enable tree, 615 remapped gates, 399 port
+buffers and 136 buffers on long wires. The late-change top has the same counts, since its layout
+is the base top's.
 
-The top's own logic came to 33,397 synthesized cells, 11% over the 30,000 of the estimate, and
-33,142 of them stand in the layout as function cells and clock gates. The placed count of 64,163 is
+The top's own logic came to 34,552 synthesized cells, 15% over the 30,000 of the estimate, and
+34,216 of them stand in the layout as function cells and clock gates. The placed count of 65,046 is
 more than twice the estimate because the estimate counted synthesized logic only: hold buffers add
-18,336 (29% of the placed cells), and repair, the clock tree and ties another 12,683.
+17,743 (27% of the placed cells), and repair, the clock tree and ties another 13,085. The embedding
+unit's result queue accounts for 444 of the 15,346 flops.
 
 In the 1.5 GHz grade the tile synthesized to 62,476 cells for the shorter period, and its layout
-came to 62,476 - 861 + 15,940 = 77,555 placed cells, with 1,524 fewer hold buffers than 1.0's.
-The grade's top synthesized to 33,884 cells and came to 33,884 - 330 + 31,062 = 64,616, of which
-18,372 are hold buffers and 1,365 the scan-enable tree; its own logic stays about 13% over the
+came to 62,476 - 861 + 15,940 = 77,555 placed cells, with 1,524 fewer hold buffers than the base's.
+The grade's top synthesized to 34,605 cells and came to 34,605 - 429 + 32,138 = 66,314, of which
+18,358 are hold buffers and 1,365 the scan-enable tree; its own logic stays about 15% over the
 30,000 of the estimate.

@@ -859,130 +859,91 @@ limit (exit 1).
 Results
 -------
 
-Sign-off's checks of the testbenches on the RTL of each revision, in the release run 301 (one
-``make signoff`` from a clean checkout; the late-change revision on the patched copy):
+Sign-off's checks of the testbenches on the RTL of each build, and its netlist simulations of the
+synthesized and final netlists, in the release run 315 of release 1.2 (the late-change revision on
+the patched copy):
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 18 20 42
+   :widths: 20 22 18 40
 
    * - level
-     - bench
+     - bench, netlist runs
      - lines, branches
      - mutants (all, control)
    * - mocoa_tile
-     - 8 runs pass
+     - 8 runs pass, 16 netlist runs
      - 100%, 100%
-     - 29 of 30 (96.7%), 20 of 20; survivor ``pair_issue.v:188``
+     - 29 of 30 (96.7%), 19 of 20; survivors ``pair_issue.v:188``, ``pair_pipe.v:94`` (control)
    * - mocoa_fe
-     - 12 runs pass
-     - 100%, 100%
+     - 12 runs pass, 24 netlist runs
+     - 100%, 99.75%
      - 29 of 30 (96.7%), 20 of 20; survivor ``rr_arbiter.v:25``
    * - mocoa_tile_eco
-     - 10 runs pass
+     - 10 runs pass, 20 netlist runs
      - 100%, 100%
      - 29 of 30 (96.7%), 20 of 20; survivor ``pair_issue.v:188``
    * - mocoa_fe_eco
-     - 12 runs pass
+     - 12 runs pass, 24 netlist runs
+     - 100%, 99.76%
+     - 29 of 30 (96.7%), 20 of 20; survivor ``rr_arbiter.v:25``
+   * - mocoa_tile_fast
+     - 8 runs pass, 16 netlist runs
      - 100%, 100%
+     - 29 of 30 (96.7%), 19 of 20; survivors ``pair_issue.v:188``, ``pair_pipe.v:94`` (control)
+   * - mocoa_fe_fast
+     - 12 runs pass, 24 netlist runs
+     - 100%, 99.75%
      - 29 of 30 (96.7%), 20 of 20; survivor ``rr_arbiter.v:25``
 
-In run 300 the tile's control draw had a second survivor, ``pair_pipe.v:94`` (19 of 20 at both
-revisions). Run 301's draw set that mutant aside by sign-off's rule for a power-saving enable
-whose extra loads nothing uses, without proof, and drew another. The pipelines' clock check of our
-own RTL runs now catches it (Mutant survivors).
+The top's one uncovered branch is cfg_master's ARM hold (``cfg_master.v:87``), which the fixed RTL
+cannot reach: in_reset is high in the first cycle after a reset, so the gated request line is low
+and ARM passes to IDLE at once. ``pair_pipe.v:94`` survives sign-off's control draw of the tile and
+is caught by the pipelines' clock check of our own RTL runs; the tile's sign-off plays it as the
+listed fault ``pair_pipe_clock_enable``, which fails the bench, as it must (Mutant survivors). The
+seed sweep passed 6,800 of 6,800 runs beside each release target (41 minutes on six cores).
 
-Our checks on the base revision's final netlists and sign-off's parasitics, run 301 (the same
-figures as run 300):
+Our checks on the final netlists and sign-off's parasitics, run 315:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+================================ ========================== ========================== ==========================
+check                            base revision              late change                1.5 GHz grade
+================================ ========================== ========================== ==========================
+flat timing, func, SS            setup +14.6 ps             setup +14.7 ps             setup -4.6 ps on one path
+                                                                                       (fails, below)
+flat timing, func, TT / FF       setup +127.4 / +171.4 ps   setup +127.4 / +171.4 ps   setup +75.8 / +115.3 ps
+hold, func, SS / TT / FF         +25.5 / +15.9 / +5.0 ps    +25.5 / +15.9 / +5.1 ps    +27.7 / +16.6 / +10.0 ps
+flat timing, shift, SS           setup +2,923.9 ps          setup +2,924.0 ps          setup +2,901.4 ps
+clock-network slew               66.6 ps at SS over 91,839  66.6 ps at SS over 91,879  71.2 ps at SS, 67.3 ps at
+                                 pins (limit 74)            pins (limit 74)            TT at one pin (limit 66,
+                                                                                       fails, below)
+reset reach                      6 synchronizer flops; 351  6 synchronizer flops; 351  6 synchronizer flops; 351
+                                 pins with test_mode free   pins with test_mode free   pins with test_mode free
+                                 (exit 1)                   (exit 1)                   (exit 1)
+static drop, current spread      VDD 0.41%, VSS 0.37%; one  running when this was      VDD 0.61%, VSS 0.42%; one
+                                 pad 82.9% (exit 1)         written                    pad 87.9% (exit 1)
+floorplan checks                 0 failed at both levels    the base's layouts         0 failed at both levels
+SLVT share, final netlists       tile 5.6%, top 7.6%        running when this was      tile 9.1%, top 9.5%
+                                                            written
+instance breakdown               tile 61,492 - 644 + 17,496 the base's, with the       tile 62,476 - 861 + 15,940
+                                 = 78,344; top 34,552 - 334 patch's 112 cells          = 77,555; top 34,605 - 429
+                                 + 30,828 = 65,046                                     + 32,138 = 66,314
+equivalence (eqcheck)            final tile and top         patched tile and final top final tile and top
+                                 EQUIVALENT                 EQUIVALENT                 EQUIVALENT
+scan shift                       8 and 37 chains pass       running when this was      8 and 37 chains pass
+                                                            written
+four-state simulation            4 runs pass                running when this was      the base's RTL
+                                                            written
+force-word latency               worst 5 cycles, 96 words   running when this was      the base's RTL
+                                                            written
+================================ ========================== ========================== ==========================
 
-   * - check
-     - result
-   * - fourstate
-     - passes at both levels (tile_short, tile_cfg, fe_near_after_reset, fe_reset_clk); the
-       first credit comes 129 cycles after the start of a minimum reset, and the first force
-       word follows at cycle 3,859
-   * - scan-sim
-     - passes on the final netlists: the tile's 8 chains of 1,620 or 1,621 flops, and the top's
-       37 chains, 32 through the tiles (as shift registers of the tile's lengths and polarities)
-       and 5 of the top's own flops
-   * - latency
-     - passes: 96 FORCE words measured, none left out, worst 5 cycles on near and far steps
-       (limit 6)
-   * - reset-reach-top
-     - passes: the raw resets reach only the six synchronizer flops; with test_mode free, 344
-       register pins (exit 1, as it must)
-   * - drop-top
-     - passes: 0.51% on VDD and 0.37% on VSS with the tiles' current spread, 3.40% and 3.26%
-       lumped (sign-off: 3.40% and 3.27%); fed at one pad, 82.9% (exit 1, as it must)
-   * - flat-timing-top
-     - passes: setup +13.9 ps (func SS), hold +5.0 ps (func FF, inside a tile, against 10.1 ps
-       in the tile alone); shift setup +2,904.4 ps
-   * - clock-slew-top
-     - passes in every mode and corner over 90,910 clock-network pins of both levels: worst
-       73.7 ps at SS, 68.9 ps at TT and 67.2 ps at FF, all at ``clkbuf_sram_2/A``, against the
-       constraints' 74 ps; on run 109's layout it failed (79.3 ps at SS)
-
-The same checks on the late-change revision, run 301 (as in run 300): the four-state simulation (4 runs) and the
-latency check (96 words, worst 5 cycles) on the patched sources with ``+revision=1``, the scan
-shift through the tile's 8 chains (chain 2 now 1,631 flops) and the top's 37, flat timing
-(setup +13.9 ps at func SS, hold +5.1 ps at func FF), the clock-network slew (73.7 ps at worst
-over 90,950 pins), the reset reach (six synchronizer flops; 344 pins with test_mode free, exit 1)
-and the spread drop (0.51% VDD and 0.37% VSS; fed at one pad, 82.9%, exit 1) all pass. The proof of the
-patched tile against the changed RTL passes, and fails on a copy with one threshold mux's inputs
-swapped (run 200).
-
-The 1.5 GHz grade runs release 1.0's benches on the same RTL at 666.7 ps, through its own design
-descriptions (``designs/mocoa_tile_fast.json``, ``designs/mocoa_fe_fast.json``), in the release run
-309. The tile's benches pass with 100% of lines and branches, and its mutants give 29 of 30 (96.7%)
-and 19 of 20 in control, with the survivors ``pair_issue.v:188`` and ``pair_pipe.v:94`` of release
-1.0 (above). At the top, run reset_short with seed 11 fails on a fault of the RTL's ring handshake
-(a ring access across an rst_n pulse of 10 to 14 ns can be performed after the pulse); a sweep of
-that run fails 56 of 200 seeds at 740.7 ps and 51 of 200 at 666.7 ps, so release 1.0's RTL has the
-fault too, and run 301 drew a seed that passes (run 306). The top's coverage and mutant runs need
-every bench run to pass and did not run for the grade. The failing run stays in the bench and in
-``signoff/pending``.
-
-Our checks on the grade, run 309:
-
-================================ ======================================================================
-check                            result
-================================ ======================================================================
-flat timing, func, SS / TT / FF  setup -26.1 / +55.8 / +97.0 ps, hold +27.7 / +16.9 / +10.0 ps; fails at
-                                 SS on the paths of the listed setup miss (TNS -2,136.5 ps)
-flat timing, shift, SS / TT / FF setup +2,870.8 / +3,048.7 / +3,131.7 ps, hold +27.7 / +16.9 / +10.1 ps
-clock-network slew, 90,890 pins  worst 59.6 ps at SS, 53.5 ps at TT, 51.7 ps at FF, in both modes, at
-                                 ``clkbuf_leaf_6_u_distributor__0001_/A`` (limit 66 ps)
-reset reach                      rst_n and ring_rst_n reach only the six synchronizer flops; with
-                                 test_mode free, 344 register pins (exit 1, as it must)
-static drop, tile current spread VDD 0.41%, VSS 0.42% (limit 1.5%); lumped 3.61% and 3.47%; fed at one
-                                 pad, 87.86% (exit 1, as it must)
-floorplan checks                 0 failed at both levels
-SLVT share, final netlists       tile 9.1%, top 8.7% (limit 35%)
-instance breakdown               tile 62,476 - 861 + 15,940 = 77,555 placed; top 33,884 - 330 + 31,062
-                                 = 64,616 placed
-equivalence (eqcheck)            tile and top final netlists EQUIVALENT to the RTL
-scan shift                       the tile's 8 chains and the top's 37 pass on the final netlists
-four-state simulation            4 runs pass
-force-word latency               worst 5 cycles over 96 words (limit 6)
-================================ ======================================================================
-
-The SLVT share check (``scripts/cell_stats.py --max-slvt-pct``) fails, as it must, on the grade's
-final tile netlist held to 5% (9.1%, exit 1).
-
-Release 1.2's grade (run 312, the grade's top with the ring fix) runs the fixed RTL and the benches
-of this section. Every run passes on the RTL and on both netlists of both levels. The top's
-coverage is 100% of lines and all branches but ``cfg_master.v:87``, the ARM state's hold branch,
-which the fixed RTL cannot reach after a reset; its mutants give 29 of 30 and 20 of 20, the
-survivor ``rr_arbiter.v:25``. The tile's fault ``pair_pipe_clock_enable`` fails the project's RTL
-runs, as it must. The own checks repeat run 309's figures, with the scan shift through chain 32 of
-2,480 flops and the seed sweep (6,800 of 6,800 runs pass), except the instance breakdown of the
-top, which compared the fixed top with the wrong synthesis and failed. Mended after the run, it
-matches the top against release 1.1's synthesis (32,082 function cells, 326 of them removed by the
-flow) and counts the fix's 9 cells as added function cells. The 1.35 GHz revisions of release 1.2 have not had their release run.
+The grade's own checks fail in two places, which stay open. Flat timing at func SS finds one path
+4.6 ps short: ``scan_in[2]`` to the scan input of u_tile0's first flop (``cfg_wdata_q[29]``),
+through the tile's hold buffers, against the 150 ps budget that the scan ports carry in the
+functional mode; sign-off, which times the top with the tile's view, reads +3.0 ps. The clock-network
+slew reads 71.2 ps at SS and 67.3 ps at TT at the input of ``clkbuf_leaf_2_clk`` with sign-off's
+extraction, where the flow's own extraction read 51.4 ps at the worst pin of the top. The base
+revision passes both.
 
 Running
 -------

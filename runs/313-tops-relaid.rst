@@ -62,15 +62,15 @@ Results
 Flow timing (SS setup, FF hold) and the worst clock-path slew of every pin, from each top's final
 database:
 
-===================================== ============ ============ =============== ============
-layout                                setup        hold         clock slew      DRC
-===================================== ============ ============ =============== ============
-base, derived outline (not kept)      +22.8 ps     +10.2 ps     67.8 ps         0
-base, released outline                +25.7 ps     +10.8 ps     101.3 ps, 2 over 0
-base, root moved (stopped at grt)     -165.7 ps    +10.0 ps     94.7 ps at grt  not routed
-base, clock repeaters (kept)          +26.9 ps     +10.8 ps     63.8 ps         0
-grade at 666.7 ps                     +7.9 ps      +9.9 ps      51.4 ps         0
-===================================== ============ ============ =============== ============
+===================================== ============ ============ ================== ============
+layout                                setup        hold         clock slew         DRC
+===================================== ============ ============ ================== ============
+base, derived outline (not kept)      +22.8 ps     +10.2 ps     67.8 ps            0
+base, released outline                +25.7 ps     +10.8 ps     101.3 ps, 2 over   0
+base, root moved (stopped at grt)     -165.7 ps    +10.0 ps     94.7 ps at grt     not routed
+base, clock repeaters (kept)          +26.9 ps     +10.8 ps     63.8 ps            0
+grade at 666.7 ps                     +7.9 ps      +9.9 ps      51.4 ps            0
+===================================== ============ ============ ================== ============
 
 The grade's top met setup in the flow, where release 1.1's layout read -29.9 ps; its ECO stage
 repeated no load. Each layout took a few minutes.

@@ -1,5 +1,5 @@
 Run 314: density passes of short groups, before and after the embedding unit's queue
-===================================================================================
+====================================================================================
 
 The engine testbench gained density_occupancy (Reference model and test cases, Testbench runs), a
 far density pass of 1,024 records and 256 commands with near ranges of 48 records, which must hold
@@ -61,13 +61,13 @@ Measured with ``+far=0 +gap=150`` through a wrapper outside the repository that 
 drain port, in cycles from a word leaving the tile's output register to force_data, the same at
 both periods:
 
-=================================== ================== =======
-word                                release 1.1        present
-=================================== ================== =======
-EMBED_OUT, first word of a group    11                 11
-EMBED_OUT, later words of a group   14 (far), 16 (near) 11
-FORCE                               5                  5
-=================================== ================== =======
+=================================== ==================== =======
+word                                release 1.1          present
+=================================== ==================== =======
+EMBED_OUT, first word of a group    11                   11
+EMBED_OUT, later words of a group   14 (far), 16 (near)  11
+FORCE                               5                    5
+=================================== ==================== =======
 
 The interface now gives 11 cycles for EMBED_OUT words. ``make latency`` measures FORCE words only.
 

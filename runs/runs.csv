@@ -60,3 +60,9 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 313,mocoa_fe,6_final,26.9,0.0,10.8,,0,,2fae357,"ECO stage repeats the two far loads of the root: clock-path slew 63.8 ps; sign-off setup +28.6 ps, hold +10.1 ps, OPEN on ir only (record aside)"
 313,mocoa_fe_fast,6_final,7.9,0.0,9.9,,0,,2fae357,"grade's top laid out from rtl/ in the same outline and pins: sign-off --only slack +3.0 ps at SS, hold +10.0 ps"
 314,mocoa_fe,bench,,,,,,,676395c,"density_occupancy: 0.894 to 0.895 on release 1.1's embedding unit (fails), 0.9955 on the present one; 16-record groups 0.760"
+315,mocoa_tile,signoff,36.6,0.0,10.1,0,0,12040,484af05,"release run of release 1.2: SIGNOFF PASS (28 checks), release 1.0's tile byte for byte"
+315,mocoa_fe,signoff,28.6,0.0,10.1,0,0,10877,484af05,"release run: new top with both fixes, SIGNOFF OPEN on the drop's 'tool:' row only; flat +14.6 ps; own checks pass"
+315,mocoa_tile_eco,signoff,36.9,0.0,10.1,0,0,12055,484af05,"late change on the base tile: SIGNOFF PASS (29 checks), 112 added, 0 moved"
+315,mocoa_fe_eco,signoff,28.6,0.0,10.1,0,0,10877,0354768,"late-change top's sign-off run by hand after the Makefile rule failed (first attempt killed for memory beside the grade's); SIGNOFF OPEN on the drop only"
+315,mocoa_tile_fast,signoff,29.5,0.0,10.1,0,0,12039,484af05,"grade's tile: SIGNOFF PASS (29 checks), release 1.1's figures"
+315,mocoa_fe_fast,signoff,3.0,0.0,10.0,0,0,11113,484af05,"grade's new top: SIGNOFF OPEN on the drop's 'tool:' row only; own flat timing -4.6 ps (one scan input path) and clock slew 71.2 ps over 66 fail"

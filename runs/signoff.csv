@@ -1,55 +1,55 @@
 name,figure,value
-mocoa_fe,bench_cycles,41081
+mocoa_fe,bench_cycles,40933
 mocoa_fe,bench_pair_pipelines,16
 mocoa_fe,bench_pairs_per_cycle,15.7044
-mocoa_fe,cell_area_um2,10656.6
+mocoa_fe,cell_area_um2,10876.5
 mocoa_fe,core_area_um2,178478
 mocoa_fe,die_area_um2,180359
-mocoa_fe,excepted_endpoints,362
+mocoa_fe,excepted_endpoints,366
 mocoa_fe,exceptions,14
-mocoa_fe,hold_slack_ns,0.010273
+mocoa_fe,hold_slack_ns,0.01012
 mocoa_fe,max_delays_ns,15.7407
 mocoa_fe,period_ns,0.7407
 mocoa_fe,pipeline_occupancy,0.981525
-mocoa_fe,power_mw,324.985
-mocoa_fe,setup_slack_ns,0.013946
-mocoa_fe,synth_cells,33397
-mocoa_fe,timed_endpoints,67370
-mocoa_fe,wire_length_um,604965
-mocoa_fe_eco,bench_cycles,42054
+mocoa_fe,power_mw,324.905
+mocoa_fe,setup_slack_ns,0.028615
+mocoa_fe,synth_cells,34552
+mocoa_fe,timed_endpoints,69303
+mocoa_fe,wire_length_um,605675
+mocoa_fe_eco,bench_cycles,41906
 mocoa_fe_eco,bench_pair_pipelines,16
 mocoa_fe_eco,bench_pairs_per_cycle,15.7044
-mocoa_fe_eco,cell_area_um2,10656.6
+mocoa_fe_eco,cell_area_um2,10876.5
 mocoa_fe_eco,core_area_um2,178478
 mocoa_fe_eco,die_area_um2,180359
-mocoa_fe_eco,excepted_endpoints,362
+mocoa_fe_eco,excepted_endpoints,366
 mocoa_fe_eco,exceptions,14
-mocoa_fe_eco,hold_slack_ns,0.010273
+mocoa_fe_eco,hold_slack_ns,0.01012
 mocoa_fe_eco,max_delays_ns,15.7407
 mocoa_fe_eco,period_ns,0.7407
 mocoa_fe_eco,pipeline_occupancy,0.981525
-mocoa_fe_eco,power_mw,324.949
-mocoa_fe_eco,setup_slack_ns,0.013946
-mocoa_fe_eco,synth_cells,33397
-mocoa_fe_eco,timed_endpoints,67370
-mocoa_fe_eco,wire_length_um,604965
-mocoa_fe_fast,bench_cycles,41472
+mocoa_fe_eco,power_mw,324.869
+mocoa_fe_eco,setup_slack_ns,0.028615
+mocoa_fe_eco,synth_cells,34552
+mocoa_fe_eco,timed_endpoints,69303
+mocoa_fe_eco,wire_length_um,605675
+mocoa_fe_fast,bench_cycles,41322
 mocoa_fe_fast,bench_pair_pipelines,16
 mocoa_fe_fast,bench_pairs_per_cycle,15.7044
-mocoa_fe_fast,cell_area_um2,10734.2
+mocoa_fe_fast,cell_area_um2,11113.2
 mocoa_fe_fast,core_area_um2,178478
 mocoa_fe_fast,die_area_um2,180359
 mocoa_fe_fast,excepted_endpoints,366
 mocoa_fe_fast,exceptions,14
-mocoa_fe_fast,hold_slack_ns,0.010256
+mocoa_fe_fast,hold_slack_ns,0.010021
 mocoa_fe_fast,max_delays_ns,15.6667
 mocoa_fe_fast,period_ns,0.6667
 mocoa_fe_fast,pipeline_occupancy,0.981525
-mocoa_fe_fast,power_mw,344.816
-mocoa_fe_fast,setup_slack_ns,-0.025121
-mocoa_fe_fast,synth_cells,33576
-mocoa_fe_fast,timed_endpoints,67379
-mocoa_fe_fast,wire_length_um,599564
+mocoa_fe_fast,power_mw,344.714
+mocoa_fe_fast,setup_slack_ns,0.003018
+mocoa_fe_fast,synth_cells,34605
+mocoa_fe_fast,timed_endpoints,69303
+mocoa_fe_fast,wire_length_um,614089
 mocoa_tile,bench_cycles,25921
 mocoa_tile,bench_pair_pipelines,4
 mocoa_tile,bench_pairs_per_cycle,3.9195
