@@ -63,20 +63,19 @@ clock-network slew               66.6 ps at SS over 91,839  66.6 ps at SS over 9
 reset reach                      6 synchronizer flops; 351  6 synchronizer flops; 351  6 synchronizer flops; 351
                                  pins with test_mode free   pins with test_mode free   pins with test_mode free
                                  (exit 1)                   (exit 1)                   (exit 1)
-static drop, current spread      VDD 0.41%, VSS 0.37%; one  running when this was      VDD 0.61%, VSS 0.42%; one
-                                 pad 82.9% (exit 1)         written                    pad 87.9% (exit 1)
+static drop, current spread      VDD 0.41%, VSS 0.37%; one  VDD 0.41%, VSS 0.37%; one  VDD 0.61%, VSS 0.42%; one
+                                 pad 82.9% (exit 1)         pad 82.9% (exit 1)         pad 87.9% (exit 1)
 floorplan checks                 0 failed at both levels    the base's layouts         0 failed at both levels
-SLVT share, final netlists       tile 5.6%, top 7.6%        running when this was      tile 9.1%, top 9.5%
-                                                            written
+SLVT share, final netlists       tile 5.6%, top 7.6%        tile 5.6%, top 7.6%        tile 9.1%, top 9.5%
 instance breakdown               tile 61,492 - 644 + 17,496 the base's, with the       tile 62,476 - 861 + 15,940
                                  = 78,344; top 34,552 - 334 patch's 112 cells          = 77,555; top 34,605 - 429
                                  + 30,828 = 65,046                                     + 32,138 = 66,314
 equivalence (eqcheck)            final tile and top         patched tile and final top final tile and top
                                  EQUIVALENT                 EQUIVALENT                 EQUIVALENT
-scan shift                       8 and 37 chains pass       running when this was      8 and 37 chains pass
-                                                            written
-four-state simulation            4 runs pass                running when this was      the base's RTL
-                                                            written
+scan shift                       8 and 37 chains pass       8 and 37 chains pass       8 and 37 chains pass
+                                                            (chain 2 of the tile 1,631
+                                                            flops)
+four-state simulation            4 runs pass                4 runs pass (+revision=1)  the base's RTL
 force-word latency               worst 5 cycles, 96 words   running when this was      the base's RTL
                                                             written
 ================================ ========================== ========================== ==========================
