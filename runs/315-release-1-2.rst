@@ -76,8 +76,7 @@ scan shift                       8 and 37 chains pass       8 and 37 chains pass
                                                             (chain 2 of the tile 1,631
                                                             flops)
 four-state simulation            4 runs pass                4 runs pass (+revision=1)  the base's RTL
-force-word latency               worst 5 cycles, 96 words   running when this was      the base's RTL
-                                                            written
+force-word latency               worst 5 cycles, 96 words   worst 5 cycles, 96 words   the base's RTL
 ================================ ========================== ========================== ==========================
 
 On the grade two own checks fail. Flat timing at func SS finds one path 4.6 ps short,

@@ -39,7 +39,7 @@ checkout at this commit (run 315, 4 h 29 min) built all three builds at both lev
 SIGNOFF PASS for the three tiles and SIGNOFF OPEN for the three tops, open only on the static
 drop's 'tool:' row with our own check standing in. `make signoff` stopped before the late-change
 top's sign-off on a Makefile rule, mended in 0354768, and that sign-off then ran alone in the same
-build folder with the command the rule gives. Every own check passed on the base revision and on the late change (its force-word latency check was still running at this commit);
+build folder with the command the rule gives. Every own check passed on the base revision and on the late change;
 on the grade, flat timing and the clock-network slew each fail at one point (below), so the grade is
 not signed off as a whole. The closure note
 is `doc/closure_fix.rst`.
@@ -76,7 +76,7 @@ pictures are in `doc/pictures/`.
 | channels between tiles | <= 12 um | 10.76 to 10.82 um | unchanged | the base's tile column | 315 |
 | SLVT share | <= 35% | tile 5.6%, top 7.6% (final netlists) | tile 5.6%, top 7.6% (final netlists) | tile 9.1%, top 9.5% (final netlists) | 315 |
 | static IR drop | 0.5% tile, 1.5% top | tile 0.20%; top 3.40% by sign-off's solver (open, 'tool:'); 0.41% VDD and 0.37% VSS with the tiles' current spread | tile 0.20%; top 3.40% by sign-off (open, 'tool:'); 0.41% VDD and 0.37% VSS spread | tile 0.18%; top 3.62% by sign-off's solver (open, 'tool:'); 0.61% VDD and 0.42% VSS with the tiles' current spread | 315 (`make drop-top`) |
-| force word latency | <= 6 cycles | FORCE 5 cycles (96 words); EMBED_OUT 11 cycles (run 314) | FORCE latency check running at this commit; four-state simulation passes | FORCE 5 cycles (96 words) | 315 (`make latency`); 314 |
+| force word latency | <= 6 cycles | FORCE 5 cycles (96 words); EMBED_OUT 11 cycles (run 314) | FORCE 5 cycles (96 words, +revision=1) | FORCE 5 cycles (96 words) | 315 (`make latency`); 314 |
 | stage C and local thresholds | >= 60 ps reserve | table address and enable +108.7 ps, local inner threshold +372.7 ps, local cutoff threshold +405.8 ps (tile's final layout at SS, `reports/6_final_reserve.txt`) | used by the late change: setup +36.9 ps at sign-off | no late change in the grade | 315 |
 | equivalence | proved | tile and top, final netlists against the RTL | patched tile against the changed RTL; final top against the RTL | tile and top, final netlists against the RTL | 315 |
 | layers | tile M1-M6, top M1-M7, M8-M9 power | as specified | unchanged | as specified | 315 |
