@@ -61,7 +61,7 @@ TILE_PARAMETERS ?=
 SYNTH_EFFORT ?= high
 
 TILE_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/mocoa_tile/*.tcl) $(TOOL_HOOKS)
-TOP_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/mocoa_fe/*.tcl) $(TOOL_HOOKS)
+TOP_FLOW := $(wildcard flow/lib/*.tcl) $(wildcard flow/mocoa_fe/*.tcl) flow/extract.tcl $(TOOL_HOOKS)
 TILE_CORNERS := slow typical fast
 corner_libs = $(call libs_of,$(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT)))
 

@@ -7,6 +7,7 @@ set ::flow_design [flow_var FLOW_DESIGN]
 set ::flow_out [flow_var FLOW_OUT]
 set ::flow_block [flow_var FLOW_BLOCK]
 set ::flow_platform [flow_var FLOW_PLATFORM]
+set ::flow_scripts [file dirname [file dirname [file normalize [info script]]]]
 file mkdir $::flow_out/reports
 
 # Sources a script of the tool that runs the flow, where it has one for this step.
@@ -50,10 +51,24 @@ proc save_stage {name} {
 }
 
 # PARASITICS
-# The timer reads extracted parasitics from a SPEF file, for each corner on its own.
+# The timer reads extracted parasitics from a SPEF file, for each corner on its own. A design
+# that sets extraction_as_signoff is extracted as sign-off extracts it (flow/extract.tcl): its
+# layout is written as DEF and read back by OpenROAD in a session of its own. Read from DEF, a
+# routed wire is one resistor from end to end, where the router's database splits it into
+# pieces of about 50 ohm; on a long clock branch the far load's slew then reads 20 ps more or over.
 proc read_extraction {name} {
-    extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
-    write_spef $::flow_out/$name.spef
+    if {[info exists ::extraction_as_signoff] && $::extraction_as_signoff} {
+        file mkdir $::flow_out/extraction
+        set def $::flow_out/extraction/$name.def
+        write_def $def
+        exec env EXTRACT_DEF=$def EXTRACT_SPEF=$::flow_out/$name.spef \
+            openroad -no_splash -no_init -threads 1 -exit $::flow_scripts/extract.tcl \
+            > $::flow_out/logs/extract_$name.log 2>@1
+        file delete $def
+    } else {
+        extract_parasitics -ext_model_file $::flow_platform/rcx_patterns.rules
+        write_spef $::flow_out/$name.spef
+    }
     foreach corner {slow fast} {
         read_spef -corner $corner $::flow_out/$name.spef
     }

@@ -86,9 +86,9 @@ set tree_slew_aim_ps 70.0
 # On the routed design the last branch net, 233 um to the east strip's SRAM buffer, still read
 # 73.2 ps from a BUFx16f; its driver may go up to BUFx24 there.
 set clock_sizing_buffers [concat $cts_buffers BUFx24_ASAP7_75t_L]
-# Sign-off's maximum-RC extraction at SS read the longest branch net 79.3 ps where the flow's
-# extraction read under 67 ps (run 109), so the top's drivers are sized to eight tenths.
-set clock_sizing_aim 0.8
+# The top is extracted as sign-off extracts it (read_extraction), so that the ECO stage sizes
+# the tree's drivers on the slews that sign-off reads, to the stage's nine tenths of the limit.
+set extraction_as_signoff 1
 # In the base top of run 313 the tree's root stood in the channel between u_tile1 and u_tile2, and
 # its branch nets to the west strip went round the staging banks: the far one read 101 ps from a
 # BUFx24 once routed. Such a load is fed by a repeater halfway along.
