@@ -34,6 +34,10 @@ if {$sized} {
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $::flow_out/reports/5_3_eco_drc.rpt -verbose 1
+    # The port budgets count from the register nearest the mean clock arrival, which the
+    # constraints pick as they are read, so they are read again on the changed tree, and the
+    # wires after them.
+    read_constraints
     read_extraction 5_3_eco_clock
 }
 
