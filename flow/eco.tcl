@@ -16,8 +16,10 @@ report_hold_to 5_3_eco_start
 # The tree stage's estimate misjudges some long branch nets. On the extracted wires, each tree
 # buffer whose loads see more than nine tenths of the constraints' clock-path limit (or a
 # design's clock_sizing_aim) moves up the buffer list (or a design's clock_sizing_buffers). Where
-# the largest buffer is not enough, a design's clock_repeater takes the far loads halfway along.
-# The changed buffers are legalized and their nets routed again.
+# the largest buffer still leaves a load over the limit itself, a design's clock_repeater takes
+# that load halfway along: a repeater adds a stage of delay to every register below it, and on
+# the grade's top one taken at the aim put a port register 50.8 ps after the mean clock arrival,
+# against 33.3 ps (run 316). The changed buffers are legalized and their nets routed again.
 set sizes $cts_buffers
 if {[info exists clock_sizing_buffers]} { set sizes $clock_sizing_buffers }
 set aim 0.9
@@ -25,7 +27,7 @@ if {[info exists clock_sizing_aim]} { set aim $clock_sizing_aim }
 set sized [size_clock_drivers $sizes [expr {$aim * [clock_slew_limit]}]]
 set repeated 0
 if {[info exists clock_repeater]} {
-    set repeated [repeat_clock_loads $sizes [expr {$aim * [clock_slew_limit]}] $clock_repeater]
+    set repeated [repeat_clock_loads $sizes [clock_slew_limit] $clock_repeater]
 }
 puts "5_3_eco: $sized tree buffers sized up, $repeated loads repeated"
 incr sized $repeated
