@@ -110,11 +110,14 @@ at the register clock pins only, so the limit is met by the settings of each lev
   their limit, and the SRAMs' own buffers are BUFx8. With buffers up to BUFx12 and an aim of 60 ps,
   the routed tree reached 116 ps at SS on the inputs of its upper buffers. Long branch nets of
   180 to 230 um still read up to 84 ps, so tree buffers whose loads see more than 70 ps on the
-  tree stage's estimate, and then more than eight tenths of the limit on the extracted wires of
-  the routed design, are sized up the buffer list (up to BUFx24). At nine tenths, sign-off's
-  maximum-RC extraction at SS read one branch at 79.3 ps where the flow read under 67 ps
-  (run 109). At eight tenths the worst pin reads 73.7 ps at SS (run 110), on the input of an
-  SRAM clock buffer 134 um from a BUFx24 that cannot be sized further.
+  tree stage's estimate, and then more than nine tenths of the limit on the routed design, are
+  sized up the buffer list (up to BUFx24). The routed top is extracted as sign-off extracts it:
+  its DEF read back by OpenROAD, where each wire is one resistor, with the kit's via resistances
+  on the cut layers. The router's own database keeps each wire in pieces of about 50 ohm, and on
+  it the far load of a 1.5 kohm branch read 20 ps less slew than sign-off reads (run 316). A load
+  that the largest buffer still leaves over the limit gets a BUFx12 repeater halfway along. Only
+  such loads get one: a repeater adds a stage of delay to every register below it, and one taken
+  at nine tenths put a port register of the grade 50.8 ps after the mean clock arrival (run 316).
 
 make signoff measures the slew at every clock-network pin of both levels together, in each mode
 at each corner, and fails where one is over the limit.
@@ -334,9 +337,10 @@ Clock-path transition. A tenth of 666.7 ps, in whole ps, is 66 ps, held at every
 network in every mode and corner (the constraints derive it from the period). That is below the
 69 ps at SS that the 60 ps limit at TT on register clock pins stands for, so the 66 ps binds
 everywhere. The tile's tree, aimed at 40 ps on its register pins, reads 49.9 ps at worst routed
-(run 303). At the top the branch drivers are sized to eight tenths of the limit (52.8 ps), and an
-SRAM clock buffer whose branch driver stands more than 60 um off is fed by a repeater halfway
-along the branch, since 1.0's east SRAM buffer read 73.7 ps at the end of a 134 um branch.
+(run 303). At the top the branch drivers are sized to nine tenths of the limit (59.4 ps) on
+sign-off's extraction, a load still over 66 ps gets a repeater, and an SRAM clock buffer whose
+branch driver stands more than 60 um off is fed by a repeater halfway along the branch, since
+1.0's east SRAM buffer read 73.7 ps at the end of a 134 um branch.
 
 Insertion and skew. 1.0's tree has 356 ps of insertion in the tile and 521 ps at the top at SS.
 With 5% derate late and early, a path pays about a tenth of the part of its launch and capture
