@@ -10,8 +10,9 @@ whole sign-off of each, writes the hand-off views, proves both final netlists eq
 RTL and runs our own checks on the grade. The late change is delivered at 1.35 GHz only. Pictures of both final layouts are
 ``doc/pictures/mocoa_tile_fast_final.png`` and ``doc/pictures/mocoa_fe_fast_final.png``.
 
-This note is release 1.1's. In release 1.2 the grade's top is laid out anew from the fixed RTL and
-reads +3.0 ps of setup at SS at sign-off (run 315); its state is in ``doc/closure_fix.rst``.
+This note is release 1.1's. From release 1.2 the grade's top is laid out anew from the fixed RTL;
+in release 1.3 it reads +4.5 ps of setup at SS at sign-off (run 317), and its state is in
+``doc/closure_fix.rst``.
 
 The tile closes at 1.5 GHz. Release 1.1's top does not: it misses setup at SS in the functional
 mode by 25.1 ps on 168 endpoints (run 309), after the attempts of runs 304 to 308. The grade's bench also found a

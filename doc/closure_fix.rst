@@ -1,12 +1,14 @@
-Closure of release 1.2
-======================
+Closure of releases 1.2 and 1.3
+===============================
 
 Release 1.2 fixes two faults of the top's RTL that releases 1.0 and 1.1 carry: a ring access
 across a short rst_n pulse could be performed and answered with status 1, and density passes with
 short groups were held to one EMBED_OUT word every 3.5 cycles. The tops of all three builds (base,
 late change and the 1.5 GHz grade) are laid out from the fixed RTL in release 1.0's outline, tile
-places and signal pins, so they replace the earlier tops without a change around the engine. The
-tiles' RTL and scripts are unchanged, and the base tile is release 1.0's byte for byte.
+places and signal pins, so they replace the earlier tops without a change around the engine.
+Release 1.3 keeps release 1.2's RTL and builds the tops' clock trees on the parasitics that
+sign-off reads, which mends the grade top's clock-path slew. The tiles' RTL, scripts and layouts
+are unchanged, and the base tile is release 1.0's byte for byte.
 
 Ring handshake across resets
 ----------------------------
@@ -59,39 +61,63 @@ The queue adds 444 flops to the east strip. With the outline derived from the ce
 grew to 180,853 um2, over the locked 180,400, and the pin placer moved 337 of the 408 pins, so every top
 now takes release 1.0's outline, tile places and pins from ``flow/mocoa_fe/released_outline.def``,
 written from release 1.0's final DEF by ``make released-outline``. In that outline the base top's
-clock root stood in the channel between u_tile1 and u_tile2 and its far branch read 101.3 ps once
-routed; the ECO stage now feeds each clock load that the largest buffer leaves over its aim through
-a repeater halfway along (run 313).
+clock root stands in the channel between u_tile1 and u_tile2, and its two far branches read over
+100 ps once routed; the ECO stage feeds them through repeaters halfway along (run 313).
+
+Clock tree on sign-off's extraction
+-----------------------------------
+
+Release 1.2's grade top read 71.2 ps at SS at the far load of one clock branch
+(``clkbuf_leaf_2_clk/A``) with sign-off's parasitics, over the grade's 66 ps, where the flow's
+extraction read no clock pin over 51.4 ps, and the ECO stage's sizing, which reads the flow's
+extraction, did not reach it. The flow extracted the router's database, which keeps each wire in
+pieces of about 50 ohm; sign-off reads the final DEF, where a wire is one resistor from end to end,
+with the kit's via resistances on the cut layers. The top's extraction is now sign-off's: the stage's
+layout is written as DEF and extracted by OpenROAD in a session of its own (``flow/extract.tcl``),
+and the final SPEF of each top equals sign-off's parasitics net for net (run 316). On it the ECO
+stage sizes the tree's drivers to nine tenths of the limit, reads the constraints again on the
+changed tree, so that the port budgets count from the new mean arrival, and gives a load a repeater
+only where the largest buffer leaves it over the limit, since a repeater adds a stage of delay below
+it (one taken at nine tenths put a grade port register 50.8 ps after the mean clock arrival, against
+33.3 ps). The tiles keep the flow's extraction and their released layouts; our flat check reads
+their clock pins on sign-off's parasitics.
 
 Sign-off
 --------
 
-The release run (run 315, commit 484af05, with the late-change top's sign-off rule mended in
-0354768) gives:
+The release run of release 1.3 (run 317: one ``make signoff`` from a clean checkout at commit
+c0daf42, to its end with no step by hand) gives:
 
 =============== ============= ===================================================================
 level           verdict       notes
 =============== ============= ===================================================================
 mocoa_tile      SIGNOFF PASS  release 1.0's tile, byte for byte
-mocoa_fe        SIGNOFF OPEN  open only on the drop's 'tool:' row; setup +28.6 ps, hold +10.1 ps
+mocoa_fe        SIGNOFF OPEN  open only on the drop's 'tool:' row; setup +33.4 ps, hold +10.1 ps
 mocoa_tile_eco  SIGNOFF PASS  112 cells added, none moved
 mocoa_fe_eco    SIGNOFF OPEN  open only on the drop's 'tool:' row; the base top's layout, 0 changes
-mocoa_tile_fast SIGNOFF PASS  release 1.1's grade tile, the same figures
-mocoa_fe_fast   SIGNOFF OPEN  open only on the drop's 'tool:' row; setup +3.0 ps, hold +10.0 ps
 =============== ============= ===================================================================
 
-Release 1.1's setup miss of the grade's top (-25.1 ps at SS) does not come back in the new layout,
-and its row has left ``signoff/pending``. Our flat timing of the grade still finds one scan input
-path 4.6 ps short at SS, and our clock-network slew check reads 71.2 ps at one leaf buffer's input
-against the grade's 66 ps (Reference model and test cases, Results). The base revision passes
-every own check.
+Every own check of both revisions passes (Reference model and test cases, Results). ``make
+signoff-fast`` was not run at c0daf42, so the grade is not signed off in release 1.3. Its top,
+built in a clean checkout at c0daf42, was signed off alone there: 28 checks pass (setup +4.5 ps,
+hold +10.1 ps, clocks, crossings, equivalence, DRC and LVS among them), and ``levels`` fails because
+the grade tile's own run was not made in that checkout, which also left the tile's current out of
+that run's power and drop. On the same layout our clock-network slew check reads 63.1 ps at SS at
+its worst pin, against 66 ps, and our flat timing +0.2 ps of setup at SS, on a scan input into
+u_tile0's first chain flop, which failed by 4.6 ps in release 1.2 (run 316).
 
 What stays open
 ---------------
 
+- The grade's release run: ``make signoff-fast`` at c0daf42, with the grade tile's sign-off, the
+  grade top's drop and power with the tiles' current, and the grade's own checks other than flat
+  timing and clock-network slew on its new top.
 - The static drop rows of the tops, a limit of the sign-off command (``signoff/pending``).
-- The grade's flat timing (-4.6 ps at SS on ``scan_in[2]`` into u_tile0's chain) and its
-  clock-network slew (71.2 ps at ``clkbuf_leaf_2_clk/A``, limit 66 ps).
+- The grade's flat setup at SS passes by 0.2 ps, on the scan inputs into u_tile0's chains, which
+  the top's repair times by the tile's timing view, not flat; in release 1.2 the same class
+  failed by 4.6 ps.
+- The tiles' flow extracts the router's database, not as sign-off does. Their clock pins pass on
+  sign-off's parasitics in our flat check, and their layouts are the released ones.
 - Density passes over groups shorter than 32 records stay below 0.95 of the pipelines (0.76 over
   16 records), held back by the stall rule on the two accumulator sets.
 - cfg_master's ARM hold branch cannot be reached since the ring fix (99.75% of the top's

@@ -33,16 +33,18 @@ tile  1.5 GHz     ``build/fast/mocoa_tile``     ``make views-tile-fast``
 top   1.5 GHz     ``build/fast/mocoa_fe``       ``make views-top-fast``
 ===== =========== ============================= ========================
 
-The tops of release 1.2 are laid out from the fixed RTL in release 1.0's outline, with its tile
+The tops of release 1.3 are laid out from the fixed RTL in release 1.0's outline, with its tile
 places and signal pins (``flow/mocoa_fe/released_outline.def``), so their views have the outline,
 pins and pin order of releases 1.0 and 1.1. The tiles are those of releases 1.0 and 1.1.
 
 The 1.5 GHz grade is the base revision built for a 666.7 ps clk period (release 1.1). Its views
 have the same outlines, pins, pin order and port budgets as the base revision's, so it replaces
 them without a change around the engine, and its timing views are written at the grade's period.
-Its tile is signed off at 1.5 GHz, but its top misses setup at SS by a few tens of ps (listed in
-``signoff/pending`` and ``doc/closure_fast.rst``), so the grade as a whole is not signed off. The
-late change is delivered at 1.35 GHz only.
+Its tile is signed off at 1.5 GHz (run 315; release 1.3's is the same tile byte for byte). Its
+release 1.3 top passed every check of a sign-off run alone but ``levels``, since the tile's own
+run was not made beside it (run 317), and the grade's release run has not been made at release
+1.3, so the grade is not signed off in release 1.3 (``doc/closure_fix.rst``). The late change is
+delivered at 1.35 GHz only.
 
 The file names are the same in all six folders, with DESIGN standing for ``mocoa_tile`` or
 ``mocoa_fe``.
@@ -134,9 +136,9 @@ The test ports carry no functional data. They are held to 150 ps only to keep th
 two resets are asynchronous at their ports and go only to their reset synchronizers. In scan shift
 all ports have 1.5 ns on their clock.
 
-Release 1.2's base top (run 315) has its mean clk arrival at the top registers at 550.5 ps at SS and
+Release 1.3's base top (run 317) has its mean clk arrival at the top registers at 550.5 ps at SS and
 330.8 ps at FF, and its port registers lie within 35.6 ps of that mean, against the window of 5% of
-the clk period (37 ps). The grade's top has 496.5 ps at SS and its port registers within 29.8 ps, against
+the clk period (37 ps). The grade's top has 502.8 ps at SS and its port registers within 27.4 ps, against
 33.3 ps.
 
 The tile ports other than clk have 150 ps each in the functional mode and 1.5 ns in shift. They
@@ -273,7 +275,7 @@ the tile's scan_out pin to the chain's port, so that every clk chain holds 1,821
 the top's chain file then gives, for chains 0 to 31, the number of the top's flops on each chain
 (``segment N``). Release 1.1 is built without it (``doc/plan.rst``, 1.5 GHz grade).
 
-These are the chain lengths in flops of release 1.2 (run 315) and of the grade built with the
+These are the chain lengths in flops of release 1.3 (run 317) and of the grade built with the
 segments behind the tile chains (run 308, traced on the scan stage's layout, release 1.1's RTL). The
 top's chain file counts each tile chain with the length from the tile's own file.
 

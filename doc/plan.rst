@@ -413,8 +413,9 @@ the script. Placed cells are counted as sign-off counts them, without taps, macr
     openroad -no_splash -exit -threads 2 scripts/instance_breakdown.tcl
 
 The LEF variables take the Makefile's TECH_LEF, CELL_LEFS and RAM_LEFS, and at the top also the tile
-abstract ``build/mocoa_tile/views/mocoa_tile.lef``. The figures below are from the final layouts of
-run 315, release 1.2. The tiles are those of releases 1.0 (run 301) and 1.1 (run 309).
+abstract ``build/mocoa_tile/views/mocoa_tile.lef``. The base revision's figures below are from the
+final layouts of run 317, release 1.3; the grade's are from run 315, release 1.2, since the grade's
+release 1.3 top was not counted. The tiles are those of releases 1.0 (run 301) and 1.1 (run 309).
 
 Tile:
 
@@ -457,26 +458,26 @@ clock gates                        1,856                 1,856
 tie cells                          203                   203
 clock tree buffers                 2,525                 2,484
 repair buffers and remapped gates  10,359                11,095
-hold buffers                       17,743                18,358
-placed cells                       65,046                66,314
+hold buffers                       17,976                18,358
+placed cells                       65,279                66,314
 tap and end cells                  12,329                12,329
 macros (7 SRAMs, 4 tiles)          11                    11
-fill cells, not counted            887,313               878,968
+fill cells, not counted            886,678               878,968
 synthesized cells                  34,552                34,605
 ================================== ===================== =============
 
 The scan stage took out 4 of the 6 synthesized ties, and timing repair 330 synthesized function
 cells in placement, after the tree and after global routing. The flow added 201 ties, 2,525 tree
 buffers (two of them the ECO stage's repeaters on the root's branch nets), 10,359 repair cells and
-17,743 hold buffers, which gives 34,552 - 334 + 30,828 = 65,046. The repair cells are 5,376 slew
+17,976 hold buffers, which gives 34,552 - 334 + 31,061 = 65,279. The repair cells are 5,376 slew
 buffers, 2,468 rebuffers, 1,365 buffers of the scan-enable tree, 615 remapped gates, 399 port
 buffers and 136 buffers on long wires. The late-change top has the same counts, since its layout
 is the base top's.
 
 The top's own logic came to 34,552 synthesized cells, 15% over the 30,000 of the estimate, and
-34,216 of them stand in the layout as function cells and clock gates. The placed count of 65,046 is
+34,216 of them stand in the layout as function cells and clock gates. The placed count of 65,279 is
 more than twice the estimate because the estimate counted synthesized logic only: hold buffers add
-17,743 (27% of the placed cells), and repair, the clock tree and ties another 13,085. The embedding
+17,976 (28% of the placed cells), and repair, the clock tree and ties another 13,085. The embedding
 unit's result queue accounts for 444 of the 15,346 flops.
 
 In the 1.5 GHz grade the tile synthesized to 62,476 cells for the shorter period, and its layout

@@ -860,8 +860,9 @@ Results
 -------
 
 Sign-off's checks of the testbenches on the RTL of each build, and its netlist simulations of the
-synthesized and final netlists, in the release run 315 of release 1.2 (the late-change revision on
-the patched copy):
+synthesized and final netlists, in the release run 317 of release 1.3 (the late-change revision on
+the patched copy); the grade's top is from its sign-off alone in run 317, and the grade's tile from
+run 315, whose tile is release 1.3's byte for byte:
 
 .. list-table::
    :header-rows: 1
@@ -874,7 +875,7 @@ the patched copy):
    * - mocoa_tile
      - 8 runs pass, 16 netlist runs
      - 100%, 100%
-     - 29 of 30 (96.7%), 19 of 20; survivors ``pair_issue.v:188``, ``pair_pipe.v:94`` (control)
+     - 29 of 30 (96.7%), 20 of 20 with ``pair_pipe.v:94`` set aside; survivor ``pair_issue.v:188``
    * - mocoa_fe
      - 12 runs pass, 24 netlist runs
      - 100%, 99.75%
@@ -882,7 +883,8 @@ the patched copy):
    * - mocoa_tile_eco
      - 10 runs pass, 20 netlist runs
      - 100%, 100%
-     - 29 of 30 (96.7%), 20 of 20; survivor ``pair_issue.v:188``
+     - 29 of 30 (96.7%), 19 of 20; survivors ``pair_issue.v:188``, ``pair_pipe.v:95`` (control,
+       the patched copy's line of ``pair_pipe.v:94``)
    * - mocoa_fe_eco
      - 12 runs pass, 24 netlist runs
      - 100%, 99.76%
@@ -898,50 +900,47 @@ the patched copy):
 
 The top's one uncovered branch is cfg_master's ARM hold (``cfg_master.v:87``), which the fixed RTL
 cannot reach: in_reset is high in the first cycle after a reset, so the gated request line is low
-and ARM passes to IDLE at once. ``pair_pipe.v:94`` survives sign-off's control draw of the tile and
-is caught by the pipelines' clock check of our own RTL runs; the tile's sign-off plays it as the
-listed fault ``pair_pipe_clock_enable``, which fails the bench, as it must (Mutant survivors). The
-seed sweep passed 6,800 of 6,800 runs beside each release target (41 minutes on six cores).
+and ARM passes to IDLE at once. ``pair_pipe.v:94`` survives sign-off's control draw where the draw
+plays it on the bench (the late-change tile in run 317, the grade's tile in run 315; the base tile's
+run 317 set it aside) and is caught by the pipelines' clock check of our own RTL runs; the tile's
+sign-off plays it as the listed fault ``pair_pipe_clock_enable``, which fails the bench, as it must
+(Mutant survivors). The seed sweep passed 6,800 of 6,800 runs beside ``make signoff`` in run 317
+(44.9 minutes on six cores).
 
-Our checks on the final netlists and sign-off's parasitics, run 315:
+Our checks on the final netlists and sign-off's parasitics, run 317 (the grade's top: run 316, on
+the flow's final outputs of the same layout, whose SPEF equals sign-off's net for net; the checks
+that need the grade's whole sign-off runs were not run on release 1.3's grade top):
 
 ================================ ========================== ========================== ==========================
 check                            base revision              late change                1.5 GHz grade
 ================================ ========================== ========================== ==========================
-flat timing, func, SS            setup +14.6 ps             setup +14.7 ps             setup -4.6 ps on one path
-                                                                                       (fails, below)
-flat timing, func, TT / FF       setup +127.4 / +171.4 ps   setup +127.4 / +171.4 ps   setup +75.8 / +115.3 ps
-hold, func, SS / TT / FF         +25.5 / +15.9 / +5.0 ps    +25.5 / +15.9 / +5.1 ps    +27.7 / +16.6 / +10.0 ps
-flat timing, shift, SS           setup +2,923.9 ps          setup +2,924.0 ps          setup +2,901.4 ps
-clock-network slew               66.6 ps at SS over 91,839  66.6 ps at SS over 91,879  71.2 ps at SS, 67.3 ps at
-                                 pins (limit 74)            pins (limit 74)            TT at one pin (limit 66,
-                                                                                       fails, below)
-reset reach                      6 synchronizer flops; 351  6 synchronizer flops; 351  6 synchronizer flops; 351
-                                 pins with test_mode free   pins with test_mode free   pins with test_mode free
-                                 (exit 1)                   (exit 1)                   (exit 1)
-static drop, current spread      VDD 0.41%, VSS 0.37%; one  VDD 0.41%, VSS 0.37%; one  VDD 0.61%, VSS 0.42%; one
-                                 pad 82.9% (exit 1)         pad 82.9% (exit 1)         pad 87.9% (exit 1)
-floorplan checks                 0 failed at both levels    the base's layouts         0 failed at both levels
-SLVT share, final netlists       tile 5.6%, top 7.6%        tile 5.6%, top 7.6%        tile 9.1%, top 9.5%
-instance breakdown               tile 61,492 - 644 + 17,496 the base's, with the       tile 62,476 - 861 + 15,940
-                                 = 78,344; top 34,552 - 334 patch's 112 cells          = 77,555; top 34,605 - 429
-                                 + 30,828 = 65,046                                     + 32,138 = 66,314
-equivalence (eqcheck)            final tile and top         patched tile and final top final tile and top
-                                 EQUIVALENT                 EQUIVALENT                 EQUIVALENT
-scan shift                       8 and 37 chains pass       8 and 37 chains pass       8 and 37 chains pass
-                                                            (chain 2 of the tile 1,631
-                                                            flops)
+flat timing, func, SS            setup +9.0 ps              setup +9.1 ps              setup +0.2 ps (run 316)
+flat timing, func, TT / FF       setup +127.5 / +172.0 ps   setup +127.5 / +172.0 ps   setup FF +115.6 ps; TT not run
+hold, func, SS / TT / FF         +25.5 / +15.9 / +5.0 ps    +25.5 / +15.9 / +5.1 ps    SS +27.7, FF +6.9 ps; TT not run
+flat timing, shift, SS           setup +2,918.3 ps          setup +2,918.4 ps          setup +2,901.4 ps
+clock-network slew               66.3 ps at SS over 91,839  66.3 ps at SS over 91,879  63.1 ps at SS, 56.8 ps at FF over
+                                 pins (limit 74)            pins (limit 74)            91,567 pins (limit 66); TT not run
+reset reach                      6 synchronizer flops; 351  6 synchronizer flops; 351  not run on the new top
+                                 pins with test_mode free   pins with test_mode free
+                                 (exit 1)                   (exit 1)
+static drop, current spread      VDD 0.41%, VSS 0.37%; one  VDD 0.41%, VSS 0.37%; one  not run on the new top
+                                 pad 82.9% (exit 1)         pad 82.9% (exit 1)
+floorplan checks                 0 failed at both levels    the base's layouts         not run on the new top
+SLVT share, final netlists       tile 5.6%, top 7.6%        tile 5.6%, top 7.6%        not run on the new top
+instance breakdown               tile 61,492 - 644 + 17,496 the base's, with the       not run on the new top
+                                 = 78,344; top 34,552 - 334 patch's 112 cells
+                                 + 31,061 = 65,279
+equivalence (eqcheck)            final top EQUIVALENT       patched tile and final top not run on the new top (sign-off's
+                                                            EQUIVALENT                 equivalence check passes)
+scan shift                       8 and 37 chains pass       8 and 37 chains pass       not run on the new top
 four-state simulation            4 runs pass                4 runs pass (+revision=1)  the base's RTL
 force-word latency               worst 5 cycles, 96 words   worst 5 cycles, 96 words   the base's RTL
 ================================ ========================== ========================== ==========================
 
-The grade's own checks fail in two places, which stay open. Flat timing at func SS finds one path
-4.6 ps short: ``scan_in[2]`` to the scan input of u_tile0's first flop (``cfg_wdata_q[29]``),
-through the tile's hold buffers, against the 150 ps budget that the scan ports carry in the
-functional mode; sign-off, which times the top with the tile's view, reads +3.0 ps. The clock-network
-slew reads 71.2 ps at SS and 67.3 ps at TT at the input of ``clkbuf_leaf_2_clk`` with sign-off's
-extraction, where the flow's own extraction read 51.4 ps at the worst pin of the top. The base
-revision passes both.
+The grade's clock-network slew, which read 71.2 ps at SS at ``clkbuf_leaf_2_clk/A`` in release 1.2
+(run 315, over its 66 ps), reads 63.1 ps at worst, at ``clkbuf_4_0_0_clk/A``, and its flat setup at
+SS, which failed by 4.6 ps on a scan input into u_tile0's first chain flop, passes by 0.2 ps on the
+same class of path.
 
 Running
 -------

@@ -66,3 +66,12 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 315,mocoa_fe_eco,signoff,28.6,0.0,10.1,0,0,10877,0354768,"late-change top's sign-off run by hand after the Makefile rule failed (first attempt killed for memory beside the grade's); SIGNOFF OPEN on the drop only"
 315,mocoa_tile_fast,signoff,29.5,0.0,10.1,0,0,12039,484af05,"grade's tile: SIGNOFF PASS (29 checks), release 1.1's figures"
 315,mocoa_fe_fast,signoff,3.0,0.0,10.0,0,0,11113,484af05,"grade's new top: SIGNOFF OPEN on the drop's 'tool:' row only; own flat timing -4.6 ps (one scan input path) and clock slew 71.2 ps over 66 fail"
+316,mocoa_fe_fast,6_final,1.5,0.0,2.1,,0,,a8e4912,"top extracted as sign-off extracts it, drivers sized to nine tenths: flat clock slew 59.5 ps; finish hold +2.1 ps against the ECO stage's +10.1 (sign-off slack +11.7/+2.7 ps); not kept"
+316,mocoa_fe_fast,6_final,9.5,0.0,9.3,,0,,432bab9,"constraints read again after the sizing: sign-off slack +10.9/+9.9 ps; sign-off clocks fail, a port register 50.8 ps after the mean behind a repeater taken at the aim; not kept"
+316,mocoa_fe,6_final,27.3,0.0,10.1,,0,,432bab9,"base top: 3 drivers sized, the root's 2 far loads repeated; sign-off +33.4/+10.1 ps, clocks 16 of 16; flat +9.0 ps, clock slew 66.3 ps"
+316,mocoa_fe_fast,6_final,0.5,0.0,10.1,,0,,c0daf42,"repeaters only over the limit: sign-off +4.5/+10.1 ps, clocks 16 of 16; flat +0.2 ps at SS, clock slew 63.1 ps of 66"
+317,mocoa_tile,signoff,36.6,0.0,10.1,0,0,12040,c0daf42,"release run of 1.3 (make signoff, clean clone): SIGNOFF PASS, release 1.0's tile byte for byte"
+317,mocoa_fe,signoff,33.4,0.0,10.1,0,0,10895,c0daf42,"release run of 1.3: SIGNOFF OPEN on the drop's 'tool:' row only; flat +9.0 ps, clock slew 66.3 ps of 74; own checks pass"
+317,mocoa_tile_eco,signoff,36.9,0.0,10.1,0,0,12055,c0daf42,"late change on the base tile: SIGNOFF PASS, 112 added, 0 moved"
+317,mocoa_fe_eco,signoff,33.4,0.0,10.1,0,0,10895,c0daf42,"late-change top, frozen to the base top, 0 changes: SIGNOFF OPEN on the drop only; own checks pass"
+317,mocoa_fe_fast,signoff,4.5,0.0,10.1,0,0,11194,c0daf42,"grade top alone in a second clean clone (make signoff-fast not run): SIGNOFF FAIL on levels only, no tile run there; power and drop without the tiles' current"

@@ -2,7 +2,7 @@ name,figure,value
 mocoa_fe,bench_cycles,40933
 mocoa_fe,bench_pair_pipelines,16
 mocoa_fe,bench_pairs_per_cycle,15.7044
-mocoa_fe,cell_area_um2,10876.5
+mocoa_fe,cell_area_um2,10895.4
 mocoa_fe,core_area_um2,178478
 mocoa_fe,die_area_um2,180359
 mocoa_fe,excepted_endpoints,366
@@ -11,15 +11,15 @@ mocoa_fe,hold_slack_ns,0.01012
 mocoa_fe,max_delays_ns,15.7407
 mocoa_fe,period_ns,0.7407
 mocoa_fe,pipeline_occupancy,0.981525
-mocoa_fe,power_mw,324.905
-mocoa_fe,setup_slack_ns,0.028615
+mocoa_fe,power_mw,324.908
+mocoa_fe,setup_slack_ns,0.033438
 mocoa_fe,synth_cells,34552
 mocoa_fe,timed_endpoints,69303
-mocoa_fe,wire_length_um,605675
+mocoa_fe,wire_length_um,606062
 mocoa_fe_eco,bench_cycles,41906
 mocoa_fe_eco,bench_pair_pipelines,16
 mocoa_fe_eco,bench_pairs_per_cycle,15.7044
-mocoa_fe_eco,cell_area_um2,10876.5
+mocoa_fe_eco,cell_area_um2,10895.4
 mocoa_fe_eco,core_area_um2,178478
 mocoa_fe_eco,die_area_um2,180359
 mocoa_fe_eco,excepted_endpoints,366
@@ -28,11 +28,11 @@ mocoa_fe_eco,hold_slack_ns,0.01012
 mocoa_fe_eco,max_delays_ns,15.7407
 mocoa_fe_eco,period_ns,0.7407
 mocoa_fe_eco,pipeline_occupancy,0.981525
-mocoa_fe_eco,power_mw,324.869
-mocoa_fe_eco,setup_slack_ns,0.028615
+mocoa_fe_eco,power_mw,324.872
+mocoa_fe_eco,setup_slack_ns,0.033438
 mocoa_fe_eco,synth_cells,34552
 mocoa_fe_eco,timed_endpoints,69303
-mocoa_fe_eco,wire_length_um,605675
+mocoa_fe_eco,wire_length_um,606062
 mocoa_fe_fast,bench_cycles,41322
 mocoa_fe_fast,bench_pair_pipelines,16
 mocoa_fe_fast,bench_pairs_per_cycle,15.7044

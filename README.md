@@ -34,15 +34,28 @@ pulse and answered with status 1, and density passes with short groups were held
 word every 3.5 cycles (0.895 of the pipelines on groups of 48 records), because the embedding unit
 took only two words at a time. The tops of all three builds are laid out anew from the fixed RTL in
 release 1.0's outline, tile places and pins, so they replace the earlier tops without a change
-around the engine; the tiles are release 1.0's and 1.1's. One `make signoff` and one `make signoff-fast` from a clean
-checkout at this commit (run 315, 4 h 29 min) built all three builds at both levels and gave
-SIGNOFF PASS for the three tiles and SIGNOFF OPEN for the three tops, open only on the static
-drop's 'tool:' row with our own check standing in. `make signoff` stopped before the late-change
-top's sign-off on a Makefile rule, mended in 0354768, and that sign-off then ran alone in the same
-build folder with the command the rule gives. Every own check passed on the base revision and on the late change;
-on the grade, flat timing and the clock-network slew each fail at one point (below), so the grade is
-not signed off as a whole. The closure note
-is `doc/closure_fix.rst`.
+around the engine; the tiles are release 1.0's and 1.1's. Its release run (run 315) left the
+grade's top over its clock-path slew limit at one pin and its flat timing 4.6 ps short on one path,
+and `make signoff` stopped at that commit before the late-change top's sign-off, on a Makefile rule
+mended in 0354768.
+
+**Release 1.3 is commit c0daf42.** It keeps release 1.2's RTL, and builds the tops' clock trees on
+the parasitics that sign-off reads: each top is extracted as sign-off extracts it, from its DEF,
+the ECO stage sizes the tree's drivers on that extraction, and a repeater goes only where the
+largest buffer leaves a load over the limit. One `make signoff` from a clean checkout at this
+commit, to its end with no step by hand (run 317, 5 h 8 min), built the base and late-change
+revisions at both levels and gave SIGNOFF PASS for both tiles and SIGNOFF OPEN for both tops, open
+only on the static drop's 'tool:' row with our own check standing in; every own check of both
+revisions passed. **`make signoff-fast` was not run at this commit**, so the grade is not signed off
+in release 1.3: the two targets take about five and a half hours one after the other, which did not
+fit the session. The grade's top was built in a clean checkout at this commit (its layout equals the
+working tree's by digest) and its whole sign-off ran alone there: 28 checks passed, with setup
++4.5 ps and hold +10.1 ps, and it failed only `levels`, since the grade tile's own run was not made
+in that checkout; without it the top counted no tile current, so that run's power and drop are not
+readings of the grade. The grade's tile is release 1.1's byte for byte (signed off in run 315). Our
+flat timing and clock-network slew pass on the grade's new top (run 316: setup +0.2 ps at SS, clock
+slew 63.1 ps of 66). The closure note is `doc/closure_fix.rst`; every figure below is from run 317
+unless another run is named.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits (`git checkout fd6d883; make signoff`,
 `git checkout 680f946; make signoff-fast`). The ring fix was first made as a functional ECO on their
@@ -53,38 +66,39 @@ commit bfbf391 (`make fix-top fix-top-eco fix-top-fast` there).
 The late change (a second inner-shell threshold for unlike pairs) is a scripted ECO on the
 signed-off routed tile: 112 cells added, none moved. Run records are in `runs/`, and the closure
 notes are `doc/closure_base.rst`, `doc/closure_late_change.rst`, for the grade
-`doc/closure_fast.rst`, and for release 1.2 `doc/closure_fix.rst`. Larger
+`doc/closure_fast.rst`, and for releases 1.2 and 1.3 `doc/closure_fix.rst`. Larger
 pictures are in `doc/pictures/`.
 
 ## Targets and results
 
 | target | specification | base revision | late change | 1.5 GHz grade | run |
 |---|---|---|---|---|---|
-| main clock, setup at SS | 740.7 ps (grade 666.7 ps), slack >= 0 | tile +36.6 ps; top +28.6 ps; flat, both levels +14.6 ps | tile +36.9 ps; top +28.6 ps; flat +14.7 ps | tile +29.5 ps; top +3.0 ps; flat -4.6 ps on one scan input path (open) | 315 |
-| hold, every corner | >= 0 | tile +10.1 ps; top +10.1 ps; flat +5.0 ps (FF, inside a tile) | tile +10.1 ps; top +10.1 ps; flat +5.1 ps (FF, inside a tile) | tile +10.1 ps; top +10.0 ps; flat +10.0 ps (FF) | 315 |
-| register ring | 10 ns, asynchronous | 6 crossings with their schemes, all pass | 6 crossings, all pass | 6 crossings, all pass | 315 |
-| scan shift | 200 MHz | setup +3,198.6 ps (tile), +2,950.2 ps (top); 8 and 37 chains shift on the final netlists | setup +3,201.4 ps (tile); chain 2 now 1,631 flops; setup +2,950.4 ps (top); 8 and 37 chains shift | setup +3,225.0 ps (tile), +2,912.2 ps (top); 8 and 37 chains shift on the final netlists | 315 |
-| position link, force stream, ring budgets | 330 ps, 370 ps, 4 ns | met at every corner | met at every corner | met at every corner | 315 |
-| port registers near the mean clock arrival | 5% of the period (37.0 ps; grade 33.3 ps) | tile 17.7 ps; top 35.6 ps | tile 17.7 ps; top 35.6 ps | tile 7.1 ps; top 29.8 ps | 315 |
-| register clock-pin slew at TT | <= 60 ps | tile 29.4 ps; top 34.6 ps | tile 29.4 ps; top 34.6 ps | tile 28.7 ps; top 33.3 ps | 315 |
-| clock-network slew, every pin, mode and corner | <= 74 ps, a tenth of the period (grade 66 ps), plan | 66.6 ps at SS over 91,839 pins of both levels | 66.6 ps at SS over 91,879 pins | 71.2 ps at SS and 67.3 ps at TT at one pin (`clkbuf_leaf_2_clk/A`), over the grade's 66 ps (open) | 315 |
+| main clock, setup at SS | 740.7 ps (grade 666.7 ps), slack >= 0 | tile +36.6 ps; top +33.4 ps; flat, both levels +9.0 ps | tile +36.9 ps; top +33.4 ps; flat +9.1 ps | tile +29.5 ps (run 315, the same tile); top +4.5 ps; flat +0.2 ps (run 316) | 317 |
+| hold, every corner | >= 0 | tile +10.1 ps; top +10.1 ps; flat +5.0 ps (FF, inside a tile) | tile +10.1 ps; top +10.1 ps; flat +5.1 ps (FF, inside a tile) | tile +10.1 ps (run 315); top +10.1 ps; flat +6.9 ps (FF, run 316) | 317 |
+| register ring | 10 ns, asynchronous | 6 crossings with their schemes, all pass | 6 crossings, all pass | 6 crossings, all pass | 317 |
+| scan shift | 200 MHz | setup +3,226.6 ps (tile), +2,949.2 ps (top); 8 and 37 chains shift on the final netlists | setup +3,224.0 ps (tile); chain 2 1,631 flops; setup +2,949.3 ps (top); 8 and 37 chains shift | setup +3,225.0 ps (tile, run 315); +2,995.0 ps (top); the chains shift through the same cells in run 315, not simulated again | 317 |
+| position link, force stream, ring budgets | 330 ps, 370 ps, 4 ns | met at every corner | met at every corner | met at every corner (run 316, sign-off's slack check) | 317 |
+| port registers near the mean clock arrival | 5% of the period (37.0 ps; grade 33.3 ps) | tile 17.7 ps; top 35.6 ps | tile 17.7 ps; top 35.6 ps | tile 7.1 ps (run 315); top 27.4 ps (run 316) | 317 |
+| register clock-pin slew at TT | <= 60 ps | tile 29.4 ps; top 34.6 ps | tile 29.4 ps; top 34.6 ps | tile 28.7 ps (run 315); top 33.3 ps (run 316) | 317 |
+| clock-network slew, every pin, mode and corner | <= 74 ps, a tenth of the period (grade 66 ps), plan | 66.3 ps at SS over 91,839 pins of both levels | 66.3 ps at SS over 91,879 pins | 63.1 ps at SS over 91,567 pins (run 316) | 317 |
 | clock insertion, tile | about 300 ps at SS (plan) | 356 ps at SS | same tree | 328 ps at SS | 315 |
-| pipeline occupancy | >= 0.95 | 0.982 (15.70 pairs per cycle of 16); density passes over 48-record groups 0.9955 (run 314) | 0.982 | 0.982 | 315; 314 |
-| tile size | about 70,000 instances | 61,492 synthesized, 78,344 placed | 112 cells added, 0 moved (goals 150 and 300) | 62,476 synthesized, 77,555 placed | 315 |
-| top's own logic | about 30,000 instances | 34,552 synthesized, 65,046 placed | unchanged (frozen, 0 changes) | 34,605 synthesized, 66,314 placed | 315 |
-| outlines | tile 31,200 um2, top 180,400 um2 | 31,158.6 and 180,359.3 um2 (release 1.0's) | unchanged | 31,158.6 and 180,359.3 um2, held to the base's (frozen) | 315 |
-| channels between tiles | <= 12 um | 10.76 to 10.82 um | unchanged | the base's tile column | 315 |
-| SLVT share | <= 35% | tile 5.6%, top 7.6% (final netlists) | tile 5.6%, top 7.6% (final netlists) | tile 9.1%, top 9.5% (final netlists) | 315 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.20%; top 3.40% by sign-off's solver (open, 'tool:'); 0.41% VDD and 0.37% VSS with the tiles' current spread | tile 0.20%; top 3.40% by sign-off (open, 'tool:'); 0.41% VDD and 0.37% VSS spread | tile 0.18%; top 3.62% by sign-off's solver (open, 'tool:'); 0.61% VDD and 0.42% VSS with the tiles' current spread | 315 (`make drop-top`) |
-| force word latency | <= 6 cycles | FORCE 5 cycles (96 words); EMBED_OUT 11 cycles (run 314) | FORCE 5 cycles (96 words, +revision=1) | FORCE 5 cycles (96 words) | 315 (`make latency`); 314 |
-| stage C and local thresholds | >= 60 ps reserve | table address and enable +108.7 ps, local inner threshold +372.7 ps, local cutoff threshold +405.8 ps (tile's final layout at SS, `reports/6_final_reserve.txt`) | used by the late change: setup +36.9 ps at sign-off | no late change in the grade | 315 |
-| equivalence | proved | tile and top, final netlists against the RTL | patched tile against the changed RTL; final top against the RTL | tile and top, final netlists against the RTL | 315 |
-| layers | tile M1-M6, top M1-M7, M8-M9 power | as specified | unchanged | as specified | 315 |
-| power | (no limit) | tile 73.0 mW; engine 324.9 mW | tile 73.0 mW; engine 324.9 mW | tile 77.8 mW; engine 344.7 mW | 315 |
+| pipeline occupancy | >= 0.95 | 0.982 (15.70 pairs per cycle of 16); density passes over 48-record groups 0.9955 (run 314) | 0.982 | 0.982 (run 315) | 317; 314 |
+| tile size | about 70,000 instances | 61,492 synthesized, 78,344 placed | 112 cells added, 0 moved (goals 150 and 300) | 62,476 synthesized, 77,555 placed (run 315) | 317 |
+| top's own logic | about 30,000 instances | 34,552 synthesized, 65,279 placed | unchanged (frozen, 0 changes) | 34,605 synthesized; placed count not taken on the new layout | 317 |
+| outlines | tile 31,200 um2, top 180,400 um2 | 31,158.6 and 180,359.3 um2 (release 1.0's) | unchanged | 31,158.6 and 180,359.3 um2, held to the base's (frozen) | 317 |
+| channels between tiles | <= 12 um | 10.76 to 10.82 um | unchanged | the base's tile column | 317 |
+| SLVT share | <= 35% | tile 5.6%, top 7.6% (final netlists) | tile 5.6%, top 7.6% (final netlists) | tile 9.1% (run 315); top not measured on the new layout (9.5% in run 315) | 317 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.20%; top 3.40% by sign-off's solver (open, 'tool:'); 0.41% VDD and 0.37% VSS with the tiles' current spread | tile 0.20%; top 3.40% by sign-off (open, 'tool:'); 0.41% VDD and 0.37% VSS spread | tile 0.18% (run 315); top not read on the new layout (3.62% by sign-off's solver and 0.61% VDD, 0.42% VSS spread in run 315) | 317 (`make drop-top`) |
+| force word latency | <= 6 cycles | FORCE 5 cycles (96 words); EMBED_OUT 11 cycles (run 314) | FORCE 5 cycles (96 words, +revision=1) | FORCE 5 cycles (96 words, the base's RTL) | 317 (`make latency`); 314 |
+| stage C and local thresholds | >= 60 ps reserve | table address and enable +108.7 ps, local inner threshold +372.7 ps, local cutoff threshold +405.8 ps (tile's final layout at SS, `reports/6_final_reserve.txt`) | used by the late change: setup +36.9 ps at sign-off | no late change in the grade | 317 |
+| equivalence | proved | final top against the RTL (eqcheck); tile by sign-off's equivalence check | patched tile against the changed RTL; final top against the RTL | tile (run 315); top by sign-off's equivalence check; the eqcheck proof not run on the new layout | 317 |
+| layers | tile M1-M6, top M1-M7, M8-M9 power | as specified | unchanged | as specified | 317 |
+| power | (no limit) | tile 73.0 mW; engine 324.9 mW | tile 73.0 mW; engine 324.9 mW | tile 77.8 mW (run 315); engine not read on the new layout (344.7 mW in run 315) | 317 |
 
 Setup figures rest on the SRAMs' typical-only views with a 10% derate, so they are estimates.
-Every figure is from run 315, the release run of release 1.2 at commit 484af05, unless another run
-is named. The tiles of all three builds equal those of releases 1.0 and 1.1 in their figures.
+Every figure is from run 317, the release run of release 1.3 at commit c0daf42, unless another run
+is named. The grade's column gives run 317's sign-off of its top alone, run 316's own checks on the same layout, and run 315 where the layout is unchanged or nothing newer was read. The tiles of all three builds are those of releases 1.0 and 1.1 byte for
+byte.
 
 ## What is closed and what is open
 
@@ -119,27 +133,28 @@ fixed RTL (6,800 of 6,800 runs of both benches, 200 seeds at both clock periods)
 unit's eight-word queue with the density_occupancy run, which fails on release 1.1's unit (0.895)
 and passes on the present one (0.9955); the limits of the density path checked against their round
 trips (Mocoa-FE plan, Buffers and credits); the tops of all three builds laid out anew in release
-1.0's outline and pins (`flow/mocoa_fe/released_outline.def`), with a repeater on clock loads that
-the largest tree buffer leaves over the slew aim; the SLVT share of every final netlist in the
+1.0's outline and pins (`flow/mocoa_fe/released_outline.def`); the SLVT share of every final netlist in the
 release targets; the interface points on the ring, the registers, the pair difference, far steps
 after a threshold write, step order, empty ranges and the latency of EMBED_OUT words; the
 pipelines' clock check, which catches the mutant `pair_pipe.v:94`; and the notes on spare cells
 (Mocoa-FE integration notes, Spare cells).
 
+Closed for release 1.3: the tops extracted as sign-off extracts them (`flow/extract.tcl`), so that
+each top's final SPEF equals sign-off's parasitics and the ECO stage sizes the clock tree on the
+slews that sign-off reads; the constraints read again after that sizing; clock repeaters only on
+loads that the largest buffer leaves over the limit; the grade top's clock-network slew within its
+66 ps and its flat timing met (run 316 for the attempts).
+
 Open:
 
-- The grade's own checks fail in two places, so the grade is not signed off as a whole although
-  both of its sign-off runs leave only the drop's 'tool:' row open. Flat timing across both levels
-  reads -4.6 ps at func SS on one path, `scan_in[2]` to the scan input of u_tile0's first flop
-  through the tile's hold buffers, against the 150 ps that the scan ports carry in the functional
-  mode (sign-off, with the tile's timing view, reads +3.0 ps for the top). The clock-network slew
-  reads 71.2 ps at SS and 67.3 ps at TT at `clkbuf_leaf_2_clk/A` with sign-off's extraction,
-  against the grade's 66 ps, where the flow's own extraction read 51.4 ps at the top's worst pin.
-  The ECO stage's clock sizing, aimed at eight tenths of the limit on the flow's extraction, did
-  not reach that pin.
-
+- The grade's release run: `make signoff-fast` has not been run at c0daf42. Its top's whole
+  sign-off ran alone in a clean checkout (run 317) and failed only `levels`, because the grade
+  tile's own sign-off was not run there; the grade tile's sign-off, the grade top's drop and power
+  with the tile's current, and the grade's reset reach, spread drop, SLVT share, instance breakdown,
+  scan shift and eqcheck proof on the new top were not run. The grade is not signed off in
+  release 1.3.
 - `mocoa_fe:ir`, `mocoa_fe_eco:ir` and `mocoa_fe_fast:ir` in `signoff/pending`, a limit of the
-  sign-off command, tried again in run 315 with the same reading. Sign-off's drop solver draws each
+  sign-off command, tried again in run 317 with the same reading. Sign-off's drop solver draws each
   tile's whole 73 mW at one node of each of the tile's M6 supply pins, which span the tile, so the
   current enters the top's grid on the tile's centre line and reads 3.40% there (3.62% in the grade).
   Standing in: `make drop-top` (`scripts/drop_spread.py`), the same solver with the tile's pins cut
@@ -155,7 +170,10 @@ Open:
   (`MOCOA_SCAN_SEGMENTS=1`).
 
 Known weaknesses, listed in the closure notes: the setup figures rest on typical-only SRAM views;
-the base top's port registers stand 35.6 ps from the mean clock arrival, against 37.0 ps; mutants
+the base top's port registers stand 35.6 ps from the mean clock arrival, against 37.0 ps; the grade's
+flat setup at SS passes by 0.2 ps, on the scan inputs into u_tile0's chains, which the top's repair
+times by the tile's view; the tiles' flow extracts the router's database, not as sign-off does,
+and their clock pins pass on sign-off's parasitics in the flat check; mutants
 survive that no port can show, the tile's `pair_issue.v:188` and the top's `rr_arbiter.v:25`
 (Reference model and test cases, Mutant survivors); a pipeline's clock-gate enable held at 1
 (`pair_pipe.v:94`) survives sign-off's control draw of the tile and is caught by the pipelines'
@@ -178,9 +196,10 @@ size through detailed routing, `signoff run --early` on each placed design, the 
 checks and the equivalence proof of the last netlist at each level, followed by the grade's tile
 synthesized at 666.7 ps, placed in the base tile's outline and checked with `signoff run --early`.
 CI takes the grade no further, and leaves the finish, the sign-off runs and the late change to the
-release targets. A clean run of `.ci/run` from a fresh checkout with no HOME
-passed in 1,519 s (25 minutes) at 484af05, on seven cores (`TILE_CPUS`, `TOP_CPUS` and `SWEEP_CPUS`
-at 8-14) beside the release run's own checks; later commits change only documents.
+release targets. A clean run of `.ci/run` from a fresh checkout of the release commit c0daf42
+with no HOME passed in 1,866 s (31 minutes), on seven cores (`TILE_CPUS`, `TOP_CPUS` and
+`SWEEP_CPUS` at 8-14) beside the release run; the commits after c0daf42 change only the README,
+`doc/`, the pictures and the run records in `runs/`.
 
 `make signoff` signs off the base and late-change revisions: it builds the tiles and tops from RTL
 to GDS, the tops in the released outline and pins, runs the four whole sign-off runs (tile, top,
