@@ -101,17 +101,17 @@ Every own check of both revisions passes (Reference model and test cases, Result
 signoff-fast`` was not run at c0daf42, so the grade is not signed off in release 1.3. Its top,
 built in a clean checkout at c0daf42, was signed off alone there: 28 checks pass (setup +4.5 ps,
 hold +10.1 ps, clocks, crossings, equivalence, DRC and LVS among them), and ``levels`` fails because
-the grade tile's own run was not made in that checkout, which also left the tile's current out of
-that run's power and drop. On the same layout our clock-network slew check reads 63.1 ps at SS at
+the grade tile's own run had not been made in that checkout, which also left the tile's current out
+of that run's power and drop. The grade tile was signed off after it in the same checkout (SIGNOFF
+PASS). On the same layout our clock-network slew check reads 63.1 ps at SS at
 its worst pin, against 66 ps, and our flat timing +0.2 ps of setup at SS, on a scan input into
 u_tile0's first chain flop, which failed by 4.6 ps in release 1.2 (run 316).
 
 What stays open
 ---------------
 
-- The grade's release run: ``make signoff-fast`` at c0daf42, with the grade tile's sign-off, the
-  grade top's drop and power with the tiles' current, and the grade's own checks other than flat
-  timing and clock-network slew on its new top.
+- The grade's release run: ``make signoff-fast`` at c0daf42, with the grade top's sign-off drop and
+  power with the tiles' current, the spread drop, scan shift and eqcheck proof on its new top.
 - The static drop rows of the tops, a limit of the sign-off command (``signoff/pending``).
 - The grade's flat setup at SS passes by 0.2 ps, on the scan inputs into u_tile0's chains, which
   the top's repair times by the tile's timing view, not flat; in release 1.2 the same class

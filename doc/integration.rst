@@ -42,7 +42,7 @@ have the same outlines, pins, pin order and port budgets as the base revision's,
 them without a change around the engine, and its timing views are written at the grade's period.
 Its tile is signed off at 1.5 GHz (run 315; release 1.3's is the same tile byte for byte). Its
 release 1.3 top passed every check of a sign-off run alone but ``levels``, since the tile's own
-run was not made beside it (run 317), and the grade's release run has not been made at release
+run was made only after it (run 317), and the grade's release run has not been made at release
 1.3, so the grade is not signed off in release 1.3 (``doc/closure_fix.rst``). The late change is
 delivered at 1.35 GHz only.
 

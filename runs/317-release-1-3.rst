@@ -14,9 +14,11 @@ a half hours one after the other, with their whole sign-off runs one at a time, 
 the session. In its place, the grade's top was built in a second clean clone at c0daf42 (``make
 finish-top-fast``, cores 8-14; its final DEF equals the working tree's of run 316 by digest), and its
 whole sign-off ran there alone, after the late-change top's had ended, with ``make signoff-top-fast
-SIGNOFF_FLAGS=--record`` (01:46:20 to 02:41:55). The grade's tile is release 1.1's byte for byte
-(run 315 signed it off); its sign-off and the grade's own checks other than those of run 316 were
-not run at c0daf42.
+SIGNOFF_FLAGS=--record`` (01:46:20 to 02:41:55). The grade's tile, release 1.1's byte for byte,
+was signed off after it in the same clone (``make signoff-tile-fast``, 02:50 to 03:11:21, SIGNOFF
+PASS), and the grade top's SLVT share, instance breakdown and reset reach ran there by their make
+targets: top 9.3% SLVT, 34,605 - 429 + 33,136 = 67,312 placed cells, 6 synchronizer flops with 351
+pins when test_mode is free (exit 1, as it must).
 
 CI (``.ci/run`` on a third clean clone at c0daf42, no HOME, cores 8-14, started after the sweep
 had ended) passed in 1,866 s.
@@ -32,6 +34,7 @@ mocoa_fe        SIGNOFF OPEN ir only ('tool:', 3.40% and 3.27%); setup +33.4 ps,
 mocoa_tile_eco  SIGNOFF PASS setup +36.9 ps, hold +10.1 ps; 112 cells added, 0 moved
 mocoa_fe_eco    SIGNOFF OPEN ir only ('tool:', 3.40% and 3.27%); frozen to the base top's routed
                              database, 0 changes; setup +33.4 ps, hold +10.1 ps
+mocoa_tile_fast SIGNOFF PASS in the second clone, after the top: setup +29.5 ps, hold +10.1 ps
 mocoa_fe_fast   SIGNOFF FAIL alone in the second clone: 28 checks pass, setup +4.5 ps, hold +10.1
                              ps; fails ``levels`` (no run of the grade tile's own in that clone),
                              and counts no tile current in power (33.5 mW) and drop
@@ -43,6 +46,7 @@ mocoa_fe_fast   SIGNOFF FAIL alone in the second clone: 28 checks pass, setup +4
     SIGNOFF OPEN mocoa_fe (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS mocoa_tile_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
     SIGNOFF OPEN mocoa_fe_eco (not signed off): 28 passed; open: ir; not applicable: lock, antenna, rebuilt, faults, record
+    SIGNOFF PASS mocoa_tile_fast: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
     SIGNOFF FAIL mocoa_fe_fast (not signed off): 28 passed; failed: levels; not applicable: lock, antenna, rebuilt, faults, record
 
 The drop rows were tried again and read as before: the solver still draws each tile's current on
