@@ -11,7 +11,8 @@ RTL and runs our own checks on the grade. The late change is delivered at 1.35 G
 ``doc/pictures/mocoa_tile_fast_final.png`` and ``doc/pictures/mocoa_fe_fast_final.png``.
 
 This note is release 1.1's. From release 1.2 the grade's top is laid out anew from the fixed RTL;
-in release 1.3 it reads +4.5 ps of setup at SS at sign-off (run 317), and its state is in
+in release 1.3 its release run (run 318) gives SIGNOFF PASS for the tile and SIGNOFF OPEN for the
+top, open only on the static drop's 'tool:' row (setup +4.5 ps at SS), and its state is in
 ``doc/closure_fix.rst``.
 
 The tile closes at 1.5 GHz. Release 1.1's top does not: it misses setup at SS in the functional

@@ -85,8 +85,9 @@ their clock pins on sign-off's parasitics.
 Sign-off
 --------
 
-The release run of release 1.3 (run 317: one ``make signoff`` from a clean checkout at commit
-c0daf42, to its end with no step by hand) gives:
+The release runs of release 1.3, each from a clean checkout at commit c0daf42 and to its end with
+no step by hand (run 317: ``make signoff``, 5 h 8 min; run 318: ``make signoff-fast``, 2 h 34 min,
+alone), give:
 
 =============== ============= ===================================================================
 level           verdict       notes
@@ -95,23 +96,19 @@ mocoa_tile      SIGNOFF PASS  release 1.0's tile, byte for byte
 mocoa_fe        SIGNOFF OPEN  open only on the drop's 'tool:' row; setup +33.4 ps, hold +10.1 ps
 mocoa_tile_eco  SIGNOFF PASS  112 cells added, none moved
 mocoa_fe_eco    SIGNOFF OPEN  open only on the drop's 'tool:' row; the base top's layout, 0 changes
+mocoa_tile_fast SIGNOFF PASS  release 1.1's tile, byte for byte; setup +29.5 ps, hold +10.1 ps
+mocoa_fe_fast   SIGNOFF OPEN  open only on the drop's 'tool:' row (3.62% and 3.48%); setup +4.5 ps,
+                              hold +10.1 ps, 344.7 mW with the four tiles
 =============== ============= ===================================================================
 
-Every own check of both revisions passes (Reference model and test cases, Results). ``make
-signoff-fast`` was not run at c0daf42, so the grade is not signed off in release 1.3. Its top,
-built in a clean checkout at c0daf42, was signed off alone there: 28 checks pass (setup +4.5 ps,
-hold +10.1 ps, clocks, crossings, equivalence, DRC and LVS among them), and ``levels`` fails because
-the grade tile's own run had not been made in that checkout, which also left the tile's current out
-of that run's power and drop. The grade tile was signed off after it in the same checkout (SIGNOFF
-PASS). On the same layout our clock-network slew check reads 63.1 ps at SS at
-its worst pin, against 66 ps, and our flat timing +0.2 ps of setup at SS, on a scan input into
-u_tile0's first chain flop, which failed by 4.6 ps in release 1.2 (run 316).
+Every own check of all three builds passes (Reference model and test cases, Results). On the
+grade's top our clock-network slew check reads 63.1 ps at SS at its worst pin, against 66 ps, and
+our flat timing +0.2 ps of setup at SS, on a scan input into u_tile0's first chain flop, which
+failed by 4.6 ps in release 1.2 (run 316); the spread drop reads 0.61% on VDD and 0.35% on VSS.
 
 What stays open
 ---------------
 
-- The grade's release run: ``make signoff-fast`` at c0daf42, with the grade top's sign-off drop and
-  power with the tiles' current, the spread drop, scan shift and eqcheck proof on its new top.
 - The static drop rows of the tops, a limit of the sign-off command (``signoff/pending``).
 - The grade's flat setup at SS passes by 0.2 ps, on the scan inputs into u_tile0's chains, which
   the top's repair times by the tile's timing view, not flat; in release 1.2 the same class

@@ -40,11 +40,9 @@ pins and pin order of releases 1.0 and 1.1. The tiles are those of releases 1.0 
 The 1.5 GHz grade is the base revision built for a 666.7 ps clk period (release 1.1). Its views
 have the same outlines, pins, pin order and port budgets as the base revision's, so it replaces
 them without a change around the engine, and its timing views are written at the grade's period.
-Its tile is signed off at 1.5 GHz (run 315; release 1.3's is the same tile byte for byte). Its
-release 1.3 top passed every check of a sign-off run alone but ``levels``, since the tile's own
-run was made only after it (run 317), and the grade's release run has not been made at release
-1.3, so the grade is not signed off in release 1.3 (``doc/closure_fix.rst``). The late change is
-delivered at 1.35 GHz only.
+In release 1.3's run of ``make signoff-fast`` (run 318) its tile gave SIGNOFF PASS at 1.5 GHz and
+its top SIGNOFF OPEN, open only on the static drop's 'tool:' row, as the base top
+(``doc/closure_fix.rst``). The late change is delivered at 1.35 GHz only.
 
 The file names are the same in all six folders, with DESIGN standing for ``mocoa_tile`` or
 ``mocoa_fe``.
@@ -138,7 +136,7 @@ all ports have 1.5 ns on their clock.
 
 Release 1.3's base top (run 317) has its mean clk arrival at the top registers at 550.5 ps at SS and
 330.8 ps at FF, and its port registers lie within 35.6 ps of that mean, against the window of 5% of
-the clk period (37 ps). The grade's top has 502.8 ps at SS and its port registers within 27.4 ps, against
+the clk period (37 ps). The grade's top (run 318) has 502.8 ps at SS and its port registers within 27.4 ps, against
 33.3 ps.
 
 The tile ports other than clk have 150 ps each in the functional mode and 1.5 ns in shift. They
@@ -275,7 +273,7 @@ the tile's scan_out pin to the chain's port, so that every clk chain holds 1,821
 the top's chain file then gives, for chains 0 to 31, the number of the top's flops on each chain
 (``segment N``). Release 1.1 is built without it (``doc/plan.rst``, 1.5 GHz grade).
 
-These are the chain lengths in flops of release 1.3 (run 317) and of the grade built with the
+These are the chain lengths in flops of release 1.3 (runs 317 and 318) and of the grade built with the
 segments behind the tile chains (run 308, traced on the scan stage's layout, release 1.1's RTL). The
 top's chain file counts each tile chain with the length from the tile's own file.
 

@@ -414,8 +414,8 @@ the script. Placed cells are counted as sign-off counts them, without taps, macr
 
 The LEF variables take the Makefile's TECH_LEF, CELL_LEFS and RAM_LEFS, and at the top also the tile
 abstract ``build/mocoa_tile/views/mocoa_tile.lef``. The base revision's figures below are from the
-final layouts of run 317, release 1.3; the grade's are from run 315, release 1.2, since the grade's
-release 1.3 top was not counted. The tiles are those of releases 1.0 (run 301) and 1.1 (run 309).
+final layouts of run 317, release 1.3, and the grade's from run 318, the grade's release run of
+release 1.3. The tiles are those of releases 1.0 (run 301) and 1.1 (run 309).
 
 Tile:
 
@@ -456,13 +456,13 @@ function cells                     32,360                32,318
 of which scan flops                15,340                15,340
 clock gates                        1,856                 1,856
 tie cells                          203                   203
-clock tree buffers                 2,525                 2,484
-repair buffers and remapped gates  10,359                11,095
-hold buffers                       17,976                18,358
-placed cells                       65,279                66,314
+clock tree buffers                 2,525                 2,485
+repair buffers and remapped gates  10,359                11,096
+hold buffers                       17,976                19,354
+placed cells                       65,279                67,312
 tap and end cells                  12,329                12,329
 macros (7 SRAMs, 4 tiles)          11                    11
-fill cells, not counted            886,678               878,968
+fill cells, not counted            886,678               876,202
 synthesized cells                  34,552                34,605
 ================================== ===================== =============
 
@@ -482,6 +482,6 @@ unit's result queue accounts for 444 of the 15,346 flops.
 
 In the 1.5 GHz grade the tile synthesized to 62,476 cells for the shorter period, and its layout
 came to 62,476 - 861 + 15,940 = 77,555 placed cells, with 1,524 fewer hold buffers than the base's.
-The grade's top synthesized to 34,605 cells and came to 34,605 - 429 + 32,138 = 66,314, of which
-18,358 are hold buffers and 1,365 the scan-enable tree; its own logic stays about 15% over the
+The grade's top synthesized to 34,605 cells and came to 34,605 - 429 + 33,136 = 67,312, of which
+19,354 are hold buffers and 1,365 the scan-enable tree; its own logic stays about 15% over the
 30,000 of the estimate.

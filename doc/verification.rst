@@ -860,8 +860,8 @@ Results
 -------
 
 Sign-off's checks of the testbenches on the RTL of each build, and its netlist simulations of the
-synthesized and final netlists, in the release run 317 of release 1.3 (the late-change revision on
-the patched copy); the grade's two levels are from their sign-off runs in run 317's second clone:
+synthesized and final netlists, in the release runs of release 1.3: run 317 for the base and
+late-change revisions (the late-change revision on the patched copy), run 318 for the grade:
 
 .. list-table::
    :header-rows: 1
@@ -900,41 +900,39 @@ the patched copy); the grade's two levels are from their sign-off runs in run 31
 The top's one uncovered branch is cfg_master's ARM hold (``cfg_master.v:87``), which the fixed RTL
 cannot reach: in_reset is high in the first cycle after a reset, so the gated request line is low
 and ARM passes to IDLE at once. ``pair_pipe.v:94`` survives sign-off's control draw where the draw
-plays it on the bench (the late-change tile and the grade's tile in run 317; the base tile's run
-317 set it aside) and is caught by the pipelines' clock check of our own RTL runs; the tile's
+plays it on the bench (the late-change tile in run 317 and the grade's tile in run 318; the base
+tile's run 317 set it aside) and is caught by the pipelines' clock check of our own RTL runs; the tile's
 sign-off plays it as the listed fault ``pair_pipe_clock_enable``, which fails the bench, as it must
 (Mutant survivors). The seed sweep passed 6,800 of 6,800 runs beside ``make signoff`` in run 317
-(44.9 minutes on six cores).
+(44.9 minutes on six cores) and beside ``make signoff-fast`` in run 318 (52.2 minutes).
 
-Our checks on the final netlists and sign-off's parasitics, run 317 (the grade's top: run 316, on
-the flow's final outputs of the same layout, whose SPEF equals sign-off's net for net; its reset
-reach, SLVT share and breakdown in run 317's second clone; the rest was not run on release 1.3's
-grade top):
+Our checks on the final netlists and sign-off's parasitics, run 317 for the base and late-change
+revisions and run 318 for the grade:
 
 ================================ ========================== ========================== ==========================
 check                            base revision              late change                1.5 GHz grade
 ================================ ========================== ========================== ==========================
-flat timing, func, SS            setup +9.0 ps              setup +9.1 ps              setup +0.2 ps (run 316)
-flat timing, func, TT / FF       setup +127.5 / +172.0 ps   setup +127.5 / +172.0 ps   setup FF +115.6 ps; TT not run
-hold, func, SS / TT / FF         +25.5 / +15.9 / +5.0 ps    +25.5 / +15.9 / +5.1 ps    SS +27.7, FF +6.9 ps; TT not run
+flat timing, func, SS            setup +9.0 ps              setup +9.1 ps              setup +0.2 ps
+flat timing, func, TT / FF       setup +127.5 / +172.0 ps   setup +127.5 / +172.0 ps   setup +73.3 / +115.6 ps
+hold, func, SS / TT / FF         +25.5 / +15.9 / +5.0 ps    +25.5 / +15.9 / +5.1 ps    +27.7 / +16.6 / +6.9 ps
 flat timing, shift, SS           setup +2,918.3 ps          setup +2,918.4 ps          setup +2,901.4 ps
-clock-network slew               66.3 ps at SS over 91,839  66.3 ps at SS over 91,879  63.1 ps at SS, 56.8 ps at FF over
-                                 pins (limit 74)            pins (limit 74)            91,567 pins (limit 66); TT not run
+clock-network slew               66.3 ps at SS over 91,839  66.3 ps at SS over 91,879  63.1 ps at SS over 91,567 pins
+                                 pins (limit 74)            pins (limit 74)            (limit 66)
 reset reach                      6 synchronizer flops; 351  6 synchronizer flops; 351  6 synchronizer flops; 351 pins with
                                  pins with test_mode free   pins with test_mode free   test_mode free (exit 1)
                                  (exit 1)                   (exit 1)
-static drop, current spread      VDD 0.41%, VSS 0.37%; one  VDD 0.41%, VSS 0.37%; one  not run on the new top
-                                 pad 82.9% (exit 1)         pad 82.9% (exit 1)
-floorplan checks                 0 failed at both levels    the base's layouts         not run on the new top
-SLVT share, final netlists       tile 5.6%, top 7.6%        tile 5.6%, top 7.6%        tile 9.1% (run 315), top 9.3%
-instance breakdown               tile 61,492 - 644 + 17,496 the base's, with the       top 34,605 - 429 + 33,136 = 67,312
-                                 = 78,344; top 34,552 - 334 patch's 112 cells
-                                 + 31,061 = 65,279
-equivalence (eqcheck)            final top EQUIVALENT       patched tile and final top not run on the new top (sign-off's
-                                                            EQUIVALENT                 equivalence check passes)
-scan shift                       8 and 37 chains pass       8 and 37 chains pass       not run on the new top
-four-state simulation            4 runs pass                4 runs pass (+revision=1)  the base's RTL
-force-word latency               worst 5 cycles, 96 words   worst 5 cycles, 96 words   the base's RTL
+static drop, current spread      VDD 0.41%, VSS 0.37%; one  VDD 0.41%, VSS 0.37%; one  VDD 0.61%, VSS 0.35%; one pad
+                                 pad 82.9% (exit 1)         pad 82.9% (exit 1)         87.9% (exit 1)
+floorplan checks                 0 failed at both levels    the base's layouts         0 failed at both levels
+SLVT share, final netlists       tile 5.6%, top 7.6%        tile 5.6%, top 7.6%        tile 9.1%, top 9.3%
+instance breakdown               tile 61,492 - 644 + 17,496 the base's, with the       tile 62,476 - 861 + 15,940
+                                 = 78,344; top 34,552 - 334 patch's 112 cells          = 77,555; top 34,605 - 429
+                                 + 31,061 = 65,279                                     + 33,136 = 67,312
+equivalence (eqcheck)            final top EQUIVALENT       patched tile and final top final tile and final top
+                                                            EQUIVALENT                 EQUIVALENT
+scan shift                       8 and 37 chains pass       8 and 37 chains pass       8 and 37 chains pass
+four-state simulation            4 runs pass                4 runs pass (+revision=1)  4 runs pass (the base's RTL)
+force-word latency               worst 5 cycles, 96 words   worst 5 cycles, 96 words   worst 5 cycles, 96 words
 ================================ ========================== ========================== ==========================
 
 The grade's clock-network slew, which read 71.2 ps at SS at ``clkbuf_leaf_2_clk/A`` in release 1.2

@@ -9,7 +9,8 @@ revisions, with the seed sweep beside it (6,800 of 6,800 runs pass, 44.9 minutes
 The clone's ``runs/signoff.csv`` gained the recorded figures of the four levels, which are copied
 into main; its grade rows stay run 315's, since the grade top's run below counted no tile current.
 
-``make signoff-fast`` was not run at c0daf42 in this session. The two targets take about five and
+``make signoff-fast`` was not run at c0daf42 in this session; its release run at c0daf42 is run
+318. The two targets take about five and
 a half hours one after the other, with their whole sign-off runs one at a time, which did not fit
 the session. In its place, the grade's top was built in a second clean clone at c0daf42 (``make
 finish-top-fast``, cores 8-14; its final DEF equals the working tree's of run 316 by digest), and its

@@ -75,3 +75,5 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,note
 317,mocoa_tile_eco,signoff,36.9,0.0,10.1,0,0,12055,c0daf42,"late change on the base tile: SIGNOFF PASS, 112 added, 0 moved"
 317,mocoa_fe_eco,signoff,33.4,0.0,10.1,0,0,10895,c0daf42,"late-change top, frozen to the base top, 0 changes: SIGNOFF OPEN on the drop only; own checks pass"
 317,mocoa_fe_fast,signoff,4.5,0.0,10.1,0,0,11194,c0daf42,"grade top alone in a second clean clone (make signoff-fast not run): SIGNOFF FAIL on levels only, no tile run there; power and drop without the tiles' current"
+318,mocoa_tile_fast,signoff,29.5,0.0,10.1,0,0,12039,c0daf42,"release run of the grade at 1.3 (make signoff-fast, clean clone, alone): SIGNOFF PASS, release 1.1's tile byte for byte"
+318,mocoa_fe_fast,signoff,4.5,0.0,10.1,0,0,11194,c0daf42,"release run of the grade at 1.3: SIGNOFF OPEN on the drop's 'tool:' row only (3.62%/3.48%); flat +0.2 ps, clock slew 63.1 ps of 66, spread drop 0.61%/0.35%; own checks pass"

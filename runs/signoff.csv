@@ -36,20 +36,20 @@ mocoa_fe_eco,wire_length_um,606062
 mocoa_fe_fast,bench_cycles,41322
 mocoa_fe_fast,bench_pair_pipelines,16
 mocoa_fe_fast,bench_pairs_per_cycle,15.7044
-mocoa_fe_fast,cell_area_um2,11113.2
+mocoa_fe_fast,cell_area_um2,11193.6
 mocoa_fe_fast,core_area_um2,178478
 mocoa_fe_fast,die_area_um2,180359
 mocoa_fe_fast,excepted_endpoints,366
 mocoa_fe_fast,exceptions,14
-mocoa_fe_fast,hold_slack_ns,0.010021
+mocoa_fe_fast,hold_slack_ns,0.010053
 mocoa_fe_fast,max_delays_ns,15.6667
 mocoa_fe_fast,period_ns,0.6667
 mocoa_fe_fast,pipeline_occupancy,0.981525
-mocoa_fe_fast,power_mw,344.714
-mocoa_fe_fast,setup_slack_ns,0.003018
+mocoa_fe_fast,power_mw,344.743
+mocoa_fe_fast,setup_slack_ns,0.004479
 mocoa_fe_fast,synth_cells,34605
 mocoa_fe_fast,timed_endpoints,69303
-mocoa_fe_fast,wire_length_um,614089
+mocoa_fe_fast,wire_length_um,615281
 mocoa_tile,bench_cycles,25921
 mocoa_tile,bench_pair_pipelines,4
 mocoa_tile,bench_pairs_per_cycle,3.9195

@@ -46,18 +46,12 @@ largest buffer leaves a load over the limit. One `make signoff` from a clean che
 commit, to its end with no step by hand (run 317, 5 h 8 min), built the base and late-change
 revisions at both levels and gave SIGNOFF PASS for both tiles and SIGNOFF OPEN for both tops, open
 only on the static drop's 'tool:' row with our own check standing in; every own check of both
-revisions passed. **`make signoff-fast` was not run at this commit**, so the grade is not signed off
-in release 1.3: the two targets take about five and a half hours one after the other, which did not
-fit the session. The grade's top was built in a clean checkout at this commit (its layout equals the
-working tree's by digest) and its whole sign-off ran alone there: 28 checks passed, with setup
-+4.5 ps and hold +10.1 ps, and it failed only `levels`, since the grade tile's own run was not made
-in that checkout; without it the top counted no tile current, so that run's power and drop are not
-readings of the grade. The grade's tile, release 1.1's byte for byte, was then signed off in the
-same checkout (SIGNOFF PASS), and the grade top's reset reach, SLVT share and instance breakdown
-ran there too. Our
-flat timing and clock-network slew pass on the grade's new top (run 316: setup +0.2 ps at SS, clock
-slew 63.1 ps of 66). The closure note is `doc/closure_fix.rst`; every figure below is from run 317
-unless another run is named.
+revisions passed. One `make signoff-fast` from a clean checkout at the same commit, to its end with
+no step by hand (run 318, 2 h 34 min), built the grade at both levels and gave SIGNOFF PASS for the
+grade's tile and SIGNOFF OPEN for the grade's top, open only on the same 'tool:' row; every own check
+of the grade passed, with flat setup +0.2 ps at SS and clock-network slew 63.1 ps of 66 on its top.
+The closure note is `doc/closure_fix.rst`; the base and late-change figures below are from run 317
+and the grade's from run 318, unless another run is named.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits (`git checkout fd6d883; make signoff`,
 `git checkout 680f946; make signoff-fast`). The ring fix was first made as a functional ECO on their
@@ -75,32 +69,33 @@ pictures are in `doc/pictures/`.
 
 | target | specification | base revision | late change | 1.5 GHz grade | run |
 |---|---|---|---|---|---|
-| main clock, setup at SS | 740.7 ps (grade 666.7 ps), slack >= 0 | tile +36.6 ps; top +33.4 ps; flat, both levels +9.0 ps | tile +36.9 ps; top +33.4 ps; flat +9.1 ps | tile +29.5 ps; top +4.5 ps; flat +0.2 ps (run 316) | 317 |
-| hold, every corner | >= 0 | tile +10.1 ps; top +10.1 ps; flat +5.0 ps (FF, inside a tile) | tile +10.1 ps; top +10.1 ps; flat +5.1 ps (FF, inside a tile) | tile +10.1 ps; top +10.1 ps; flat +6.9 ps (FF, run 316) | 317 |
-| register ring | 10 ns, asynchronous | 6 crossings with their schemes, all pass | 6 crossings, all pass | 6 crossings, all pass | 317 |
-| scan shift | 200 MHz | setup +3,226.6 ps (tile), +2,949.2 ps (top); 8 and 37 chains shift on the final netlists | setup +3,224.0 ps (tile); chain 2 1,631 flops; setup +2,949.3 ps (top); 8 and 37 chains shift | setup +3,225.0 ps (tile), +2,995.0 ps (top); the chains shift through the same cells in run 315, not simulated again | 317 |
-| position link, force stream, ring budgets | 330 ps, 370 ps, 4 ns | met at every corner | met at every corner | met at every corner (run 316, sign-off's slack check) | 317 |
-| port registers near the mean clock arrival | 5% of the period (37.0 ps; grade 33.3 ps) | tile 17.7 ps; top 35.6 ps | tile 17.7 ps; top 35.6 ps | tile 7.1 ps; top 27.4 ps | 317 |
-| register clock-pin slew at TT | <= 60 ps | tile 29.4 ps; top 34.6 ps | tile 29.4 ps; top 34.6 ps | tile 28.7 ps; top 33.3 ps | 317 |
-| clock-network slew, every pin, mode and corner | <= 74 ps, a tenth of the period (grade 66 ps), plan | 66.3 ps at SS over 91,839 pins of both levels | 66.3 ps at SS over 91,879 pins | 63.1 ps at SS over 91,567 pins (run 316) | 317 |
-| clock insertion, tile | about 300 ps at SS (plan) | 356 ps at SS | same tree | 328 ps at SS | 315 |
-| pipeline occupancy | >= 0.95 | 0.982 (15.70 pairs per cycle of 16); density passes over 48-record groups 0.9955 (run 314) | 0.982 | 0.982 (run 315) | 317; 314 |
-| tile size | about 70,000 instances | 61,492 synthesized, 78,344 placed | 112 cells added, 0 moved (goals 150 and 300) | 62,476 synthesized, 77,555 placed (run 315, the same tile) | 317 |
-| top's own logic | about 30,000 instances | 34,552 synthesized, 65,279 placed | unchanged (frozen, 0 changes) | 34,605 synthesized, 67,312 placed | 317 |
-| outlines | tile 31,200 um2, top 180,400 um2 | 31,158.6 and 180,359.3 um2 (release 1.0's) | unchanged | 31,158.6 and 180,359.3 um2, held to the base's (frozen) | 317 |
-| channels between tiles | <= 12 um | 10.76 to 10.82 um | unchanged | the base's tile column | 317 |
-| SLVT share | <= 35% | tile 5.6%, top 7.6% (final netlists) | tile 5.6%, top 7.6% (final netlists) | tile 9.1% (run 315, the same tile); top 9.3% (final netlists) | 317 |
-| static IR drop | 0.5% tile, 1.5% top | tile 0.20%; top 3.40% by sign-off's solver (open, 'tool:'); 0.41% VDD and 0.37% VSS with the tiles' current spread | tile 0.20%; top 3.40% by sign-off (open, 'tool:'); 0.41% VDD and 0.37% VSS spread | tile 0.18% (run 315); top not read on the new layout (3.62% by sign-off's solver and 0.61% VDD, 0.42% VSS spread in run 315) | 317 (`make drop-top`) |
-| force word latency | <= 6 cycles | FORCE 5 cycles (96 words); EMBED_OUT 11 cycles (run 314) | FORCE 5 cycles (96 words, +revision=1) | FORCE 5 cycles (96 words, the base's RTL) | 317 (`make latency`); 314 |
+| main clock, setup at SS | 740.7 ps (grade 666.7 ps), slack >= 0 | tile +36.6 ps; top +33.4 ps; flat, both levels +9.0 ps | tile +36.9 ps; top +33.4 ps; flat +9.1 ps | tile +29.5 ps; top +4.5 ps; flat +0.2 ps | 317; 318 |
+| hold, every corner | >= 0 | tile +10.1 ps; top +10.1 ps; flat +5.0 ps (FF, inside a tile) | tile +10.1 ps; top +10.1 ps; flat +5.1 ps (FF, inside a tile) | tile +10.1 ps; top +10.1 ps; flat +6.9 ps (FF) | 317; 318 |
+| register ring | 10 ns, asynchronous | 6 crossings with their schemes, all pass | 6 crossings, all pass | 6 crossings, all pass | 317; 318 |
+| scan shift | 200 MHz | setup +3,226.6 ps (tile), +2,949.2 ps (top); 8 and 37 chains shift on the final netlists | setup +3,224.0 ps (tile); chain 2 1,631 flops; setup +2,949.3 ps (top); 8 and 37 chains shift | setup +3,225.0 ps (tile), +2,912.2 ps (top); 8 and 37 chains shift on the final netlists | 317; 318 |
+| position link, force stream, ring budgets | 330 ps, 370 ps, 4 ns | met at every corner | met at every corner | met at every corner | 317; 318 |
+| port registers near the mean clock arrival | 5% of the period (37.0 ps; grade 33.3 ps) | tile 17.7 ps; top 35.6 ps | tile 17.7 ps; top 35.6 ps | tile 7.1 ps; top 27.4 ps | 317; 318 |
+| register clock-pin slew at TT | <= 60 ps | tile 29.4 ps; top 34.6 ps | tile 29.4 ps; top 34.6 ps | tile 28.7 ps; top 33.3 ps | 317; 318 |
+| clock-network slew, every pin, mode and corner | <= 74 ps, a tenth of the period (grade 66 ps), plan | 66.3 ps at SS over 91,839 pins of both levels | 66.3 ps at SS over 91,879 pins | 63.1 ps at SS over 91,567 pins | 317; 318 |
+| clock insertion, tile | about 300 ps at SS (plan) | 356 ps at SS | same tree | 328 ps at SS | 315; 318 |
+| pipeline occupancy | >= 0.95 | 0.982 (15.70 pairs per cycle of 16); density passes over 48-record groups 0.9955 (run 314) | 0.982 | 0.982 | 317; 318; 314 |
+| tile size | about 70,000 instances | 61,492 synthesized, 78,344 placed | 112 cells added, 0 moved (goals 150 and 300) | 62,476 synthesized, 77,555 placed | 317; 318 |
+| top's own logic | about 30,000 instances | 34,552 synthesized, 65,279 placed | unchanged (frozen, 0 changes) | 34,605 synthesized, 67,312 placed | 317; 318 |
+| outlines | tile 31,200 um2, top 180,400 um2 | 31,158.6 and 180,359.3 um2 (release 1.0's) | unchanged | 31,158.6 and 180,359.3 um2, held to the base's (frozen) | 317; 318 |
+| channels between tiles | <= 12 um | 10.76 to 10.82 um | unchanged | the base's tile column | 317; 318 |
+| SLVT share | <= 35% | tile 5.6%, top 7.6% (final netlists) | tile 5.6%, top 7.6% (final netlists) | tile 9.1%, top 9.3% (final netlists) | 317; 318 |
+| static IR drop | 0.5% tile, 1.5% top | tile 0.20%; top 3.40% by sign-off's solver (open, 'tool:'); 0.41% VDD and 0.37% VSS with the tiles' current spread | tile 0.20%; top 3.40% by sign-off (open, 'tool:'); 0.41% VDD and 0.37% VSS spread | tile 0.18%; top 3.62% by sign-off's solver (open, 'tool:'); 0.61% VDD and 0.35% VSS spread | 317; 318 (`make drop-top`, `make drop-top-fast`) |
+| force word latency | <= 6 cycles | FORCE 5 cycles (96 words); EMBED_OUT 11 cycles (run 314) | FORCE 5 cycles (96 words, +revision=1) | FORCE 5 cycles (96 words, the base's RTL) | 317; 318 (`make latency`); 314 |
 | stage C and local thresholds | >= 60 ps reserve | table address and enable +108.7 ps, local inner threshold +372.7 ps, local cutoff threshold +405.8 ps (tile's final layout at SS, `reports/6_final_reserve.txt`) | used by the late change: setup +36.9 ps at sign-off | no late change in the grade | 317 |
-| equivalence | proved | final top against the RTL (eqcheck); tile by sign-off's equivalence check | patched tile against the changed RTL; final top against the RTL | tile (run 315); top by sign-off's equivalence check; the eqcheck proof not run on the new layout | 317 |
-| layers | tile M1-M6, top M1-M7, M8-M9 power | as specified | unchanged | as specified | 317 |
-| power | (no limit) | tile 73.0 mW; engine 324.9 mW | tile 73.0 mW; engine 324.9 mW | tile 77.8 mW; engine not read on the new layout (344.7 mW in run 315) | 317 |
+| equivalence | proved | final top against the RTL (eqcheck); tile by sign-off's equivalence check | patched tile against the changed RTL; final top against the RTL | final tile and final top against the RTL (eqcheck), and by sign-off's equivalence check | 317; 318 |
+| layers | tile M1-M6, top M1-M7, M8-M9 power | as specified | unchanged | as specified | 317; 318 |
+| power | (no limit) | tile 73.0 mW; engine 324.9 mW | tile 73.0 mW; engine 324.9 mW | tile 77.8 mW; engine 344.7 mW | 317; 318 |
 
 Setup figures rest on the SRAMs' typical-only views with a 10% derate, so they are estimates.
-Every figure is from run 317, the release run of release 1.3 at commit c0daf42, unless another run
-is named. The grade's column gives run 317's sign-off of its top alone, run 316's own checks on the same layout, and run 315 where the layout is unchanged or nothing newer was read. The tiles of all three builds are those of releases 1.0 and 1.1 byte for
-byte.
+The base and late-change columns are from run 317, the release run of `make signoff` at commit
+c0daf42, and the grade's column from run 318, the release run of `make signoff-fast` at the same
+commit, unless another run is named; the last column names both where a row has figures of each.
+The tiles of all three builds are those of releases 1.0 and 1.1 byte for byte.
 
 ## What is closed and what is open
 
@@ -145,22 +140,20 @@ Closed for release 1.3: the tops extracted as sign-off extracts them (`flow/extr
 each top's final SPEF equals sign-off's parasitics and the ECO stage sizes the clock tree on the
 slews that sign-off reads; the constraints read again after that sizing; clock repeaters only on
 loads that the largest buffer leaves over the limit; the grade top's clock-network slew within its
-66 ps and its flat timing met (run 316 for the attempts).
+66 ps and its flat timing met (run 316 for the attempts); and the release runs of both targets at
+c0daf42, each from a clean checkout and to its end with no step by hand (`make signoff`, run 317;
+`make signoff-fast`, run 318).
 
 Open:
 
-- The grade's release run: `make signoff-fast` has not been run at c0daf42. Its top's whole
-  sign-off ran alone in a clean checkout (run 317) and failed only `levels`, because the grade
-  tile's own sign-off was run there only after it (SIGNOFF PASS); the grade top's sign-off drop and
-  power with the tile's current, and the grade's spread drop, scan shift and eqcheck proof on the
-  new top were not run to their end in a release run. The grade is not signed off in release 1.3.
 - `mocoa_fe:ir`, `mocoa_fe_eco:ir` and `mocoa_fe_fast:ir` in `signoff/pending`, a limit of the
-  sign-off command, tried again in run 317 with the same reading. Sign-off's drop solver draws each
+  sign-off command, tried again in runs 317 and 318 with the same reading. Sign-off's drop solver draws each
   tile's whole 73 mW at one node of each of the tile's M6 supply pins, which span the tile, so the
-  current enters the top's grid on the tile's centre line and reads 3.40% there (3.62% in the grade).
+  current enters the top's grid on the tile's centre line and reads 3.40% there (3.62% in the grade,
+  run 318).
   Standing in: `make drop-top` (`scripts/drop_spread.py`), the same solver with the tile's pins cut
   at the top's M7 pitch and M8 and M9 at sign-off's 0.40 ohm per square: 0.41% on VDD and 0.37% on
-  VSS in the base top (0.61% and 0.42% in the grade), and with the tile's own 0.20%, within the top's 1.5%.
+  VSS in the base top (0.61% and 0.35% in the grade), and with the tile's own 0.20%, within the top's 1.5%.
 - Density passes over groups shorter than 32 records miss the occupancy goal (0.76 of the pipelines
   over groups of 16 records on a far step, 4,096 pairs per tile), held back by the stall rule on the
   two accumulator sets. The plan states the goal for groups of at least 32 records.
