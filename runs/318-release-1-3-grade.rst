@@ -10,7 +10,8 @@ both final netlists equivalent to the RTL and ran every own check on the grade, 
 beside it (6,800 of 6,800 runs pass, 52.2 minutes on cores 9-14). The clone's ``runs/signoff.csv``
 gained the recorded figures of the grade's two levels, which are copied into main. With run 317's
 ``make signoff`` at the same commit, both release targets have now run at c0daf42, each from a clean
-checkout and to its end.
+checkout and to its end. ``.ci/run`` on a clean clone of 043a960, the commit of this record, with
+no HOME, passed in 1,776 s after the run had ended.
 
 Layouts
 -------

@@ -193,7 +193,8 @@ CI takes the grade no further, and leaves the finish, the sign-off runs and the 
 release targets. A clean run of `.ci/run` from a fresh checkout of the release commit c0daf42
 with no HOME passed in 1,866 s (31 minutes), on seven cores (`TILE_CPUS`, `TOP_CPUS` and
 `SWEEP_CPUS` at 8-14) beside the release run; the commits after c0daf42 change only the README,
-`doc/`, the pictures and the run records in `runs/`.
+`doc/`, the pictures and the run records in `runs/`. `.ci/run` from a fresh checkout of 043a960,
+which holds run 318's records, passed too, with no HOME, in 1,776 s.
 
 `make signoff` signs off the base and late-change revisions: it builds the tiles and tops from RTL
 to GDS, the tops in the released outline and pins, runs the four whole sign-off runs (tile, top,
